@@ -1,0 +1,1206 @@
+// Illiniza-RNN top-level testbench
+
+`timescale 1ns / 1ps
+
+module illiniza_tb;
+
+  localparam int VLEN = 128;
+  localparam int WORDS = VLEN / 4;
+  localparam int MAX_FRAMES = 8;
+  localparam int MAX_LOAD_BEATS = 16384;
+  localparam int MAX_RESTORE_BEATS = 8192;
+  localparam int STEP_LIMIT = 1080;
+  localparam int RESET_QUIET_EDGES = 2;
+  localparam int HANDSHAKE_RING_CYCLES = 8;
+  localparam int STATUS_AGE_RING_CYCLES = 16;
+  localparam int WATCHDOG_EDGES = 120000;
+  localparam int MAX_ERRORS = 12;
+  localparam logic [15:0] RING_RESET_CONFIG = 16'h00CD;
+  localparam real RING_PERIOD_NS = 50.0;
+  localparam real RING_DRIVE_NS = 5.0;
+  localparam real RING_LEAD_NS = 2.0;
+
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_HELD} ready_mode_t;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic feature_valid = 1'b0;
+  wire feature_ready;
+  logic [31:0] feature_data = '0;
+  logic weight_valid = 1'b0;
+  wire weight_ready;
+  logic [31:0] weight_data = '0;
+  wire result_valid;
+  logic result_ready = 1'b0;
+  wire [31:0] result_data;
+  logic frame_start = 1'b0;
+  wire frame_done;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_update = 1'b0;
+  logic ring_in = 1'b0;
+  wire ring_out;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  illiniza dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .feature_valid(feature_valid),
+    .feature_ready(feature_ready),
+    .feature_data (feature_data),
+    .weight_valid (weight_valid),
+    .weight_ready (weight_ready),
+    .weight_data  (weight_data),
+    .result_valid (result_valid),
+    .result_ready (result_ready),
+    .result_data  (result_data),
+    .frame_start  (frame_start),
+    .frame_done   (frame_done),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .ring_shift   (ring_shift),
+    .ring_update  (ring_update),
+    .ring_in      (ring_in),
+    .ring_out     (ring_out),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  string case_name = "";
+  int seed = 1;
+  real period_ns = 8.5;
+  real drive_ns = 1.7;
+  real lead_ns = 0.85;
+  int errors = 0;
+
+  // case vectors
+  logic [31:0] meta [0:7];
+  logic [31:0] configs [0:MAX_FRAMES-1];
+  logic [31:0] load_beats [0:MAX_LOAD_BEATS-1];
+  logic [31:0] features [0:MAX_FRAMES*WORDS-1];
+  logic [31:0] results [0:MAX_FRAMES*WORDS-1];
+  logic [31:0] restore_beats [0:MAX_RESTORE_BEATS-1];
+  int load_count = 0;
+  int frame_count = 0;
+  int block_beats = 0;
+
+  // sources and sink
+  logic [31:0] feature_queue [$];
+  logic [31:0] weight_queue [$];
+  int start_queue [$];
+  int feature_percent = 100;
+  int weight_percent = 100;
+  int result_percent = 100;
+  ready_mode_t result_mode = READY_ALWAYS;
+  bit feature_taken = 1'b0;
+  bit weight_taken = 1'b0;
+  bit weight_pause = 1'b0;
+  int start_pulse = 0;
+  int reset_request = 1 << 30;
+  bit release_offer = 1'b0;
+  int release_start_pulse = 0;
+
+  // monitor state
+  int sample_tick = 0;
+  longint edge_count = 0;
+  longint ring_edge_count = 0;
+  logic clk_sample = 1'b0;
+  logic ring_sample = 1'b0;
+  bit done_now = 1'b0;
+  bit in_reset = 1'b1;
+  int reset_hold = 0;
+  int reset_events = 0;
+  longint release_sample_edge = -1;
+  bit frame_active = 1'b0;
+  int frame_index = -1;
+  int feature_count = 0;
+  int result_count = 0;
+  bit ready_was_low = 1'b0;
+  longint last_feature_edge = 0;
+  bit step_pending = 1'b0;
+  bit step_counts = 1'b0;
+  int worst_step = 0;
+  int last_step = 0;
+  bit hold_previous = 1'b0;
+  logic [31:0] held_data = '0;
+  bit record_open = 1'b0;
+  int record_beats_left = 0;
+  int dropped_count = 0;
+  int frames_finished = 0;
+  int frames_idle = 0;
+  int frames_total = 0;
+  int features_total = 0;
+  int weights_total = 0;
+  int results_total = 0;
+  int starts_total = 0;
+  int headers_total = 0;
+  longint last_start_edge = -1;
+  longint last_header_edge = -1;
+  longint first_weight_after_release = -1;
+
+  // ring state
+  logic [15:0] ring_held = RING_RESET_CONFIG;
+  logic [15:0] core_config = RING_RESET_CONFIG;
+  bit readback_due = 1'b0;
+  logic [15:0] readback_config = '0;
+  int status_frames_low = 0;
+  int status_frames_high = 0;
+  int status_dropped_low = 0;
+  int status_dropped_high = 0;
+  bit status_checkable = 1'b0;
+  int early_reset_events = 0;
+  bit early_in_reset = 1'b0;
+  int early_frames = 0;
+  int early_dropped = 0;
+
+  // memory contents, as the index of the next frame they are ready for
+  int memory_state = -1;
+
+  // random numbers
+  logic [31:0] random_state = 32'h2545_f491;
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  // failures
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("BENCH FAIL [%s] cycle %0d, %0.1f ns: %s", test_name, edge_count, $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    $display("[%s] %0d cycles, %0d frames, %0d feature words, %0d weight beats, %0d result words",
+             test_name, edge_count, frames_total, features_total, weights_total, results_total);
+    if (errors != 0) begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $fatal(1, "BENCH FAIL");
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic abort(string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  // clocks
+  initial begin : clk_generator
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.5;
+    drive_ns = period_ns * 0.2;
+    lead_ns = period_ns * 0.1;
+    forever begin
+      #(period_ns / 2.0 - lead_ns) clk_sample = 1'b1;
+      #(lead_ns);
+      clk_sample = 1'b0;
+      clk = 1'b1;
+      edge_count++;
+      #(period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts out of phase with clk because the two are asynchronous.
+  initial begin : ring_clk_generator
+    #3.3;
+    forever begin
+      #(RING_PERIOD_NS / 2.0 - RING_LEAD_NS) ring_sample = 1'b1;
+      #(RING_LEAD_NS);
+      ring_sample = 1'b0;
+      ring_clk = 1'b1;
+      ring_edge_count++;
+      #(RING_PERIOD_NS / 2.0) ring_clk = 1'b0;
+    end
+  end
+
+  initial begin : watchdog
+    repeat (WATCHDOG_EDGES) @(posedge clk);
+    abort($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_EDGES));
+  end
+
+  // Drive every clk input a fifth of a period after the edge.
+  always @(posedge clk) begin
+    #(drive_ns);
+    drive_ports();
+  end
+
+  // Sample every clk output a tenth of a period before the edge.
+  always @(posedge clk_sample) begin
+    sample_ports();
+    sample_tick++;
+  end
+
+  always @(posedge ring_sample) begin
+    if (ring_edge_count >= 1 && ring_rst_n === 1'b0 && ring_out !== 1'b0)
+      fail("ring_out not low while ring_rst_n is low");
+  end
+
+  task automatic drive_ports();
+    // core reset
+    if (reset_request > 0) begin
+      rst_n = 1'b0;
+      reset_request--;
+    end else if (rst_n !== 1'b1) begin
+      rst_n = 1'b1;
+      if (release_offer) begin
+        weight_pause = 1'b0;
+        start_pulse = release_start_pulse;
+        release_offer = 1'b0;
+      end
+    end
+
+    // feature source
+    if (feature_taken) begin
+      void'(feature_queue.pop_front());
+      feature_valid = 1'b0;
+      feature_taken = 1'b0;
+    end
+    if (!feature_valid && feature_queue.size() != 0 && chance(feature_percent)) begin
+      feature_valid = 1'b1;
+      feature_data = feature_queue[0];
+    end
+
+    // weight source, which never withdraws a beat once offered
+    if (weight_taken) begin
+      void'(weight_queue.pop_front());
+      weight_valid = 1'b0;
+      weight_taken = 1'b0;
+    end
+    if (!weight_valid && !weight_pause && weight_queue.size() != 0 && chance(weight_percent)) begin
+      weight_valid = 1'b1;
+      weight_data = weight_queue[0];
+    end
+
+    // result sink
+    case (result_mode)
+      READY_ALWAYS: result_ready = 1'b1;
+      READY_RANDOM: result_ready = chance(result_percent);
+      default:      result_ready = 1'b0;
+    endcase
+
+    // frame start
+    frame_start = start_queue.size() != 0 || start_pulse > 0;
+    if (start_pulse > 0)
+      start_pulse--;
+  endtask
+
+  task automatic sample_ports();
+    logic done;
+    logic feature_go;
+    logic weight_go;
+    logic result_go;
+    bit feature_xfer;
+    bit weight_xfer;
+    bit result_xfer;
+    bit start_xfer;
+    int expected_index;
+
+    done = frame_done;
+    feature_go = feature_ready;
+    weight_go = weight_ready;
+    result_go = result_valid;
+    done_now = done === 1'b1;
+
+    // core reset: nothing may be accepted
+    if (rst_n !== 1'b1) begin
+      if (edge_count >= 4 && {feature_go, weight_go, result_go, done} !== 4'b0000)
+        fail($sformatf("not idle while rst_n is low: feature_ready %b weight_ready %b result_valid %b frame_done %b",
+                       feature_go, weight_go, result_go, done));
+      if (!in_reset)
+        reset_events++;
+      in_reset = 1'b1;
+      reset_hold = RESET_QUIET_EDGES;
+      frame_active = 1'b0;
+      feature_count = 0;
+      result_count = 0;
+      step_pending = 1'b0;
+      record_open = 1'b0;
+      record_beats_left = 0;
+      dropped_count = 0;
+      frames_finished = 0;
+      frames_idle = 0;
+      hold_previous = 1'b0;
+      return;
+    end
+    if (in_reset) begin
+      in_reset = 1'b0;
+      release_sample_edge = edge_count;
+      first_weight_after_release = -1;
+    end
+    if (reset_hold > 0) begin
+      if ({feature_go, weight_go, result_go, done} !== 4'b0000)
+        fail($sformatf("not idle %0d edges after rst_n rose: feature_ready %b weight_ready %b result_valid %b frame_done %b",
+                       RESET_QUIET_EDGES + 1 - reset_hold, feature_go, weight_go, result_go, done));
+      reset_hold--;
+    end
+    if ($isunknown({feature_go, weight_go, result_go, done}))
+      fail($sformatf("unknown handshake output: feature_ready %b weight_ready %b result_valid %b frame_done %b",
+                     feature_go, weight_go, result_go, done));
+
+    feature_xfer = feature_valid && feature_go === 1'b1;
+    weight_xfer = weight_valid && weight_go === 1'b1;
+    result_xfer = result_go === 1'b1 && result_ready;
+    start_xfer = frame_start && done === 1'b1;
+
+    // held result word
+    if (hold_previous) begin
+      if (result_go !== 1'b1)
+        fail("result_valid withdrawn before the word was taken");
+      else if (result_data !== held_data)
+        fail($sformatf("result_data changed from %h to %h while result_ready was low", held_data, result_data));
+    end
+    hold_previous = result_go === 1'b1 && !result_ready;
+    held_data = result_data;
+
+    // idle engine
+    if (done === 1'b1) begin
+      if (frame_active)
+        fail($sformatf("frame_done high with %0d of %0d result words of the frame still due", WORDS - result_count, WORDS));
+      if (record_open)
+        fail($sformatf("frame_done high while a weight record is open (%0d beats left)", record_beats_left));
+      if (weight_go !== 1'b1)
+        fail("weight_ready low while frame_done is high");
+    end
+
+    // feature words
+    if (feature_go === 1'b1 && !(frame_active && feature_count < WORDS))
+      fail($sformatf("feature_ready high with no feature word due (frame running %b, %0d words taken)", frame_active, feature_count));
+    if (feature_xfer) begin
+      features_total++;
+      feature_count++;
+      if (feature_count == WORDS)
+        last_feature_edge = edge_count;
+    end
+
+    // weight beats, through a model of the loader's record parser
+    if (weight_go === 1'b1 && frame_active)
+      fail("weight_ready high while a frame runs");
+    if (weight_xfer) begin
+      weights_total++;
+      weight_taken = 1'b1;
+      if (first_weight_after_release < 0)
+        first_weight_after_release = edge_count;
+      if (record_open) begin
+        record_beats_left--;
+        if (record_beats_left == 0)
+          record_open = 1'b0;
+      end else if (weight_data[31:24] == 8'hA5) begin
+        record_open = 1'b1;
+        record_beats_left = 2 * (int'(weight_data[9:0]) + 1);
+        headers_total++;
+        last_header_edge = edge_count;
+      end else begin
+        dropped_count++;
+      end
+    end
+    if (feature_xfer)
+      feature_taken = 1'b1;
+
+    // result words
+    if (frame_active && !result_ready)
+      ready_was_low = 1'b1;
+    if (result_go === 1'b1 && !(frame_active && result_count < WORDS)) begin
+      fail($sformatf("result_valid high with no result word due (frame running %b, %0d words taken)", frame_active, result_count));
+    end else if (result_xfer) begin
+      expected_index = frame_index * WORDS + result_count;
+      if (feature_count != WORDS)
+        fail($sformatf("result word %0d before the frame's last feature word", result_count));
+      if (frame_index >= 0 && result_data !== results[expected_index])
+        fail($sformatf("frame %0d result word %0d is %h, expected %h", frame_index, result_count, result_data,
+                       results[expected_index]));
+      results_total++;
+      result_count++;
+      if (result_count == WORDS) begin
+        frame_active = 1'b0;
+        frames_finished++;
+        frames_total++;
+        step_pending = 1'b1;
+        step_counts = !ready_was_low;
+      end
+    end
+
+    // step, up to the first edge with frame_done high
+    if (step_pending && done === 1'b1) begin
+      step_pending = 1'b0;
+      frames_idle++;
+      last_step = int'(edge_count - last_feature_edge);
+      if (step_counts && last_step > worst_step)
+        worst_step = last_step;
+    end
+
+    // frame start
+    if (start_xfer) begin
+      starts_total++;
+      last_start_edge = edge_count;
+      if (start_queue.size() == 0) begin
+        fail("frame_start taken where the bench expected it to be ignored");
+        frame_index = -1;
+      end else begin
+        frame_index = start_queue.pop_front();
+      end
+      frame_active = 1'b1;
+      feature_count = 0;
+      result_count = 0;
+      ready_was_low = 1'b0;
+    end
+  endtask
+
+  // waits
+  task automatic tick(int count = 1);
+    repeat (count) @(sample_tick);
+  endtask
+
+  task automatic ring_tick(int count = 1);
+    repeat (count) @(posedge ring_sample);
+  endtask
+
+  task automatic wait_idle(string what, int limit = 20000);
+    for (int waited = 0; !(done_now && weight_queue.size() == 0 && start_queue.size() == 0); waited++) begin
+      if (waited >= limit)
+        abort($sformatf("frame_done still low %0d cycles after %s", limit, what));
+      tick();
+    end
+  endtask
+
+  task automatic wait_starts(int target, string what, int limit = 20000);
+    for (int waited = 0; starts_total < target; waited++) begin
+      if (waited >= limit)
+        abort($sformatf("frame_start not taken within %0d cycles (%s)", limit, what));
+      tick();
+    end
+  endtask
+
+  task automatic wait_last_feature(string what, int limit = 20000);
+    for (int waited = 0; !(frame_active && feature_count == WORDS); waited++) begin
+      if (waited >= limit)
+        abort($sformatf("feature words not all taken within %0d cycles (%s)", limit, what));
+      tick();
+    end
+  endtask
+
+  task automatic wait_frames(int target, string what, int limit = 40000);
+    for (int waited = 0; !(frames_total >= target && done_now); waited++) begin
+      if (waited >= limit)
+        abort($sformatf("frame %s not done within %0d cycles", what, limit));
+      tick();
+    end
+  endtask
+
+  task automatic wait_weights(string what, int limit = 40000);
+    for (int waited = 0; weight_queue.size() != 0; waited++) begin
+      if (waited >= limit)
+        abort($sformatf("weight beats of %s not taken within %0d cycles", what, limit));
+      tick();
+    end
+  endtask
+
+  // case vectors
+  task automatic read_hex(string file, output bit found);
+    int handle;
+    handle = $fopen(file, "r");
+    found = handle != 0;
+    if (found)
+      $fclose(handle);
+    else
+      fail($sformatf("missing vector file %s", file));
+  endtask
+
+  task automatic load_case(string name);
+    string folder;
+    bit found;
+    int restore_count;
+    case_name = name;
+    folder = {"tests/cases/", name, "/"};
+    foreach (meta[index]) meta[index] = 'x;
+    foreach (configs[index]) configs[index] = 'x;
+    foreach (results[index]) results[index] = 'x;
+
+    read_hex({folder, "meta.hex"}, found);
+    if (!found) finish_run();
+    $readmemh({folder, "meta.hex"}, meta);
+    load_count = int'(meta[0]);
+    frame_count = int'(meta[1]);
+    block_beats = int'(meta[4]);
+    restore_count = (frame_count + 1) * block_beats;
+    if ($isunknown(meta[4]))
+      abort($sformatf("%smeta.hex has fewer than five lines", folder));
+    if (meta[2] != VLEN)
+      abort($sformatf("case %s is for VLEN %0d, the design's default is %0d", name, meta[2], VLEN));
+    if (frame_count < 1 || frame_count > MAX_FRAMES || load_count > MAX_LOAD_BEATS || restore_count > MAX_RESTORE_BEATS)
+      abort($sformatf("case %s is larger than the bench's arrays", name));
+
+    read_hex({folder, "configs.hex"}, found);
+    if (found) $readmemh({folder, "configs.hex"}, configs);
+    read_hex({folder, "load.hex"}, found);
+    if (found) $readmemh({folder, "load.hex"}, load_beats);
+    read_hex({folder, "features.hex"}, found);
+    if (found) $readmemh({folder, "features.hex"}, features);
+    read_hex({folder, "results.hex"}, found);
+    if (found) $readmemh({folder, "results.hex"}, results);
+    read_hex({folder, "restore.hex"}, found);
+    if (found) $readmemh({folder, "restore.hex"}, restore_beats);
+    if (errors != 0)
+      finish_run();
+
+    if ($isunknown(configs[frame_count - 1]) || $isunknown(results[frame_count * WORDS - 1]))
+      abort($sformatf("case %s: configs.hex or results.hex is shorter than meta.hex says", name));
+    if (configs[0][15:0] !== meta[3][15:0])
+      abort($sformatf("case %s: first configuration %h differs from meta.hex %h", name, configs[0], meta[3]));
+    if (load_beats[0][31:24] != 8'hA5 || restore_beats[0][31:24] != 8'hA5)
+      abort($sformatf("case %s: load.hex or restore.hex does not begin with a header", name));
+    $display("[%s] case %s: %0d load beats, %0d frames, %0d beats per restore block", test_name, name, load_count,
+             frame_count, block_beats);
+  endtask
+
+  function automatic logic [15:0] frame_config(int frame);
+    return configs[frame][15:0];
+  endfunction
+
+  // A decoy configuration flips the layer count and both shifts, so a frame run with it gives other results.
+  function automatic logic [15:0] decoy_of(logic [15:0] config_word);
+    return {7'b0, config_word[8:5] ^ 4'b0101, config_word[4:1] ^ 4'b0011, ~config_word[0]};
+  endfunction
+
+  // core reset
+  task automatic power_on();
+    $display("[%s] power-on reset", test_name);
+    repeat (4)
+      ring_step_quiet(1'b0, 1'b0, 1'b0, 1'b0);
+    ring_step_quiet(1'b0, 1'b0, 1'b0, 1'b1);
+    tick();
+    reset_request = 4;
+    tick(5);
+    ring_held = RING_RESET_CONFIG;
+    core_config = RING_RESET_CONFIG;
+    readback_due = 1'b0;
+    wait_idle("power-on reset", 2000);
+    $display("[%s] frame_done high at cycle %0d", test_name, edge_count);
+  endtask
+
+  // Pulse rst_n low for the given number of cycles; the core then fetches the ring's held configuration.
+  task automatic core_reset(int cycles);
+    reset_request = cycles;
+    tick(cycles + 1);
+    core_config = ring_held;
+  endtask
+
+  // weight loads
+  task automatic push_load(int first, int count);
+    for (int index = first; index < first + count; index++)
+      weight_queue.push_back(load_beats[index]);
+  endtask
+
+  task automatic push_block(int block);
+    for (int index = 0; index < block_beats; index++)
+      weight_queue.push_back(restore_beats[block * block_beats + index]);
+  endtask
+
+  task automatic boot_load();
+    int start_edge = int'(edge_count);
+    push_load(0, load_count);
+    wait_weights("the boot load");
+    wait_idle("the boot load", 200);
+    memory_state = 0;
+    $display("[%s] boot load of %0d beats done in %0d cycles", test_name, load_count, edge_count - start_edge);
+  endtask
+
+  task automatic restore(int block);
+    push_block(block);
+    wait_weights($sformatf("restore block %0d", block));
+    wait_idle($sformatf("restore block %0d", block), 200);
+    memory_state = block;
+    $display("[%s] restore block %0d loaded at cycle %0d", test_name, block, edge_count);
+  endtask
+
+  // configuration ring
+  task automatic ring_step_quiet(logic shift, logic data, logic update, logic reset_n);
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_shift = shift;
+    ring_in = data;
+    ring_update = update;
+    ring_rst_n = reset_n;
+    @(posedge ring_sample);
+  endtask
+
+  task automatic take_snapshot(output int reset_count, output bit resetting, output int frames, output int dropped);
+    reset_count = reset_events;
+    resetting = in_reset;
+    frames = frames_finished;
+    dropped = dropped_count;
+  endtask
+
+  // Shift 32 bits in, bit 0 first, reading ring_out before each shift, then pulse ring_update if asked.
+  task automatic ring_transfer(logic [31:0] word, bit update, output logic [31:0] seen);
+    bit check = readback_due;
+    int late_reset_events;
+    bit late_in_reset;
+    int late_frames;
+    int late_dropped;
+    int idle_at_early;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      ring_step_quiet(1'b1, word[bit_index], 1'b0, 1'b1);
+      seen[bit_index] = ring_out;
+      if (bit_index == 32 - STATUS_AGE_RING_CYCLES - 4) begin
+        take_snapshot(early_reset_events, early_in_reset, early_frames, early_dropped);
+        idle_at_early = frames_idle;
+      end
+    end
+    readback_due = 1'b0;
+    if (check)
+      check_readback(seen);
+    if (update) begin
+      ring_step_quiet(1'b0, 1'b0, 1'b1, 1'b1);
+      take_snapshot(late_reset_events, late_in_reset, late_frames, late_dropped);
+      ring_step_quiet(1'b0, 1'b0, 1'b0, 1'b1);
+      ring_held = word[15:0];
+      readback_due = 1'b1;
+      readback_config = word[15:0];
+      status_checkable = early_reset_events == late_reset_events && !early_in_reset && !late_in_reset;
+      status_frames_low = idle_at_early;
+      status_frames_high = late_frames;
+      status_dropped_low = early_dropped > 255 ? 255 : early_dropped;
+      status_dropped_high = late_dropped > 255 ? 255 : late_dropped;
+    end else begin
+      ring_step_quiet(1'b0, 1'b0, 1'b0, 1'b1);
+    end
+  endtask
+
+  task automatic check_readback(logic [31:0] seen);
+    if (seen[15:0] !== readback_config)
+      fail($sformatf("ring readback configuration %h, written %h", seen[15:0], readback_config));
+    if (status_checkable) begin
+      if (seen[23:16] < status_frames_low[7:0] || seen[23:16] > status_frames_high[7:0])
+        fail($sformatf("ring status frames %0d, expected %0d to %0d", seen[23:16], status_frames_low, status_frames_high));
+      if (seen[31:24] < status_dropped_low[7:0] || seen[31:24] > status_dropped_high[7:0])
+        fail($sformatf("ring status dropped %0d, expected %0d to %0d", seen[31:24], status_dropped_low,
+                       status_dropped_high));
+    end
+  endtask
+
+  // Write a configuration and wait until the handshake must have delivered it.
+  task automatic ring_write(logic [15:0] config_word, bit wait_applied = 1'b1);
+    logic [31:0] seen;
+    ring_transfer({16'h0000, config_word}, 1'b1, seen);
+    if (wait_applied) begin
+      ring_tick(HANDSHAKE_RING_CYCLES);
+      tick(3);
+      if (!frame_active)
+        core_config = config_word;
+    end
+  endtask
+
+  task automatic read_status(logic [15:0] config_word, output int frames, output int dropped);
+    logic [31:0] seen;
+    ring_transfer({16'h0000, config_word}, 1'b1, seen);
+    ring_transfer({16'h0000, config_word}, 1'b0, seen);
+    frames = int'(seen[23:16]);
+    dropped = int'(seen[31:24]);
+    $display("[%s] ring status: frames %0d, dropped %0d, configuration %h", test_name, frames, dropped, seen[15:0]);
+  endtask
+
+  task automatic check_status(logic [15:0] config_word, int frames, int dropped);
+    int seen_frames;
+    int seen_dropped;
+    read_status(config_word, seen_frames, seen_dropped);
+    if (seen_frames != frames || seen_dropped != dropped)
+      fail($sformatf("ring status frames %0d dropped %0d, expected frames %0d dropped %0d", seen_frames, seen_dropped,
+                     frames, dropped));
+  endtask
+
+  // Assert ring_rst_n for two ring cycles with ring_shift held high, then start a write in the first cycle after.
+  task automatic ring_reset(int shifts_before = 0, logic [15:0] next_write = '0, bit write_after = 1'b0);
+    for (int bit_index = 0; bit_index < shifts_before; bit_index++)
+      ring_step_quiet(1'b1, 1'(next_random()), 1'b0, 1'b1);
+    ring_step_quiet(1'b1, 1'b1, 1'b0, 1'b0);
+    ring_step_quiet(1'b1, 1'b0, 1'b0, 1'b0);
+    readback_due = 1'b0;
+    ring_held = RING_RESET_CONFIG;
+    if (write_after)
+      ring_write(next_write);
+    else
+      ring_step_quiet(1'b0, 1'b0, 1'b0, 1'b1);
+  endtask
+
+  // frames
+  task automatic queue_features(int frame);
+    for (int word = 0; word < WORDS; word++)
+      feature_queue.push_back(features[frame * WORDS + word]);
+  endtask
+
+  task automatic prepare(int frame);
+    if (memory_state != frame)
+      restore(frame);
+    if (core_config !== frame_config(frame))
+      ring_write(frame_config(frame));
+  endtask
+
+  task automatic run_frame(int frame);
+    int target = frames_total + 1;
+    prepare(frame);
+    queue_features(frame);
+    start_queue.push_back(frame);
+    wait_frames(target, $sformatf("%0d", frame));
+    memory_state = frame + 1;
+    $display("[%s] frame %0d checked at cycle %0d, step %0d cycles, configuration %h", test_name, frame, edge_count,
+             last_step, core_config);
+  endtask
+
+  // Find a cut in the first record of a restore block after which no beat carries the header code.
+  function automatic int find_cut(int block);
+    int first = block * block_beats;
+    int record_end = first + 2 * (int'(restore_beats[first][9:0]) + 1);
+    int cut = record_end - 100;
+    for (int index = cut; index < record_end; index++)
+      if (restore_beats[index][31:24] == 8'hA5)
+        cut = index + 1;
+    return cut - first;
+  endfunction
+
+  // runs
+  task automatic run_workload();
+    load_case("two_layer");
+    power_on();
+    boot_load();
+    ring_write(frame_config(0));
+    $display("[%s] %0d back-to-back frames", test_name, frame_count);
+    for (int frame = 0; frame < frame_count; frame++) begin
+      if (frame_config(frame) !== frame_config(0))
+        abort("the workload case changes its configuration between frames");
+      queue_features(frame);
+      start_queue.push_back(frame);
+    end
+    for (int frame = 0; frame < frame_count; frame++) begin
+      wait_frames(frame + 1, $sformatf("%0d", frame));
+      $display("[%s] frame %0d checked, step %0d cycles", test_name, frame, last_step);
+    end
+    if (worst_step > STEP_LIMIT)
+      fail($sformatf("step of %0d cycles exceeds %0d", worst_step, STEP_LIMIT));
+    $display("FIGURE step_cycles %0d", worst_step);
+  endtask
+
+  task automatic run_one_layer();
+    load_case("one_layer");
+    power_on();
+    boot_load();
+    ring_write(frame_config(0));
+    for (int frame = 0; frame < frame_count; frame++) begin
+      queue_features(frame);
+      start_queue.push_back(frame);
+    end
+    for (int frame = 0; frame < frame_count; frame++) begin
+      wait_frames(frame + 1, $sformatf("%0d", frame));
+      $display("[%s] frame %0d checked, step %0d cycles", test_name, frame, last_step);
+    end
+    memory_state = frame_count;
+
+    // first frame again from the start state
+    restore(0);
+    run_frame(0);
+    $display("[%s] worst one-layer step %0d cycles", test_name, worst_step);
+  endtask
+
+  // Write the next frame's configuration while the given frame runs, twice over a decoy if asked.
+  task automatic update_during(int started, logic [15:0] config_word, bit with_decoy);
+    wait_starts(started, "configuration update during a frame");
+    if (with_decoy) begin
+      $display("[%s] ring updates %h then %h during a frame", test_name, decoy_of(config_word), config_word);
+      ring_write(decoy_of(config_word), 1'b0);
+    end else begin
+      $display("[%s] ring update %h during a frame", test_name, config_word);
+    end
+    ring_write(config_word, 1'b0);
+    ring_tick(HANDSHAKE_RING_CYCLES);
+    if (!frame_active)
+      fail("frame over before the ring update was delivered; the test lost its purpose");
+  endtask
+
+  task automatic run_config_change();
+    bit decoy_first;
+    int target;
+    load_case("config_change");
+    if (frame_count < 4)
+      abort("config_change needs four frames");
+    power_on();
+    boot_load();
+
+    // update between frames
+    ring_write(frame_config(0));
+
+    // Frames 0 to 2 back to back, each configuration written while the frame before runs.
+    decoy_first = frame_config(0)[0];
+    target = frames_total + 3;
+    for (int frame = 0; frame < 3; frame++) begin
+      queue_features(frame);
+      start_queue.push_back(frame);
+    end
+    update_during(starts_total + 1, frame_config(1), decoy_first);
+    update_during(starts_total + 1, frame_config(2), !decoy_first);
+    wait_frames(target, "0 to 2");
+    core_config = frame_config(2);
+
+    // update between frames, then a decoy during the last frame
+    ring_write(frame_config(3));
+    queue_features(3);
+    start_queue.push_back(3);
+    fork
+      wait_frames(frames_total + 1, "3");
+      begin
+        wait_starts(starts_total + 1, "frame 3");
+        ring_write(decoy_of(frame_config(0)), 1'b0);
+      end
+    join
+    core_config = decoy_of(frame_config(0));
+    memory_state = 4;
+    $display("[%s] frames 0 to 3 checked, configurations %h %h %h %h", test_name, frame_config(0), frame_config(1),
+             frame_config(2), frame_config(3));
+
+    // replace the decoy between frames
+    run_frame(0);
+  endtask
+
+  task automatic run_backpressure();
+    int first_frame;
+    load_case("two_layer");
+    weight_percent = 60 + int'(next_random() % 35);
+    feature_percent = 25 + int'(next_random() % 70);
+    result_percent = 20 + int'(next_random() % 70);
+    result_mode = READY_RANDOM;
+    $display("[%s] seed %0d: weight_valid %0d%%, feature_valid %0d%%, result_ready %0d%%", test_name, seed,
+             weight_percent, feature_percent, result_percent);
+    power_on();
+    boot_load();
+    ring_write(frame_config(0));
+    for (int frame = 0; frame < frame_count; frame++) begin
+      queue_features(frame);
+      start_queue.push_back(frame);
+    end
+    wait_frames(frame_count, "0 to last");
+    memory_state = frame_count;
+
+    // a restore block and a frame with other densities
+    weight_percent = 30 + int'(next_random() % 40);
+    feature_percent = 10 + int'(next_random() % 40);
+    result_percent = 5 + int'(next_random() % 30);
+    first_frame = int'(next_random() % frame_count);
+    $display("[%s] frame %0d again with weight_valid %0d%%, feature_valid %0d%%, result_ready %0d%%", test_name,
+             first_frame, weight_percent, feature_percent, result_percent);
+    run_frame(first_frame);
+  endtask
+
+  task automatic run_conflicts();
+    int started;
+    int header_count;
+    load_case("two_layer");
+    power_on();
+    boot_load();
+    ring_write(frame_config(0));
+
+    // frame_start and a weight record during a frame, features beyond the frame's words
+    $display("[%s] frame_start pulses and a weight record during frame 0, frame 1's words waiting", test_name);
+    queue_features(0);
+    queue_features(1);
+    start_queue.push_back(0);
+    started = starts_total + 1;
+    fork
+      wait_frames(frames_total + 1, "0");
+      begin
+        wait_starts(started, "frame 0");
+        tick(3);
+        push_block(1);
+        for (int pulse = 0; pulse < 6; pulse++) begin
+          tick(20 + int'(next_random() % 120));
+          if (frame_active && result_count < WORDS / 2)
+            start_pulse = 1 + int'(next_random() % 3);
+        end
+      end
+    join
+    if (!(feature_valid && feature_count == WORDS && feature_queue.size() == WORDS))
+      fail("frame 1's first feature word is not waiting after frame 0");
+    wait_weights("restore block 1 after frame 0");
+    wait_idle("restore block 1", 200);
+    memory_state = 1;
+
+    // features waiting before frame_start
+    tick(20);
+    if (features_total != WORDS || !feature_valid)
+      fail("a feature word was taken before frame_start");
+    start_queue.push_back(1);
+    wait_frames(frames_total + 1, "1");
+    memory_state = 2;
+    $display("[%s] frames 0 and 1 checked", test_name);
+
+    // frame_start while a weight record is open
+    $display("[%s] frame_start while a weight record is open", test_name);
+    header_count = headers_total;
+    for (int index = 0; index < 21; index++)
+      weight_queue.push_back(restore_beats[2 * block_beats + index]);
+    wait_weights("the first beats of a record");
+    if (!record_open || headers_total != header_count + 1)
+      fail("the record's header was not taken");
+    start_pulse = 4;
+    tick(12);
+    for (int index = 21; index < block_beats; index++)
+      weight_queue.push_back(restore_beats[2 * block_beats + index]);
+    wait_weights("the rest of restore block 2");
+    wait_idle("restore block 2", 200);
+
+    // frame_start and a header in the same idle cycle
+    $display("[%s] frame_start and a header beat in the same cycle", test_name);
+    queue_features(2);
+    tick();
+    push_block(3);
+    start_queue.push_back(2);
+    wait_starts(starts_total + 1, "frame 2");
+    if (last_header_edge != last_start_edge)
+      fail($sformatf("header taken at cycle %0d, frame_start at cycle %0d; both should be taken together",
+                     last_header_edge, last_start_edge));
+    wait_frames(frames_total + 1, "2");
+    wait_weights("restore block 3 after frame 2");
+    wait_idle("restore block 3", 200);
+    memory_state = 3;
+    run_frame(3);
+
+    // junk, a discarded record whose data carries the header code, then frame 0 from the start state
+    $display("[%s] dropped beats and a record to an empty target", test_name);
+    weight_queue.push_back(32'h1234_5678);
+    weight_queue.push_back(32'h00A5_0000);
+    weight_queue.push_back({8'hA5, 4'd9, 10'd1000, 10'd3});
+    for (int word = 0; word < 4; word++) begin
+      weight_queue.push_back({8'hA5, 24'(word)});
+      weight_queue.push_back({8'hA5, 4'd4, 20'(word)});
+    end
+    wait_weights("junk beats");
+    wait_idle("junk beats", 200);
+    check_status(frame_config(0), frames_idle, 2);
+    run_frame(0);
+  endtask
+
+  task automatic run_resets();
+    int cut;
+    int remaining;
+    int base;
+    load_case("config_change");
+    if (frame_count < 4)
+      abort("the resets run needs four frames");
+    power_on();
+    boot_load();
+    run_frame(0);
+
+    // held results, rst_n, then the next frame without a reload
+    $display("[%s] frame 1 with result_ready low, rst_n, frame 2 without reload", test_name);
+    prepare(1);
+    result_mode = READY_HELD;
+    queue_features(1);
+    start_queue.push_back(1);
+    wait_starts(starts_total + 1, "frame 1");
+    ring_write(frame_config(2), 1'b0);
+    wait_last_feature("frame 1");
+    tick(STEP_LIMIT + 200);
+    if (result_valid !== 1'b1 || result_data !== results[WORDS])
+      fail($sformatf("held result word %h valid %b, expected %h", result_data, result_valid, results[WORDS]));
+    core_reset(3);
+    result_mode = READY_ALWAYS;
+    wait_idle("rst_n after held results", 1000);
+    memory_state = 2;
+    run_frame(2);
+
+    // rst_n in mid-frame, a weight beat and frame_start in the first cycle after it
+    $display("[%s] rst_n during frame 3, a header and frame_start in the first cycle after", test_name);
+    prepare(3);
+    queue_features(3);
+    start_queue.push_back(3);
+    wait_last_feature("frame 3");
+    tick(300);
+    weight_pause = 1'b1;
+    push_block(3);
+    release_offer = 1'b1;
+    release_start_pulse = 1;
+    core_reset(3);
+    tick(4);
+    if (first_weight_after_release != release_sample_edge + RESET_QUIET_EDGES)
+      fail($sformatf("weight beat offered in the first cycle after rst_n taken at cycle %0d, expected %0d",
+                     first_weight_after_release + 1, release_sample_edge + RESET_QUIET_EDGES + 1));
+    wait_weights("restore block 3 after rst_n");
+    wait_idle("restore block 3 after rst_n", 1000);
+    memory_state = 3;
+    run_frame(3);
+
+    // rst_n in mid-record with the DMA carrying on
+    cut = find_cut(0);
+    remaining = 2 * (int'(restore_beats[0][9:0]) + 1) + 1 - cut;
+    $display("[%s] rst_n after beat %0d of restore block 0, DMA carries on (%0d beats to drop)", test_name, cut, remaining);
+    base = weights_total;
+    push_block(0);
+    for (int waited = 0; weights_total - base < cut; waited++) begin
+      if (waited > 4000)
+        abort("restore block 0 stalled before the cut");
+      tick();
+    end
+    core_reset(2);
+    wait_weights("restore block 0 after rst_n");
+    wait_idle("restore block 0 after rst_n", 1000);
+    if (dropped_count != remaining)
+      fail($sformatf("loader model dropped %0d beats, expected %0d", dropped_count, remaining));
+    check_status(ring_held, 0, remaining > 255 ? 255 : remaining);
+    restore(0);
+    run_frame(0);
+
+    // rst_n after an odd number of ring updates
+    $display("[%s] rst_n after one ring update", test_name);
+    ring_write(frame_config(1));
+    core_reset(2);
+    wait_idle("rst_n after one update", 1000);
+    run_frame(1);
+
+    // rst_n after an even number of ring updates
+    $display("[%s] rst_n after two ring updates", test_name);
+    ring_write(decoy_of(frame_config(2)));
+    ring_write(frame_config(2));
+    core_reset(2);
+    wait_idle("rst_n after two updates", 1000);
+    run_frame(2);
+    check_status(frame_config(2), 1, 0);
+  endtask
+
+  task automatic run_ring_resets();
+    load_case("config_change");
+    if (frame_count < 4)
+      abort("the ring_resets run needs four frames");
+    power_on();
+    boot_load();
+    run_frame(0);
+
+    // ring_rst_n in mid-shift, the core keeps its configuration
+    $display("[%s] ring_rst_n in mid-shift", test_name);
+    prepare(1);
+    ring_reset(13);
+    run_frame(1);
+
+    // a shift in the first ring cycle after ring_rst_n
+    $display("[%s] ring_rst_n, then a write from the first ring cycle", test_name);
+    ring_reset(0, frame_config(2), 1'b1);
+    run_frame(2);
+
+    // ring_rst_n after an odd number of updates
+    $display("[%s] ring_rst_n after one ring update", test_name);
+    ring_write(frame_config(3));
+    ring_reset();
+    run_frame(3);
+
+    // ring_rst_n after an even number of updates
+    $display("[%s] ring_rst_n after two ring updates", test_name);
+    ring_write(decoy_of(frame_config(0)));
+    ring_write(frame_config(0));
+    ring_reset();
+    run_frame(0);
+
+    // a configuration received during a frame survives ring_rst_n
+    $display("[%s] ring_rst_n after a configuration arrived during a frame", test_name);
+    prepare(1);
+    queue_features(1);
+    start_queue.push_back(1);
+    fork
+      wait_frames(frames_total + 1, "1");
+      begin
+        wait_starts(starts_total + 1, "frame 1");
+        ring_write(frame_config(2), 1'b0);
+        ring_tick(HANDSHAKE_RING_CYCLES);
+        ring_reset();
+        if (!frame_active)
+          fail("frame 1 over before ring_rst_n; the test lost its purpose");
+      end
+    join
+    memory_state = 2;
+    core_config = frame_config(2);
+    run_frame(2);
+
+    // rst_n now fetches the ring's reset configuration
+    $display("[%s] rst_n after ring_rst_n fetches the reset configuration", test_name);
+    core_reset(2);
+    wait_idle("rst_n", 1000);
+    ring_write(frame_config(3));
+    run_frame(3);
+  endtask
+
+  task automatic run_status();
+    load_case("one_layer");
+    power_on();
+
+    // counters after power-on, then dropped beats up to the limit
+    ring_write(frame_config(0));
+    check_status(frame_config(0), 0, 0);
+    $display("[%s] 300 beats without a header code", test_name);
+    for (int beat = 0; beat < 300; beat++)
+      weight_queue.push_back(next_random() & 32'h5AFF_FFFF);
+    boot_load();
+    check_status(frame_config(0), 0, 255);
+
+    // frame counter
+    for (int frame = 0; frame < frame_count; frame++)
+      run_frame(frame);
+    check_status(frame_config(0), frame_count, 255);
+
+    // rst_n clears both
+    core_reset(2);
+    wait_idle("rst_n", 1000);
+    check_status(frame_config(0), 0, 0);
+    weight_queue.push_back(32'h0000_0001);
+    weight_queue.push_back({8'hA5, 4'd12, 10'd0, 10'd0});
+    weight_queue.push_back(32'hA5A5_A5A5);
+    weight_queue.push_back(32'hA5A5_A5A5);
+    weight_queue.push_back(32'hFFFF_FFFF);
+    wait_weights("junk beats");
+    wait_idle("junk beats", 200);
+    check_status(frame_config(0), 0, 2);
+    restore(0);
+    run_frame(0);
+    check_status(frame_config(0), 1, 2);
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 32'h1;
+    tick();
+    $display("[%s] clk period %0.3f ns, ring_clk period %0.1f ns, seed %0d", test_name, period_ns, RING_PERIOD_NS, seed);
+
+    case (test_name)
+      "workload":      run_workload();
+      "one_layer":     run_one_layer();
+      "config_change": run_config_change();
+      "backpressure":  run_backpressure();
+      "conflicts":     run_conflicts();
+      "resets":        run_resets();
+      "ring_resets":   run_ring_resets();
+      "status":        run_status();
+      default:         abort($sformatf("unknown test %s", test_name));
+    endcase
+
+    tick(10);
+    finish_run();
+  end
+
+endmodule
