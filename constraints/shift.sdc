@@ -1,0 +1,12 @@
+# Scan shift mode
+
+# Both clocks shift at 25 MHz.
+set clk_period 40.0
+set ring_period 40.0
+source constraints/clocks.sdc
+
+# Hold the test controls on
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/interfaces.sdc
