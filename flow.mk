@@ -1,0 +1,96 @@
+# Physical design flow
+
+FLOW_OUTER_GOAL := $(.DEFAULT_GOAL)
+include tools/tools.mk
+
+# Kit views
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SLOW_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+MACRO_LEFS = $(foreach memory,$(MEMORIES),$(KIT_REF)/sg13g2_sram/lef/$(memory).lef)
+MACRO_SLOW_LIBS = $(foreach memory,$(MEMORIES),$(KIT_REF)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
+RC_TCL = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Design
+DESIGN_TOP = illiniza
+RTL_FILES ?= rtl/files.f
+RTL_SOURCES = $(if $(wildcard $(RTL_FILES)),$(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_FILES)))
+SDC_FILES = $(wildcard constraints/*.sdc)
+FLOW_SDC = constraints/func.sdc
+
+# Build folders
+SYNTH_DIR = build/synth
+FLOW_A = build/flow_a
+NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+FLOW_ENV = TOP=$(DESIGN_TOP) THREADS=$(THREADS) \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	SLOW_LIB=$(SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" RC_TCL=$(RC_TCL)
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-cases
+
+# Synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(FLOW_ENV) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES=$(RTL_FILES) SYNTH_SDC=$(FLOW_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+		$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep '^synth:\|FLOW-040' $(SYNTH_DIR)/synth.log
+
+# Revision A layout stages
+LAYOUT_A = $(FLOW_ENV) BUILD_DIR=$(FLOW_A) REVISION=a OUTLINE=$(FLOW_A)/outline.tcl SDC=$(FLOW_SDC)
+FLOW_COMMON = flow/open.tcl flow/settings.tcl $(SDC_FILES)
+
+floorplan: $(FLOW_A)/1_3_pdn.odb
+
+$(FLOW_A)/1_1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
+	mkdir -p $(FLOW_A)
+	$(LAYOUT_A) NETLIST=$(NETLIST) CELL_AREA=$(CELL_AREA) $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_A)/1_1_floorplan.log flow/floorplan.tcl
+
+$(FLOW_A)/1_2_pins.odb: $(FLOW_A)/1_1_floorplan.odb flow/pins.tcl $(FLOW_COMMON)
+	$(LAYOUT_A) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_A)/1_2_pins.log flow/pins.tcl
+
+$(FLOW_A)/1_3_pdn.odb: $(FLOW_A)/1_2_pins.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(LAYOUT_A) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_A)/1_3_pdn.log flow/pdn.tcl
+
+place: $(FLOW_A)/2_4_detail.odb $(FLOW_A)/placed.png
+
+$(FLOW_A)/2_1_scan.odb: $(FLOW_A)/1_3_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
+	$(LAYOUT_A) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_A)/2_1_scan.log flow/scan_swap.tcl
+
+$(FLOW_A)/2_4_detail.odb: $(FLOW_A)/2_1_scan.odb flow/place.tcl $(FLOW_COMMON)
+	$(LAYOUT_A) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_A)/2_place.log flow/place.tcl
+
+# Placed picture
+$(FLOW_A)/placed.png: $(FLOW_A)/2_4_detail.odb flow/image.tcl
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" DEF=$(FLOW_A)/2_4_detail.def IMAGE=$@ \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl
+
+# Floorplan rules on the placed layout
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --cell-lef $(CELL_LEF) \
+	$(foreach lef,$(MACRO_LEFS),--macro-lef $(lef))
+FLOORPLAN_CASES = tests/cases/floorplan
+FLOORPLAN_RULES = 'starting utilization' 'planned R0' 'needs 20.0 um' 'expected south' 'outside the window' \
+	'uses TopMetal1' 'uses TopMetal2'
+
+check-floorplan: $(FLOW_A)/2_4_detail.odb
+	$(CHECK_FLOORPLAN) --revision a --outline $(FLOW_A)/outline.tcl --counts $(SYNTH_DIR)/counts.txt \
+		--def $(FLOW_A)/2_4_detail.def
+
+# The check must pass the good case and fail the spoiled one on every rule
+check-floorplan-cases:
+	$(CHECK_FLOORPLAN) --revision a --outline $(FLOORPLAN_CASES)/outline.tcl --counts $(FLOORPLAN_CASES)/counts.txt \
+		--def $(FLOORPLAN_CASES)/good.def
+	mkdir -p build
+	$(CHECK_FLOORPLAN) --revision a --outline $(FLOORPLAN_CASES)/outline.tcl --counts $(FLOORPLAN_CASES)/bad_counts.txt \
+		--def $(FLOORPLAN_CASES)/bad.def > build/floorplan_bad_case.log; status=$$?; cat build/floorplan_bad_case.log; \
+		test $$status -eq 1 || { echo "check-floorplan-cases: the spoiled case ended with $$status, expected 1"; exit 1; }
+	for rule in $(FLOORPLAN_RULES); do \
+		grep -q "^FAIL.*$$rule" build/floorplan_bad_case.log || { echo "check-floorplan-cases: no failure on $$rule"; exit 1; }; \
+	done
+	@echo "check-floorplan-cases: the good case passes and the spoiled case fails on every rule"
+
+.DEFAULT_GOAL := $(FLOW_OUTER_GOAL)

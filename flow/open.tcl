@@ -1,0 +1,35 @@
+# Design and libraries
+
+if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
+    read_db $::env(IN_DB)
+} else {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+}
+
+read_liberty $::env(SLOW_LIB)
+foreach lib $::env(MACRO_SLOW_LIBS) {
+    read_liberty $lib
+}
+
+if {![info exists ::env(IN_DB)] || $::env(IN_DB) eq ""} {
+    read_verilog $::env(NETLIST)
+    link_design $::env(TOP)
+}
+
+read_sdc $::env(SDC)
+source $::env(RC_TCL)
+
+source flow/settings.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Save the database and its DEF
+proc save_stage {name} {
+    write_db $::env(BUILD_DIR)/$name.odb
+    write_def $::env(BUILD_DIR)/$name.def
+    puts "flow: wrote $::env(BUILD_DIR)/$name.odb and .def"
+}

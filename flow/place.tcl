@@ -1,0 +1,35 @@
+# Placement
+
+source flow/open.tcl
+
+set_routing_layers -signal $route_layers
+set_dont_touch [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]
+
+# Place globally, driven by timing
+global_placement -timing_driven -density $place_density
+save_stage 2_2_global
+
+# Buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+save_stage 2_3_repair
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement
+save_stage 2_4_detail
+
+# Report placed timing at the slow corner
+estimate_parasitics -placement
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
+report_design_area
+report_wns
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -digits 3

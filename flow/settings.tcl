@@ -1,0 +1,41 @@
+# Flow settings
+
+# Floorplan
+set util_target(a)      0.50
+set util_target(b)      0.55
+set notch_width_share   0.40
+set notch_height_share  0.45
+set macro_halo          20.0
+set lane_channel        90.0
+set lane_gap            20.0
+set small_memory_gap    60.0
+set strip_margin        20.0
+set mouth_depth         20.0
+set core_margin_x       3.84
+set core_margin_y       3.78
+set site_width          0.48
+set row_height          3.78
+
+# Pins
+set pin_layer_horizontal_edge Metal2
+set pin_layer_vertical_edge   Metal3
+set pin_pitch                 3.84
+set feature_pin_reach         150.0
+
+# Routing
+set signal_layers       Metal1-Metal5
+set route_layers        Metal2-Metal5
+
+# Placement
+set place_density       0.60
+
+# Power grid
+set metal5_width        2.0
+set metal5_pitch        52.92
+set metal5_offset       13.23
+set topmetal1_width     4.92
+set topmetal1_pitch     98.4
+set topmetal1_offset    20.0
+set macro_strap_width   2.0
+set macro_strap_pitch   16.0
+set macro_grid_halo     5.0
