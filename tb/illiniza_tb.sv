@@ -116,6 +116,8 @@ module illiniza_tb;
   logic clk_sample = 1'b0;
   logic ring_sample = 1'b0;
   bit done_now = 1'b0;
+  bit done_before = 1'b0;
+  bit done_may_fall = 1'b0;
   bit in_reset = 1'b1;
   int reset_hold = 0;
   int reset_events = 0;
@@ -148,6 +150,8 @@ module illiniza_tb;
   longint first_weight_after_release = -1;
 
   // ring state
+  logic [31:0] ring_model = '0;
+  logic [31:0] ring_known = '0;
   logic [15:0] ring_held = RING_RESET_CONFIG;
   logic [15:0] core_config = RING_RESET_CONFIG;
   bit readback_due = 1'b0;
@@ -248,9 +252,21 @@ module illiniza_tb;
     sample_tick++;
   end
 
+  // Model the ring shift register; status bits and the state after ring_rst_n count as unknown.
   always @(posedge ring_sample) begin
     if (ring_edge_count >= 1 && ring_rst_n === 1'b0 && ring_out !== 1'b0)
       fail("ring_out not low while ring_rst_n is low");
+    if (ring_rst_n === 1'b1 && ring_known[0] && ring_out !== ring_model[0])
+      fail($sformatf("ring_out %b, expected bit 0 of the ring register %b", ring_out, ring_model[0]));
+
+    if (ring_rst_n !== 1'b1) begin
+      ring_known = '0;
+    end else if (ring_shift) begin
+      ring_model = {ring_in, ring_model[31:1]};
+      ring_known = {1'b1, ring_known[31:1]};
+    end else if (ring_update) begin
+      ring_known[31:16] = '0;
+    end
   end
 
   task automatic drive_ports();
@@ -338,6 +354,7 @@ module illiniza_tb;
       frames_finished = 0;
       frames_idle = 0;
       hold_previous = 1'b0;
+      done_before = 1'b0;
       return;
     end
     if (in_reset) begin
@@ -371,6 +388,10 @@ module illiniza_tb;
     held_data = result_data;
 
     // idle engine
+    if (done_before && done !== 1'b1 && !done_may_fall)
+      fail("frame_done fell with no frame_start or header beat taken");
+    done_before = done === 1'b1;
+    done_may_fall = start_xfer || (weight_xfer && !record_open && weight_data[31:24] == 8'hA5);
     if (done === 1'b1) begin
       if (frame_active)
         fail($sformatf("frame_done high with %0d of %0d result words of the frame still due", WORDS - result_count, WORDS));
@@ -649,7 +670,7 @@ module illiniza_tb;
   endtask
 
   // Shift 32 bits in, bit 0 first, reading ring_out before each shift, then pulse ring_update if asked.
-  task automatic ring_transfer(logic [31:0] word, bit update, output logic [31:0] seen);
+  task automatic ring_transfer(logic [31:0] word, bit update, output logic [31:0] seen, input bit update_in_shift = 1'b0);
     bit check = readback_due;
     int late_reset_events;
     bit late_in_reset;
@@ -657,7 +678,7 @@ module illiniza_tb;
     int late_dropped;
     int idle_at_early;
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      ring_step_quiet(1'b1, word[bit_index], 1'b0, 1'b1);
+      ring_step_quiet(1'b1, word[bit_index], update_in_shift, 1'b1);
       seen[bit_index] = ring_out;
       if (bit_index == 32 - STATUS_AGE_RING_CYCLES - 4) begin
         take_snapshot(early_reset_events, early_in_reset, early_frames, early_dropped);
@@ -836,6 +857,7 @@ module illiniza_tb;
   task automatic run_config_change();
     bit decoy_first;
     int target;
+    logic [31:0] seen;
     load_case("config_change");
     if (frame_count < 4)
       abort("config_change needs four frames");
@@ -873,7 +895,12 @@ module illiniza_tb;
     $display("[%s] frames 0 to 3 checked, configurations %h %h %h %h", test_name, frame_config(0), frame_config(1),
              frame_config(2), frame_config(3));
 
-    // replace the decoy between frames
+    // replace the decoy between frames, then shift a decoy with ring_update held high
+    restore(0);
+    ring_write(frame_config(0));
+    $display("[%s] ring_update held high while shifting a decoy", test_name);
+    ring_transfer({16'h0000, decoy_of(frame_config(0))}, 1'b0, seen, 1'b1);
+    ring_tick(HANDSHAKE_RING_CYCLES);
     run_frame(0);
   endtask
 
