@@ -59,12 +59,10 @@ set_input_delay {*}$ring_edge -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_edge -max $ring_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[7]}]
 
-# scan_en and test_mode reach registers of both clocks.
+# scan_en and test_mode are held by case analysis in each sign-off mode, so their delay counts from clk alone.
 set test_in [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_edge -max $core_scan_budget $test_in
 set_input_delay {*}$core_edge -min 0.0 $test_in
-set_input_delay {*}$ring_edge -max $ring_scan_budget -add_delay $test_in
-set_input_delay {*}$ring_edge -min 0.0 -add_delay $test_in
 
 # Core reset
 # rst_n is asynchronous to clk. Its path to the synchronizer, and in test mode past it, is bounded to one clk period and has no hold check.
