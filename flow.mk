@@ -18,7 +18,7 @@ DESIGN_TOP = illiniza
 RTL_FILES ?= rtl/files.f
 RTL_SOURCES = $(if $(wildcard $(RTL_FILES)),$(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_FILES)))
 SDC_FILES = $(wildcard constraints/*.sdc)
-FLOW_SDC = constraints/func.sdc
+FLOW_SDC = constraints/flow.sdc
 
 # Build folders
 SYNTH_DIR = build/synth

@@ -73,15 +73,19 @@ set south_pins [concat test_mode scan_en [bus scan_in 8] [bus scan_out 8] \
     result_ready result_valid [bus result_data 32]]
 set window_left [expr {$small_east + $macro_halo}]
 set window_right [expr {$south_west - $macro_halo}]
-set span [expr {([llength $south_pins] - 1) * $pin_pitch}]
-if {$span > $window_right - $window_left} {
-    error "pins: [llength $south_pins] south pins need $span um, the window has [expr {$window_right - $window_left}]"
+set gaps [expr {[llength $south_pins] - 1}]
+set south_pitch [expr {min($pin_pitch, floor(($window_right - $window_left) / $gaps / 0.48) * 0.48)}]
+if {$south_pitch < 0.96} {
+    error "pins: [llength $south_pins] south pins do not fit between $window_left and $window_right um"
 }
+set span [expr {$gaps * $south_pitch}]
 set x [expr {round(($window_left + $window_right - $span) / 2.0 / 0.48) * 0.48}]
 foreach name $south_pins {
     edge_pin $name south $x
-    set x [expr {$x + $pin_pitch}]
+    set x [expr {$x + $south_pitch}]
 }
+puts [format "pins: %d south pins at a pitch of %.2f um from x = %.2f um" [llength $south_pins] $south_pitch \
+    [expr {$x - $south_pitch - $span}]]
 
 # Ring on the west edge below the west stack, in a fixed order
 set y [expr {floor(($west_bottom - $macro_halo - 40.0) / 0.42) * 0.42}]

@@ -25,11 +25,12 @@ save_stage 2_4_detail
 estimate_parasitics -placement
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/place_setup.rpt
-report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/place_hold.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end > $reports/place_endpoints.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/place_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 3 > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
 report_design_area
 report_wns
 report_tns
 report_worst_slack -min
-report_checks -path_delay max -digits 3
+report_checks -path_delay max -sort_by_slack -group_path_count 1 -digits 3
