@@ -12,3 +12,4 @@ source constraints/interfaces.sdc
 # They reach registers of both clocks, so each path gets one clk period rather than a
 # relation between the two clocks.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+source constraints/crossings.sdc
