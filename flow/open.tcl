@@ -20,7 +20,9 @@ if {![info exists ::env(IN_DB)] || $::env(IN_DB) eq ""} {
     link_design $::env(TOP)
 }
 
-read_sdc $::env(SDC)
+if {![info exists skip_constraints]} {
+    read_sdc $::env(SDC)
+}
 source $::env(RC_TCL)
 
 source flow/settings.tcl

@@ -1,5 +1,7 @@
 # Scan flip-flop swap
 
+# Read no constraints, since the swap replaces the instances that they name
+set skip_constraints 1
 source flow/open.tcl
 
 # Plain flip-flops and their scan versions
