@@ -48,7 +48,8 @@ module illiniza #(
   logic        status_request;
   logic        status_acknowledge;
   logic [15:0] status_data;
-  logic        frame_busy;
+  logic        frame_running;
+  logic        frame_running_next;
   logic        two_layers;
   logic [3:0]  shift0;
   logic [3:0]  shift1;
@@ -79,7 +80,7 @@ module illiniza #(
     .config_data        (config_data),
     .config_acknowledge (config_acknowledge),
     .config_wanted      (config_wanted),
-    .frame_running      (frame_busy),
+    .frame_running      (frame_running),
     .two_layers         (two_layers),
     .shift0             (shift0),
     .shift1             (shift1),
@@ -98,13 +99,15 @@ module illiniza #(
   logic        record_open;
   logic        header_arriving;
 
+  // The loader's ready register follows the next cycle's phase, so weight_ready
+  // falls and rises in the same cycles as frame_done
   weight_loader u_weight_loader (
     .clk           (clk),
     .rst_n         (rst_sync_n),
     .weight_valid  (weight_valid),
     .weight_data   (weight_data),
     .weight_ready  (weight_ready),
-    .frame_running (frame_busy),
+    .frame_running (frame_running_next),
     .write_valid   (write_valid),
     .write_target  (write_target),
     .write_address (write_address),
@@ -136,31 +139,32 @@ module illiniza #(
   logic       first_word;
 
   sequencer #(.VLEN(VLEN)) u_sequencer (
-    .clk              (clk),
-    .rst_sync_n       (rst_sync_n),
-    .frame_start      (frame_start),
-    .frame_done       (frame_done),
-    .frame_taken      (frame_taken),
-    .frame_busy       (frame_busy),
-    .config_valid     (config_valid),
-    .two_layers       (two_layers),
-    .record_open      (record_open),
-    .header_arriving  (header_arriving),
-    .features_pending (features_pending),
-    .reload_start     (reload_start),
-    .reload_layer     (reload_layer),
-    .reload_last      (reload_last),
-    .hidden_valid     (hidden_valid),
-    .hidden_address   (hidden_address),
-    .copy_shadow      (copy_shadow),
-    .results_done     (results_done),
-    .read_request     (read_request),
-    .read_layer       (read_layer),
-    .read_address     (read_address),
-    .unit_request     (unit_request),
-    .unit_address     (unit_address),
-    .first_word       (first_word),
-    .frame_count      (frame_count)
+    .clk                (clk),
+    .rst_sync_n         (rst_sync_n),
+    .frame_start        (frame_start),
+    .frame_done         (frame_done),
+    .frame_taken        (frame_taken),
+    .frame_running      (frame_running),
+    .frame_running_next (frame_running_next),
+    .config_valid       (config_valid),
+    .two_layers         (two_layers),
+    .record_open        (record_open),
+    .header_arriving    (header_arriving),
+    .features_pending   (features_pending),
+    .reload_start       (reload_start),
+    .reload_layer       (reload_layer),
+    .reload_last        (reload_last),
+    .hidden_valid       (hidden_valid),
+    .hidden_address     (hidden_address),
+    .copy_shadow        (copy_shadow),
+    .results_done       (results_done),
+    .read_request       (read_request),
+    .read_layer         (read_layer),
+    .read_address       (read_address),
+    .unit_request       (unit_request),
+    .unit_address       (unit_address),
+    .first_word         (first_word),
+    .frame_count        (frame_count)
   );
 
   // Feature input
@@ -363,7 +367,7 @@ module illiniza #(
   // Check that the loader writes only between frames and a frame ends with no save waiting
   always_ff @(posedge clk) begin
     if (rst_sync_n) begin
-      assert (!(write_valid && frame_busy));
+      assert (!(write_valid && frame_running));
       assert (!(results_done && save_pending));
     end
   end

@@ -8,7 +8,8 @@ module sequencer #(
   input  logic       frame_start,
   output logic       frame_done,
   output logic       frame_taken,
-  output logic       frame_busy,
+  output logic       frame_running,
+  output logic       frame_running_next,
   input  logic       config_valid,
   input  logic       two_layers,
   input  logic       record_open,
@@ -52,7 +53,8 @@ module sequencer #(
   logic       copy_done;
 
   assign frame_taken = frame_start & frame_done;
-  assign frame_busy = (phase != IDLE) | frame_taken;
+  assign frame_running = phase != IDLE;
+  assign frame_running_next = phase_next != IDLE;
   assign read_request = phase == PASS;
   assign read_layer = layer;
   assign read_address = 9'(unit * K) + 9'(word);
