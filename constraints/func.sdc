@@ -8,5 +8,7 @@ source constraints/clocks.sdc
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+source constraints/boundary.sdc
 source constraints/interfaces.sdc
+source constraints/test.sdc
 source constraints/crossings.sdc

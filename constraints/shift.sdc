@@ -9,5 +9,8 @@ source constraints/clocks.sdc
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The functional ports keep their budgets on the slower clocks.
+source constraints/boundary.sdc
 source constraints/interfaces.sdc
+source constraints/test.sdc
 source constraints/crossings.sdc

@@ -1,0 +1,15 @@
+# Port drive, load and reference clocks
+
+# Neighbour drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.02 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# Core reset
+# rst_n is asynchronous to clk. Its paths to the synchronizer, and in test mode past it, are bounded to
+# one clk period and have no hold check.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
