@@ -4,14 +4,17 @@ FLOW_OUTER_GOAL := $(.DEFAULT_GOAL)
 include tools/tools.mk
 
 # Kit views
-KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TECH_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-SLOW_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# These are the kit's views as the sign-off command reads them for IHP SG13G2.
+KIT_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF = $(KIT_VIEWS)/lef/sg13g2_tech.lef
+CELL_LEF = $(KIT_VIEWS)/lef/sg13g2_stdcell.lef
+SLOW_LIB = $(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-MACRO_LEFS = $(foreach memory,$(MEMORIES),$(KIT_REF)/sg13g2_sram/lef/$(memory).lef)
-MACRO_SLOW_LIBS = $(foreach memory,$(MEMORIES),$(KIT_REF)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
-RC_TCL = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+MACRO_LEFS = $(foreach memory,$(MEMORIES),$(KIT_VIEWS)/lef/$(memory).lef)
+# The memories' Liberty comes from the kit itself. The flow's copy gives A_DOUT a capacitance limit of
+# 6.4e-14 pF in place of 0.064 pF, and the sign-off command reads the corrected values.
+MACRO_SLOW_LIBS = $(foreach memory,$(MEMORIES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
+RC_TCL = $(KIT_VIEWS)/setRC.tcl
 
 # Design
 DESIGN_TOP = illiniza
@@ -34,7 +37,7 @@ FLOW_ENV = TOP=$(DESIGN_TOP) THREADS=$(THREADS) \
 # Synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl
+$(NETLIST): $(RTL_FILES) $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow.mk
 	mkdir -p $(SYNTH_DIR)
 	$(FLOW_ENV) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES=$(RTL_FILES) SYNTH_SDC=$(FLOW_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 		$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -42,7 +45,7 @@ $(NETLIST): $(RTL_FILES) $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl
 
 # Revision A layout stages
 LAYOUT_A = $(FLOW_ENV) BUILD_DIR=$(FLOW_A) REVISION=a OUTLINE=$(FLOW_A)/outline.tcl SDC=$(FLOW_SDC)
-FLOW_COMMON = flow/open.tcl flow/settings.tcl $(SDC_FILES)
+FLOW_COMMON = flow/open.tcl flow/settings.tcl $(SDC_FILES) flow.mk tools/tools.mk
 
 floorplan: $(FLOW_A)/1_3_pdn.odb
 
