@@ -77,7 +77,9 @@ module config_receiver (
     end
   end
 
-  // Apply only between frames
+  // Apply only between frames. frame_running must be low in the cycle that
+  // takes frame_start, so a configuration applied there is the one the frame
+  // runs with.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       two_layers <= 1'b1;

@@ -42,8 +42,9 @@ module weight_loader (
     endcase
   endfunction
 
-  // Accept beats only between frames. The register is preset in reset and
-  // gated by the reset itself, so weight_ready rises with rst_n's second
+  // Accept beats only between frames. Because weight_ready is registered,
+  // frame_running must give the frame state of the next cycle. The register is
+  // preset and gated by the reset, so weight_ready rises with the second
   // synchronizer edge and not one edge later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
