@@ -1,0 +1,215 @@
+Floorplan
+=========
+
+The block is an L. Its bounding box is W x H, and a notch of 0.4 W x 0.45 H is cut from the north-east
+corner for the analysis filterbank. The die is a true rectilinear polygon of six vertices, so the two notch
+edges are block edges that carry pins, and no placement or routing blockage stands in for the notch. The
+core is the die less one row (3.78 um) at the south and north and eight sites (3.84 um) at the west and east,
+so that rails and straps end inside the die. Rows and sites count from the die's origin, which every
+revision shares.
+
+Eight weight memories fill the two arms. Lanes 0 and 1 are stacked in the south arm under the notch, flush
+with the east core edge, and lanes 2 and 3 in the west arm, their west edges s + 20 um from the west core
+edge. In each lane the lower memory (layer 0) is mirrored (MX) and the upper one (layer 1) is not, so both
+face a channel of at least 90 um between them that holds the read-capture registers, the write registers and
+the hold buffers. Back-to-back memories of different lanes are 20 um apart, and every memory has a halo of
+20 um in which the rows are cut. The hidden and unit-state memories sit in the south-west of the corner
+square, the hidden memory flush with the south core edge, both mirrored so that their pins face up, in the
+same column as the west stack.
+
+The logic gathers at the inside corner, where the lane 0 and 1 channels open to the west and the lane 2 and 3
+channels to the east. A soft placement blockage 40 um wide covers the full height of each channel mouth that faces
+the core.
+
+Sizing
+------
+
+``flow/floorplan.tcl`` sizes revision A from the synthesized netlist it reads, so a new synthesis moves the
+outline without an edit. It measures the cells by their LEF sizes, which come to 0.05 % more than the Liberty
+area that synthesis reports and the floorplan check uses. It writes the result to ``build/flow_a/outline.tcl``, which revision B, the pin
+stage and the floorplan check read. The figures below come from the first synthesis of the complete RTL
+(``runs/a1_first_placement.rst``).
+
+The stack height comes first. A channel of 90 um and a gap of 20 um are rounded up to whole rows, so the
+memories of a stack sit 283.50 um and 211.68 um apart and a stack of four is 970.02 um tall, or 1,010.02 um
+with its halos. The west arm is 0.45 H tall, so the stack alone would need H of at least 2,244.5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value
+   * - Cell area A\ :sub:`c`
+     - synthesized netlist
+     - 490,169 um²
+   * - Memory area A\ :sub:`m`
+     - eight 784.48 x 191.34, one 784.48 x 118.78, one 784.48 x 64.36
+     - 1,344,489 um²
+   * - L core needed
+     - (A\ :sub:`c` + A\ :sub:`m`) / 0.50
+     - 3,669,316 um²
+   * - Box of a square L
+     - L core / (1 - 0.4 x 0.45), side 2,115.4 um
+     - 4,474,775 um²
+   * - W for H = 2,244.5 um
+     - box / H
+     - 1,993.7 um
+   * - Least W
+     - (784.48 + 20 + 2 x 3.84) / 0.4
+     - 2,030.4 um
+
+At 0.49 mm² the cells are well under the planned 0.7 mm², and the stack's height would make the box too
+narrow to hold a memory under the notch. The box therefore stays square, and the lowest west-arm memory drops
+below the corner line: it starts 34 um below the core corner line, and the stack ends a halo below the north
+core edge. At 0.7 mm² the same script gives H = 2,252.88 um from the stack and W = 2,229.60 um.
+
+The core side is rounded up to whole rows and sites, and the notch to whole rows and the nearest site:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - W x H (die)
+     - 2,123.52 x 2,124.36 um
+   * - Notch (die)
+     - 849.60 x 956.34 um, inside corner at (1,273.92, 1,168.02)
+   * - Core of revision A
+     - 2,115.84 x 2,116.80 um less the notch, 3,666,304 um²
+   * - Starting utilization of A
+     - 1,834,658 / 3,666,304 = 50.04 %
+
+Revision B moves the west edge in by a full-height strip s, chosen so that the same netlist fills 55 % of
+the core:
+
+   s = (core\ :sub:`A` - (A\ :sub:`c` + A\ :sub:`m`) / 0.55) / core height
+   = (3,666,304 - 3,335,742) / 2,116.80 = 156.2 um,
+
+rounded to the nearest site, 156.00 um. Revision B's core is then 3,336,083 um² and its starting utilization
+54.99 %. The west stack and the small memories start at x = 3.84 + 176.16 = 180.00 um, which is s + 20 um
+from B's west core edge rounded up to a site, so every memory keeps its place in B and A's strip holds only
+standard cells.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower-left corner (um)
+   * - u_lane0.u_weights_layer0.u_macro
+     - MX
+     - (1,334.88, 173.88)
+   * - u_lane0.u_weights_layer1.u_macro
+     - R0
+     - (1,334.88, 457.38)
+   * - u_lane1.u_weights_layer0.u_macro
+     - MX
+     - (1,334.88, 669.06)
+   * - u_lane1.u_weights_layer1.u_macro
+     - R0
+     - (1,334.88, 952.56)
+   * - u_lane2.u_weights_layer0.u_macro
+     - MX
+     - (180.00, 1,130.22)
+   * - u_lane2.u_weights_layer1.u_macro
+     - R0
+     - (180.00, 1,413.72)
+   * - u_lane3.u_weights_layer0.u_macro
+     - MX
+     - (180.00, 1,625.40)
+   * - u_lane3.u_weights_layer1.u_macro
+     - R0
+     - (180.00, 1,908.90)
+   * - u_hidden_memory.u_macro
+     - MX
+     - (180.00, 3.78)
+   * - u_state_unit.u_unit_memory.u_macro
+     - MX
+     - (180.00, 128.52)
+
+The script finds each memory by its master and a name pattern, so the separator that synthesis puts into
+flattened names does not matter. The south stack ends 0.32 um short of the east core edge, the remainder of
+a site.
+
+Pins
+----
+
+Signal pins are 0.2 um wide and lie just inside the die edge, on Metal2 on horizontal edges and on Metal3 on
+vertical ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Place
+   * - Notch, south-facing part
+     - feature_valid, feature_ready, feature_data[15:0]
+     - from 10.08 um east of the inside corner, pitch 3.84 um
+   * - Notch, west-facing part
+     - feature_data[31:16]
+     - from 10.08 um north of the inside corner, pitch 3.78 um
+   * - South
+     - test_mode, scan_en, scan_in, scan_out, weight_*, clk, rst_n, frame_start, frame_done, result_*
+     - in that order, centred between the halos of the small memories and of the south stack
+   * - West
+     - ring_clk, ring_rst_n, ring_shift, ring_update, ring_in, ring_out
+     - in that order downwards, from 40 um below the west stack's halo, pitch 3.78 um
+
+The south window is 331.8 um wide, so its 90 pins take a pitch of 3.36 um (seven tracks) in place of the
+3.84 um that a wider box would allow. All south pins lie east of x = 1,000 um, far east of s + 20 um, so
+revision B keeps each of them where it is, and the ring pins keep their order on B's west edge.
+
+Power grid
+----------
+
+VDD and VSS run on Metal1 rails along the rows, on horizontal Metal5 straps (2 um wide, a pair every
+52.92 um) and on vertical TopMetal1 straps (4.92 um wide, a pair every 98.4 um), which are the block's supply
+pins. TopMetal2 is left to the chip. The Metal5 straps sit at row centres, between the rails, so the rails'
+via stacks to TopMetal1 pass beside them. Each memory gets its own Metal5 straps over its outline: two or
+more VDD straps across each of its Metal4 bands VDD! and VDDARRAY!, placed from the memory's origin and
+orientation, and VSS straps between them over the full-height VSS! bands. The 64x64 memory's bands are 39 and
+19 um tall, which no core-wide pitch could cross. Global connections join VDD! and VDDARRAY! to VDD and VSS!
+to VSS. The stage ends with a connectivity check of both nets.
+
+Running it
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+     - Output in build/
+   * - ``make synth``
+     - synthesis at the slow corner
+     - ``synth/illiniza.v``, ``synth/counts.txt``
+   * - ``make floorplan``
+     - outline, memories, pins, power grid
+     - ``flow_a/1_1_floorplan``, ``1_2_pins``, ``1_3_pdn`` (.odb and .def)
+   * - ``make place``
+     - scan swap, global placement, repair, detailed placement, picture
+     - ``flow_a/2_1_scan`` to ``2_4_detail``, ``flow_a/reports``, ``flow_a/placed.png``
+   * - ``make check-floorplan``
+     - floorplan rules on the placed layout
+     - report on the terminal
+   * - ``make check-floorplan-cases``
+     - the check on its good case and its spoiled case
+     - ``floorplan_bad_case.log``
+
+Each stage reads the previous stage's database, so make reruns only the stages after a changed script or
+setting. Settings live in ``flow/settings.tcl``, by stage. The scan swap turns every flip-flop into its scan
+version, with its scan enable on scan_en and its scan input on its own output until the chains are stitched,
+so that placement and its timing see the final cells and loads.
+
+``make check-floorplan`` holds the placed DEF to these rules and fails on any miss: starting utilization over
+the L core within one point of 50 % (A) or 55 % (B), from the synthesized cell area; ten memories, each in
+its planned orientation, on the row grid, with a halo of 20 um that no row or cell enters; the stacks and
+small memories where this page puts them; every pin on its edge and south pins inside their window; signal
+wiring on Metal1 to Metal5, supply pins on TopMetal1 and nothing on TopMetal2. The spoiled case in
+``tests/cases/floorplan`` breaks each rule once, and ``make check-floorplan-cases`` requires every one of
+those failures.
