@@ -18,3 +18,12 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - DRC
      - Area
      - Record
+   * - A1, revision A at 1d6dabc
+     - detailed placement, ideal clocks
+     - +0.735
+     - 0
+     - not run
+     - not run
+     - not run
+     - 613,127
+     - ``a1_first_placement.rst``
