@@ -24,7 +24,7 @@ module illiniza_tb;
 
   // ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic feature_valid = 1'b0;
   wire feature_ready;
   logic [31:0] feature_data = '0;
@@ -234,6 +234,9 @@ module illiniza_tb;
       #(RING_PERIOD_NS / 2.0) ring_clk = 1'b0;
     end
   end
+
+  // Assert rst_n before the first clk edge with a real falling edge, so asynchronous clears act at once.
+  initial #0.5 rst_n = 1'b0;
 
   initial begin : watchdog
     repeat (WATCHDOG_EDGES) @(posedge clk);
