@@ -23,7 +23,6 @@ set pin_pitch                 3.84
 set feature_pin_reach         150.0
 
 # Routing
-set signal_layers       Metal1-Metal5
 set route_layers        Metal2-Metal5
 
 # Placement
