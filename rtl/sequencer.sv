@@ -77,7 +77,7 @@ module sequencer #(
         end
       end
       LOAD: begin
-        if (!features_pending && reload_complete) begin
+        if (!features_pending) begin
           phase_next = PASS;
         end
       end
@@ -202,6 +202,15 @@ module sequencer #(
   always_ff @(posedge clk) begin
     if (rst_sync_n && phase == BOUNDARY) begin
       assert (boundary_cycles < 5'd23);
+    end
+  end
+
+  // Check that layer 0's reload has finished when the features are in. The VLEN/4
+  // feature words take longer than the VLEN/8 reload reads, so the first pass
+  // does not wait for the reload.
+  always_ff @(posedge clk) begin
+    if (rst_sync_n && phase == LOAD && !features_pending) begin
+      assert (reload_finished);
     end
   end
 

@@ -24,7 +24,7 @@ The figures come from the synthesis script's own cell count (build/synth/counts.
      - 132
 
 At VLEN 128 the scan swap, the port buffers and placement repair bring the placed count to 33,055 standard cells (run A1, ``a1_first_placement.rst``), which is the planned size of about 33,000.
-VLEN 96 would land about 3,400 cells lower and would cost step cycles with the square of the size for no gain in fit, so VLEN stays at 128 as planned.
+VLEN 96 would land about 3,400 cells further from the planned size, and the full size already meets the step budget (1,057 of 1,080 cycles in the testbench's workload run), so VLEN stays at 128 as planned.
 
 The VLEN 96 netlist was made with the synthesis script with ``-parameter VLEN=96`` added to its read of the RTL.
 It was not placed.

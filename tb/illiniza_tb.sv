@@ -732,6 +732,28 @@ module illiniza_tb;
     end
   endtask
 
+  // Update with the target shifted up one bit, shift once and update again while the first transfer is under way.
+  // Bit 15 of the second write is bit 0 of the frames count, so this needs an even count and bit 8 of the target clear.
+  task automatic ring_quick_rewrite(logic [15:0] config_word);
+    logic [31:0] seen;
+    if (config_word[8] || frames_finished % 2 != 0) begin
+      $display("[%s] configuration %h or frame count %0d does not allow a quick rewrite; writing it once", test_name,
+               config_word, frames_finished);
+      ring_write(config_word);
+      return;
+    end
+    $display("[%s] ring updates %h then %h one shift later", test_name, {config_word[14:0], 1'b0}, config_word);
+    ring_transfer({16'h0000, config_word[14:0], 1'b0}, 1'b1, seen);
+    ring_step_quiet(1'b1, 1'b0, 1'b0, 1'b1);
+    ring_step_quiet(1'b0, 1'b0, 1'b1, 1'b1);
+    ring_step_quiet(1'b0, 1'b0, 1'b0, 1'b1);
+    ring_held = config_word;
+    readback_config = config_word;
+    ring_tick(2 * HANDSHAKE_RING_CYCLES);
+    tick(3);
+    core_config = config_word;
+  endtask
+
   task automatic read_status(logic [15:0] config_word, output int frames, output int dropped);
     logic [31:0] seen;
     ring_transfer({16'h0000, config_word}, 1'b1, seen);
@@ -867,8 +889,8 @@ module illiniza_tb;
     power_on();
     boot_load();
 
-    // update between frames
-    ring_write(frame_config(0));
+    // two updates between frames, the second while the first transfer is under way
+    ring_quick_rewrite(frame_config(0));
 
     // Frames 0 to 2 back to back, each configuration written while the frame before runs.
     decoy_first = frame_config(0)[0];
