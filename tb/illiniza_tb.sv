@@ -323,26 +323,26 @@ module illiniza_tb;
 
   task automatic sample_ports();
     logic done;
-    logic feature_go;
-    logic weight_go;
-    logic result_go;
-    bit feature_xfer;
-    bit weight_xfer;
-    bit result_xfer;
-    bit start_xfer;
+    logic feature_open;
+    logic weight_open;
+    logic result_offered;
+    bit feature_transfer;
+    bit weight_transfer;
+    bit result_transfer;
+    bit start_taken;
     int expected_index;
 
     done = frame_done;
-    feature_go = feature_ready;
-    weight_go = weight_ready;
-    result_go = result_valid;
+    feature_open = feature_ready;
+    weight_open = weight_ready;
+    result_offered = result_valid;
     done_now = done === 1'b1;
 
     // core reset: nothing may be accepted
     if (rst_n !== 1'b1) begin
-      if (edge_count >= 4 && {feature_go, weight_go, result_go, done} !== 4'b0000)
+      if (edge_count >= 4 && {feature_open, weight_open, result_offered, done} !== 4'b0000)
         fail($sformatf("not idle while rst_n is low: feature_ready %b weight_ready %b result_valid %b frame_done %b",
-                       feature_go, weight_go, result_go, done));
+                       feature_open, weight_open, result_offered, done));
       if (!in_reset)
         reset_events++;
       in_reset = 1'b1;
@@ -366,48 +366,48 @@ module illiniza_tb;
       first_weight_after_release = -1;
     end
     if (reset_hold > 0) begin
-      if ({feature_go, weight_go, result_go, done} !== 4'b0000)
+      if ({feature_open, weight_open, result_offered, done} !== 4'b0000)
         fail($sformatf("not idle %0d edges after rst_n rose: feature_ready %b weight_ready %b result_valid %b frame_done %b",
-                       RESET_QUIET_EDGES + 1 - reset_hold, feature_go, weight_go, result_go, done));
+                       RESET_QUIET_EDGES + 1 - reset_hold, feature_open, weight_open, result_offered, done));
       reset_hold--;
     end
-    if ($isunknown({feature_go, weight_go, result_go, done}))
+    if ($isunknown({feature_open, weight_open, result_offered, done}))
       fail($sformatf("unknown handshake output: feature_ready %b weight_ready %b result_valid %b frame_done %b",
-                     feature_go, weight_go, result_go, done));
+                     feature_open, weight_open, result_offered, done));
 
-    feature_xfer = feature_valid && feature_go === 1'b1;
-    weight_xfer = weight_valid && weight_go === 1'b1;
-    result_xfer = result_go === 1'b1 && result_ready;
-    start_xfer = frame_start && done === 1'b1;
+    feature_transfer = feature_valid && feature_open === 1'b1;
+    weight_transfer = weight_valid && weight_open === 1'b1;
+    result_transfer = result_offered === 1'b1 && result_ready;
+    start_taken = frame_start && done === 1'b1;
 
     // held result word
     if (hold_previous) begin
-      if (result_go !== 1'b1)
+      if (result_offered !== 1'b1)
         fail("result_valid withdrawn before the word was taken");
       else if (result_data !== held_data)
         fail($sformatf("result_data changed from %h to %h while result_ready was low", held_data, result_data));
     end
-    hold_previous = result_go === 1'b1 && !result_ready;
+    hold_previous = result_offered === 1'b1 && !result_ready;
     held_data = result_data;
 
     // idle engine
     if (done_before && done !== 1'b1 && !done_may_fall)
       fail("frame_done fell with no frame_start or header beat taken");
     done_before = done === 1'b1;
-    done_may_fall = start_xfer || (weight_xfer && !record_open && weight_data[31:24] == 8'hA5);
+    done_may_fall = start_taken || (weight_transfer && !record_open && weight_data[31:24] == 8'hA5);
     if (done === 1'b1) begin
       if (frame_active)
         fail($sformatf("frame_done high with %0d of %0d result words of the frame still due", WORDS - result_count, WORDS));
       if (record_open)
         fail($sformatf("frame_done high while a weight record is open (%0d beats left)", record_beats_left));
-      if (weight_go !== 1'b1)
+      if (weight_open !== 1'b1)
         fail("weight_ready low while frame_done is high");
     end
 
     // feature words
-    if (feature_go === 1'b1 && !(frame_active && feature_count < WORDS))
+    if (feature_open === 1'b1 && !(frame_active && feature_count < WORDS))
       fail($sformatf("feature_ready high with no feature word due (frame running %b, %0d words taken)", frame_active, feature_count));
-    if (feature_xfer) begin
+    if (feature_transfer) begin
       features_total++;
       feature_count++;
       if (feature_count == WORDS)
@@ -415,9 +415,9 @@ module illiniza_tb;
     end
 
     // weight beats, through a model of the loader's record parser
-    if (weight_go === 1'b1 && frame_active)
+    if (weight_open === 1'b1 && frame_active)
       fail("weight_ready high while a frame runs");
-    if (weight_xfer) begin
+    if (weight_transfer) begin
       weights_total++;
       weight_taken = 1'b1;
       if (first_weight_after_release < 0)
@@ -435,15 +435,15 @@ module illiniza_tb;
         dropped_count++;
       end
     end
-    if (feature_xfer)
+    if (feature_transfer)
       feature_taken = 1'b1;
 
     // result words
     if (frame_active && !result_ready)
       ready_was_low = 1'b1;
-    if (result_go === 1'b1 && !(frame_active && result_count < WORDS)) begin
+    if (result_offered === 1'b1 && !(frame_active && result_count < WORDS)) begin
       fail($sformatf("result_valid high with no result word due (frame running %b, %0d words taken)", frame_active, result_count));
-    end else if (result_xfer) begin
+    end else if (result_transfer) begin
       expected_index = frame_index * WORDS + result_count;
       if (feature_count != WORDS)
         fail($sformatf("result word %0d before the frame's last feature word", result_count));
@@ -471,7 +471,7 @@ module illiniza_tb;
     end
 
     // frame start
-    if (start_xfer) begin
+    if (start_taken) begin
       starts_total++;
       last_start_edge = edge_count;
       if (start_queue.size() == 0) begin
