@@ -64,8 +64,17 @@ place: $(FLOW_A)/2_4_detail.odb $(FLOW_A)/placed.png
 $(FLOW_A)/2_1_scan.odb: $(FLOW_A)/1_3_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
 	$(LAYOUT_A) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_A)/2_1_scan.log flow/scan_swap.tcl
 
-$(FLOW_A)/2_4_detail.odb: $(FLOW_A)/2_1_scan.odb flow/place.tcl $(FLOW_COMMON)
-	$(LAYOUT_A) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_A)/2_place.log flow/place.tcl
+$(FLOW_A)/2_2_global.odb: $(FLOW_A)/2_1_scan.odb flow/global_place.tcl $(FLOW_COMMON)
+	$(LAYOUT_A) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_A)/2_2_global.log flow/global_place.tcl
+
+# Stitched netlist and chain list for the scan shift simulation
+$(FLOW_A)/2_3_stitch.odb: $(FLOW_A)/2_2_global.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(LAYOUT_A) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_A)/2_3_stitch.log flow/scan_stitch.tcl
+
+$(FLOW_A)/scan.v $(FLOW_A)/scan_chains.txt: $(FLOW_A)/2_3_stitch.odb
+
+$(FLOW_A)/2_4_detail.odb: $(FLOW_A)/2_3_stitch.odb flow/place.tcl $(FLOW_COMMON)
+	$(LAYOUT_A) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_A)/2_4_place.log flow/place.tcl
 
 # Placed picture
 $(FLOW_A)/placed.png: $(FLOW_A)/2_4_detail.odb flow/image.tcl
