@@ -1,0 +1,68 @@
+# Layout-side checks
+
+include tools/checks_tools.mk
+
+.PHONY: equiv-place equiv-place-broken
+
+# Equivalence of the placed netlist and the RTL
+# The proof runs in the real folder behind build, because the prover refuses symbolic links.
+EQUIV_DIR = $(realpath build)/equiv
+EQUIV_DB ?= $(FLOW_A)/2_4_detail.odb
+EQUIV_LIBS = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+
+$(EQUIV_DIR)/in/ref.v: $(RTL_FILES) $(RTL_SOURCES) tools/checks_tools.mk
+	mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REF) --findings $(EQUIV_DIR)/in/ref.findings -o $@ $(RTL_SOURCES)
+
+$(EQUIV_DIR)/stages/hints.lec: $(RTL_FILES) $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl tools/checks_tools.mk
+	mkdir -p $(EQUIV_DIR)/synth
+	rm -rf $(EQUIV_DIR)/stages
+	$(FLOW_ENV) THREADS=$(CHECK_THREADS) SYNTH_DIR=$(EQUIV_DIR)/synth STAGES_DIR=$(EQUIV_DIR)/stages \
+		RTL_FILES=$(RTL_FILES) SYNTH_SDC=$(FLOW_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+		$(EQUIV_SYNTH) > $(EQUIV_DIR)/synth.log 2>&1 || { tail -20 $(EQUIV_DIR)/synth.log; exit 1; }
+	@cmp -s $(EQUIV_DIR)/synth/$(DESIGN_TOP).v $(NETLIST) && echo "equiv: the staged synthesis matches $(NETLIST)" || \
+		echo "equiv: note: the staged synthesis differs from $(NETLIST), so its stages guide the proof less"
+
+# Read the flow's database as it stands
+# No make prerequisite names it, so that a check never starts a layout stage.
+EQUIV_INPUTS = $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/stages/hints.lec
+EQUIV_NETLIST = test -f $(EQUIV_DB) || { echo "FAIL equiv: $(EQUIV_DB) is missing, run the placement first"; exit 1; }; \
+	mkdir -p $(EQUIV_DIR)/in && IN_DB=$(EQUIV_DB) OUT_NETLIST=$(EQUIV_DIR)/in/layout.v $(CHECK_LAYOUT_RUN) scripts/equiv_netlist.tcl
+
+equiv-place: $(EQUIV_INPUTS)
+	@$(EQUIV_NETLIST)
+	$(EQUIV_PROVE) $(EQUIV_DIR) layout.v place "$(EQUIV_LIBS)"
+
+# The proof must find one changed gate
+equiv-place-broken: $(EQUIV_INPUTS)
+	@$(EQUIV_NETLIST)
+	python3 scripts/break_netlist.py $(EQUIV_DIR)/in/layout.v $(EQUIV_DIR)/in/broken.v
+	$(EQUIV_PROVE) $(EQUIV_DIR) broken.v broken "$(EQUIV_LIBS)"; status=$$?; \
+		test $$status -eq 1 || { echo "FAIL equiv-place-broken: the broken netlist ended with $$status, expected 1"; exit 1; }
+	@echo "PASS equiv-place-broken: the proof finds the changed gate"
+
+# Scan shift through every chain of the stitched netlist
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SCAN_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach memory,$(MEMORIES),$(KIT_MODELS)/sg13g2_sram/verilog/$(memory).v)
+SCAN_NETLIST ?= $(FLOW_A)/scan.v
+SCAN_CHAINS ?= $(FLOW_A)/scan_chains.txt
+SCAN_DIR = build/scan_sim
+SCAN_RUN = python3 scripts/scan_sim.py --simulator "$(SCAN_SIM)" --chains $(SCAN_CHAINS) \
+	scripts/scan_shift_tb.sv $(SCAN_MODELS)
+
+.PHONY: scan-sim scan-sim-cut
+
+scan-sim:
+	mkdir -p $(SCAN_DIR)
+	$(SCAN_RUN) --netlist $(SCAN_NETLIST) --log $(SCAN_DIR)/shift.log
+
+# The simulation must fail on a chain cut in the middle
+scan-sim-cut:
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/cut_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/cut.v
+	$(SCAN_RUN) --netlist $(SCAN_DIR)/cut.v --log $(SCAN_DIR)/cut.log; status=$$?; \
+		test $$status -eq 1 || { echo "FAIL scan-sim-cut: the cut netlist ended with $$status, expected 1"; exit 1; }
+	grep -q '^scan-sim: chain 3: .* bits wrong' $(SCAN_DIR)/cut.log || { echo "FAIL scan-sim-cut: chain 3 was not found broken"; exit 1; }
+	@echo "PASS scan-sim-cut: the simulation finds the cut chain"
