@@ -19,3 +19,6 @@ CHECK_LAYOUT_RUN = laypnr -threads $(CHECK_THREADS) -no_splash -exit
 
 # Scan shift simulation of a netlist on the kit's cell models, without delays
 SCAN_SIM = $(SIM_RUN) --top scan_shift_tb -nospecify
+
+# Reset check from unknown state, in four states
+XCHECK_SIM = $(SIM_RUN) --top xcheck_tb -nospecify
