@@ -66,3 +66,34 @@ scan-sim-cut:
 		test $$status -eq 1 || { echo "FAIL scan-sim-cut: the cut netlist ended with $$status, expected 1"; exit 1; }
 	grep -q '^scan-sim: chain 3: .* bits wrong' $(SCAN_DIR)/cut.log || { echo "FAIL scan-sim-cut: chain 3 was not found broken"; exit 1; }
 	@echo "PASS scan-sim-cut: the simulation finds the cut chain"
+
+# Control outputs known once both resets have acted, from an unknown start
+XCHECK_DIR = build/xcheck
+XCHECK_MODELS = $(SCAN_MODELS)
+XCHECK_BAD_SOURCES = $(filter-out rtl/result_output.sv,$(RTL_SOURCES)) tests/cases/xcheck/result_output.sv
+
+# Run the reset check on one design and require its PASS line
+# $(1) name, $(2) sources
+define xcheck_run
+	@echo "xcheck: simulating $(1)"
+	@mkdir -p $(XCHECK_DIR)
+	@$(XCHECK_SIM) scripts/xcheck_tb.sv $(XCHECK_MODELS) $(2) > $(XCHECK_DIR)/$(1).log 2>&1; status=$$?; \
+		grep '^xcheck:\|^PASS\|^FAIL' $(XCHECK_DIR)/$(1).log; \
+		grep -q '^PASS xcheck' $(XCHECK_DIR)/$(1).log && test $$status -eq 0 || \
+		{ echo "FAIL xcheck $(1): the simulation ended with $$status, log $(XCHECK_DIR)/$(1).log"; exit 1; }
+endef
+
+.PHONY: xcheck xcheck-bad
+
+xcheck:
+	$(call xcheck_run,rtl,$(RTL_SOURCES))
+	@test -f $(NETLIST) || { echo "FAIL xcheck: $(NETLIST) is missing, run synthesis first"; exit 1; }
+	$(call xcheck_run,netlist,$(NETLIST))
+	@echo "PASS xcheck: the RTL and the synthesized netlist reset every control output"
+
+# The check must fail on a result_valid without reset
+xcheck-bad:
+	-$(call xcheck_run,bad,$(XCHECK_BAD_SOURCES))
+	@grep -q '^FAIL xcheck: 1 control outputs unknown' $(XCHECK_DIR)/bad.log && grep -q 'result_valid unknown' $(XCHECK_DIR)/bad.log || \
+		{ echo "FAIL xcheck-bad: the variant without a reset on result_valid was not caught"; exit 1; }
+	@echo "PASS xcheck-bad: the check finds result_valid unknown after reset"
