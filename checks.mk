@@ -97,3 +97,38 @@ xcheck-bad:
 	@grep -q '^FAIL xcheck: 1 control outputs unknown' $(XCHECK_DIR)/bad.log && grep -q 'result_valid unknown' $(XCHECK_DIR)/bad.log || \
 		{ echo "FAIL xcheck-bad: the variant without a reset on result_valid was not caught"; exit 1; }
 	@echo "PASS xcheck-bad: the check finds result_valid unknown after reset"
+
+# Clock insertion delay and skew
+# Each revision is read at its latest stage from the clock tree on.
+FLOW_B = build/flow_b
+CLOCK_DIR = build/clock_report
+CLOCK_LAYOUT_A ?= $(lastword $(sort $(wildcard $(FLOW_A)/[3-6]_*.odb)))
+CLOCK_LAYOUT_B ?= $(lastword $(sort $(wildcard $(FLOW_B)/[3-6]_*.odb)))
+SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+comma = ,
+space = $(subst x, ,x)
+clock_corner = $(1)=$(subst $(space),$(comma),$(strip $(KIT_VIEWS)/lib/sg13g2_stdcell_$(2).lib \
+	$(foreach memory,$(MEMORIES),$(SRAM_LIBS)/$(memory)_$(3).lib)))
+CLOCK_CORNERS = --corner $(call clock_corner,slow,slow_1p08V_125C,slow_1p08V_125C) \
+	--corner $(call clock_corner,typical,typ_1p20V_25C,typ_1p20V_25C) \
+	--corner $(call clock_corner,fast,fast_1p32V_m40C,fast_1p32V_m55C)
+CLOCK_RUN = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	python3 scripts/clock_report.py --run "$(CHECK_LAYOUT_RUN)" --sdc $(FLOW_SDC) --rc $(RC_TCL) --out-dir $(CLOCK_DIR) $(CLOCK_CORNERS)
+
+.PHONY: clock-report clock-report-skewed
+
+clock-report:
+	@test -n "$(CLOCK_LAYOUT_A)" || { echo "FAIL clock-report: revision A has no database with a clock tree"; exit 1; }
+	$(CLOCK_RUN) --revision a --layout $(CLOCK_LAYOUT_A)
+	@if [ -n "$(CLOCK_LAYOUT_B)" ]; then $(CLOCK_RUN) --revision b --layout $(CLOCK_LAYOUT_B); \
+		else echo "clock-report: revision B has no database with a clock tree yet, not checked"; fi
+
+# The report must fail where one register is clocked through eight more buffers
+clock-report-skewed:
+	@test -n "$(CLOCK_LAYOUT_A)" || { echo "FAIL clock-report-skewed: revision A has no database with a clock tree"; exit 1; }
+	mkdir -p $(CLOCK_DIR)
+	IN_DB=$(CLOCK_LAYOUT_A) OUT_DB=$(CLOCK_DIR)/skewed.odb STAGES=8 $(CHECK_LAYOUT_RUN) scripts/skew_clock_pin.tcl
+	$(CLOCK_RUN) --revision skewed --layout $(CLOCK_DIR)/skewed.odb > $(CLOCK_DIR)/skewed.log; status=$$?; \
+		cat $(CLOCK_DIR)/skewed.log; test $$status -eq 1 || { echo "FAIL clock-report-skewed: ended with $$status, expected 1"; exit 1; }
+	@grep -q '^clock-report: clk at slow: skew' $(CLOCK_DIR)/skewed.log || { echo "FAIL clock-report-skewed: no skew failure on clk"; exit 1; }
+	@echo "PASS clock-report-skewed: the report finds the late register"

@@ -1,0 +1,68 @@
+# Clock arrivals of a built tree at one corner
+
+if {[string match *.def $::env(LAYOUT)]} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(LAYOUT)
+} else {
+    read_db $::env(LAYOUT)
+}
+foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+}
+
+# Time the built tree
+# The flag makes the SDC's port budgets count from the propagated mean arrival, as after the tree in the flow.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(RC_TCL)
+estimate_parasitics -placement
+
+set out [open $::env(OUT) w]
+puts $out "# kind clock name arrival_ns"
+
+# Record the registers' clock pins
+# Clock gates are not registers here, and memories are listed apart.
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [get_cells -of_objects $pin]
+        if {[string match RM_IHPSG13* [get_property $inst ref_name]]} continue
+        puts $out "register $clock_name [get_full_name $pin] [get_property $pin arrival_max_rise]"
+        incr count
+    }
+    puts "clock_arrivals: $::env(CORNER) $clock_name $count register clock pins"
+}
+
+# Record each memory with its launch and capture registers
+proc register_clock_arrivals {cells} {
+    set arrivals {}
+    foreach cell $cells {
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $clock_pin] == 1} {
+            lappend arrivals [get_property $clock_pin arrival_max_rise]
+        }
+    }
+    return $arrivals
+}
+
+foreach memory [get_cells -filter "ref_name =~ RM_IHPSG13*" *] {
+    set name [get_full_name $memory]
+    set inputs [get_pins -quiet [list $name/A_ADDR* $name/A_DIN* $name/A_BM* $name/A_MEN $name/A_WEN $name/A_REN]]
+    set launch [register_clock_arrivals [get_fanin -to $inputs -startpoints_only -only_cells]]
+    set capture [register_clock_arrivals [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -only_cells]]
+    puts $out "memory clk $name [get_property [get_pins $name/A_CLK] arrival_max_rise]"
+    foreach arrival $launch {
+        puts $out "launch clk $name $arrival"
+    }
+    foreach arrival $capture {
+        puts $out "capture clk $name $arrival"
+    }
+    puts "clock_arrivals: $::env(CORNER) $name [llength $launch] launch and [llength $capture] capture registers"
+}
+close $out

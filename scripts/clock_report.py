@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+# Clock insertion delay and skew of a built tree
+
+import argparse
+import os
+import shlex
+import statistics
+import subprocess
+import sys
+
+# Skew limits among the registers of one clock, in ns
+# clk: the sign-off holds port registers within 300 ps of the mean arrival, and a wider spread inside the
+# core eats into the 0.25 ns setup uncertainty of the 8.5 ns period.
+# ring_clk: 2 % of its 50 ns period, the share that the sign-off allows port registers, well inside its
+# 1.0 ns uncertainty.
+SKEW_LIMITS = {"clk": 0.300, "ring_clk": 1.000}
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--layout", required=True, help="database or DEF with a built clock tree")
+parser.add_argument("--revision", required=True)
+parser.add_argument("--corner", action="append", required=True, metavar="NAME=LIB,LIB",
+                    help="a corner and its Liberty files")
+parser.add_argument("--run", required=True, help="command that runs an OpenROAD Tcl script")
+parser.add_argument("--sdc", required=True)
+parser.add_argument("--rc", required=True)
+parser.add_argument("--out-dir", required=True)
+arguments = parser.parse_args()
+
+
+def fail(message):
+    print(f"clock-report: {message}")
+    print(f"FAIL clock-report {arguments.revision}")
+    sys.exit(1)
+
+
+if not os.path.exists(arguments.layout):
+    fail(f"{arguments.layout} is missing")
+os.makedirs(arguments.out_dir, exist_ok=True)
+
+# Collect arrivals at each corner
+corners = {}
+for corner_spec in arguments.corner:
+    corner, _, libs = corner_spec.partition("=")
+    arrivals_file = os.path.join(arguments.out_dir, f"arrivals_{arguments.revision}_{corner}.txt")
+    log_file = os.path.join(arguments.out_dir, f"arrivals_{arguments.revision}_{corner}.log")
+    environment = dict(os.environ, LAYOUT=arguments.layout, CORNER=corner, CORNER_LIBS=" ".join(libs.split(",")),
+                       SDC=arguments.sdc, RC_TCL=arguments.rc, OUT=arrivals_file)
+    if os.path.exists(arrivals_file):
+        os.remove(arrivals_file)
+    print(f"clock-report: timing {arguments.layout} at the {corner} corner")
+    with open(log_file, "w") as log:
+        status = subprocess.call(shlex.split(arguments.run) + ["scripts/clock_arrivals.tcl"], env=environment,
+                                 stdout=log, stderr=subprocess.STDOUT)
+    if status != 0 or not os.path.exists(arrivals_file):
+        fail(f"the timing run at {corner} ended with {status}; log {log_file}")
+    registers = {}
+    memories = {}
+    for number, line in enumerate(open(arrivals_file), 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 4:
+            fail(f"{arrivals_file}:{number}: cannot parse '{line.strip()}'")
+        kind, clock, name, arrival = fields[0], fields[1], fields[2], float(fields[3])
+        if kind == "register":
+            registers.setdefault(clock, []).append(arrival)
+        elif kind in ("memory", "launch", "capture"):
+            memories.setdefault(name, {}).setdefault(kind, []).append(arrival)
+        else:
+            fail(f"{arrivals_file}:{number}: unknown kind {kind}")
+    for clock in SKEW_LIMITS:
+        if not registers.get(clock):
+            fail(f"no register clock pins of {clock} at {corner}")
+    corners[corner] = (registers, memories)
+
+# Tabulate the registers of each clock
+lines = []
+failures = []
+lines.append(f"Clock arrivals of {arguments.layout}, late, with the SDC's derates (ns)")
+lines.append("")
+lines.append(f"{'clock':<10}{'corner':<8}{'registers':>10}{'min':>8}{'mean':>8}{'max':>8}{'skew':>8}{'limit':>8}  result")
+for clock in SKEW_LIMITS:
+    for corner, (registers, _) in corners.items():
+        values = registers[clock]
+        skew = max(values) - min(values)
+        result = "ok" if skew <= SKEW_LIMITS[clock] else "OVER"
+        if result != "ok":
+            failures.append(f"{clock} at {corner}: skew {skew:.3f} ns over {SKEW_LIMITS[clock]:.3f} ns")
+        lines.append(f"{clock:<10}{corner:<8}{len(values):>10}{min(values):>8.3f}{statistics.mean(values):>8.3f}"
+                     f"{max(values):>8.3f}{skew:>8.3f}{SKEW_LIMITS[clock]:>8.3f}  {result}")
+
+# Tabulate each memory against its registers
+# A positive lead means that the memory's clock pin fires before its registers' mean.
+lines.append("")
+lines.append(f"{'memory':<40}{'corner':<8}{'A_CLK':>8}{'launch':>8}{'lead':>8}{'capture':>8}{'lead':>8}")
+for corner, (_, memories) in corners.items():
+    for name, arrivals in sorted(memories.items()):
+        if "memory" not in arrivals or "launch" not in arrivals or "capture" not in arrivals:
+            fail(f"{name} at {corner} lacks its clock pin, launch or capture registers")
+        clock_pin = arrivals["memory"][0]
+        launch = statistics.mean(arrivals["launch"])
+        capture = statistics.mean(arrivals["capture"])
+        lines.append(f"{name:<40}{corner:<8}{clock_pin:>8.3f}{launch:>8.3f}{launch - clock_pin:>8.3f}"
+                     f"{capture:>8.3f}{capture - clock_pin:>8.3f}")
+
+report = "\n".join(lines) + "\n"
+report_file = os.path.join(arguments.out_dir, f"clock_{arguments.revision}.txt")
+open(report_file, "w").write(report)
+print(report, end="")
+print(f"clock-report: table written to {report_file}")
+for failure in failures:
+    print(f"clock-report: {failure}")
+if failures:
+    print(f"FAIL clock-report {arguments.revision}: {len(failures)} clock and corner pairs over their skew limit")
+    sys.exit(1)
+print(f"PASS clock-report {arguments.revision}: every clock within its skew limit at every corner")
