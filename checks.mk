@@ -132,3 +132,28 @@ clock-report-skewed:
 		cat $(CLOCK_DIR)/skewed.log; test $$status -eq 1 || { echo "FAIL clock-report-skewed: ended with $$status, expected 1"; exit 1; }
 	@grep -q '^clock-report: clk at slow: skew' $(CLOCK_DIR)/skewed.log || { echo "FAIL clock-report-skewed: no skew failure on clk"; exit 1; }
 	@echo "PASS clock-report-skewed: the report finds the late register"
+
+# South, notch and ring pins of A and B
+# Each revision is read at its latest DEF, which is final.def once it exists.
+PINS_DIR = build/compare_pins
+PINS_DEF_A ?= $(lastword $(sort $(wildcard $(FLOW_A)/*.def)))
+PINS_DEF_B ?= $(lastword $(sort $(wildcard $(FLOW_B)/*.def)))
+
+.PHONY: compare-pins compare-pins-moved
+
+compare-pins:
+	@test -n "$(PINS_DEF_A)" -a -n "$(PINS_DEF_B)" || { echo "FAIL compare-pins: revision A or B has no DEF"; exit 1; }
+	python3 scripts/compare_pins.py $(PINS_DEF_A) $(PINS_DEF_B)
+
+# The comparison must pass A against its own pins and fail with clk moved by one pitch
+compare-pins-moved:
+	@test -n "$(PINS_DEF_A)" || { echo "FAIL compare-pins-moved: revision A has no DEF"; exit 1; }
+	mkdir -p $(PINS_DIR)
+	python3 scripts/move_pin.py $(PINS_DEF_A) $(PINS_DIR)/same.def
+	python3 scripts/compare_pins.py $(PINS_DEF_A) $(PINS_DIR)/same.def
+	python3 scripts/move_pin.py $(PINS_DEF_A) $(PINS_DIR)/moved.def --pin clk --dx 3360
+	python3 scripts/compare_pins.py $(PINS_DEF_A) $(PINS_DIR)/moved.def > $(PINS_DIR)/moved.log; status=$$?; cat $(PINS_DIR)/moved.log; \
+		test $$status -eq 1 || { echo "FAIL compare-pins-moved: ended with $$status, expected 1"; exit 1; }
+	@grep -q '^compare-pins: clk (south) differs' $(PINS_DIR)/moved.log && grep -q '^FAIL compare-pins: 1 differences' $(PINS_DIR)/moved.log || \
+		{ echo "FAIL compare-pins-moved: the moved clk pin was not the one difference"; exit 1; }
+	@echo "PASS compare-pins-moved: the comparison finds the moved pin"
