@@ -10,6 +10,9 @@ SYNTH_EFFORT ?= medium
 # Layout
 LAYOUT_RUN = laypnr -threads $(THREADS) -no_splash -exit
 LAYOUT_LOG = -log
+# The tree builder spends skew on data paths unless a bound is given. Port registers must stay near the
+# mean arrival, so skew is bounded and the memories get their lead by script.
+LAYOUT_CTS_OPTIONS = -max_skew 0.25
 
 # Simulation
 SIM_RUN = poppy sim
