@@ -14,6 +14,8 @@ MACRO_LEFS = $(foreach memory,$(MEMORIES),$(KIT_VIEWS)/lef/$(memory).lef)
 # The memories' Liberty comes from the kit itself. The flow's copy gives A_DOUT a capacitance limit of
 # 6.4e-14 pF in place of 0.064 pF, and the sign-off command reads the corrected values.
 MACRO_SLOW_LIBS = $(foreach memory,$(MEMORIES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
+FAST_LIB = $(KIT_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_FAST_LIBS = $(foreach memory,$(MEMORIES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(memory)_fast_1p32V_m55C.lib)
 RC_TCL = $(KIT_VIEWS)/setRC.tcl
 
 # Design
@@ -32,7 +34,10 @@ FLOW_ENV = TOP=$(DESIGN_TOP) THREADS=$(THREADS) \
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
 	SLOW_LIB=$(SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" RC_TCL=$(RC_TCL)
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-cases
+# Stages from the clock tree on repair at both corners
+CORNERS_ENV = FAST_LIB=$(FAST_LIB) MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)"
+
+.PHONY: synth floorplan place cts check-floorplan check-floorplan-cases
 
 # Synthesis
 synth: $(NETLIST)
@@ -75,6 +80,11 @@ $(FLOW_A)/scan.v $(FLOW_A)/scan_chains.txt: $(FLOW_A)/2_3_stitch.odb
 
 $(FLOW_A)/2_4_detail.odb: $(FLOW_A)/2_3_stitch.odb flow/place.tcl $(FLOW_COMMON)
 	$(LAYOUT_A) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_A)/2_4_place.log flow/place.tcl
+
+cts: $(FLOW_A)/3_3_cts.odb
+
+$(FLOW_A)/3_3_cts.odb: $(FLOW_A)/2_4_detail.odb flow/cts.tcl $(FLOW_COMMON)
+	$(LAYOUT_A) $(CORNERS_ENV) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_A)/3_cts.log flow/cts.tcl
 
 # Placed picture
 $(FLOW_A)/placed.png: $(FLOW_A)/2_4_detail.odb flow/image.tcl

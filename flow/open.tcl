@@ -10,9 +10,22 @@ if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
     }
 }
 
-read_liberty $::env(SLOW_LIB)
-foreach lib $::env(MACRO_SLOW_LIBS) {
-    read_liberty $lib
+# Read the slow corner, and the fast one where a stage repairs hold
+if {[info exists ::env(FAST_LIB)] && $::env(FAST_LIB) ne ""} {
+    define_corners slow fast
+    read_liberty -corner slow $::env(SLOW_LIB)
+    foreach lib $::env(MACRO_SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    read_liberty -corner fast $::env(FAST_LIB)
+    foreach lib $::env(MACRO_FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    read_liberty $::env(SLOW_LIB)
+    foreach lib $::env(MACRO_SLOW_LIBS) {
+        read_liberty $lib
+    }
 }
 
 if {![info exists ::env(IN_DB)] || $::env(IN_DB) eq ""} {

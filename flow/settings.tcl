@@ -38,3 +38,15 @@ set topmetal1_offset    20.0
 set macro_strap_width   2.0
 set macro_strap_pitch   16.0
 set macro_grid_halo     5.0
+
+# Clock tree
+set cts_cluster_size         8
+set cts_cluster_diameter     150
+set cts_root_buffer          sg13g2_buf_16
+set macro_clock_buffer       sg13g2_buf_4
+set macro_clock_buffer_delay 0.15
+set macro_clock_lead         0.5
+
+# Timing repair
+set setup_margin        0.05
+set hold_margin         0.1
