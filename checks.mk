@@ -6,7 +6,7 @@ include tools/checks_tools.mk
 
 # Equivalence of the placed netlist and the RTL
 # The proof runs in the real folder behind build, because the prover refuses symbolic links.
-EQUIV_DIR = $(realpath build)/equiv
+EQUIV_DIR = $(shell mkdir -p build && realpath build)/equiv
 EQUIV_DB ?= $(FLOW_A)/2_4_detail.odb
 EQUIV_LIBS = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 
@@ -52,11 +52,20 @@ SCAN_DIR = build/scan_sim
 SCAN_RUN = python3 scripts/scan_sim.py --simulator "$(SCAN_SIM)" --chains $(SCAN_CHAINS) \
 	scripts/scan_shift_tb.sv $(SCAN_MODELS)
 
-.PHONY: scan-sim scan-sim-cut
+SCAN_LAYOUT_DB ?= $(lastword $(sort $(wildcard $(FLOW_A)/[2-6]_*.odb)))
+
+.PHONY: scan-sim scan-sim-layout scan-sim-cut
 
 scan-sim:
 	mkdir -p $(SCAN_DIR)
 	$(SCAN_RUN) --netlist $(SCAN_NETLIST) --log $(SCAN_DIR)/shift.log
+
+# The same shift on the latest layout, with its repair and clock tree buffers
+scan-sim-layout:
+	@test -n "$(SCAN_LAYOUT_DB)" || { echo "FAIL scan-sim-layout: revision A has no placed database"; exit 1; }
+	mkdir -p $(SCAN_DIR)
+	IN_DB=$(SCAN_LAYOUT_DB) OUT_NETLIST=$(SCAN_DIR)/layout.v $(CHECK_LAYOUT_RUN) scripts/layout_netlist.tcl
+	$(SCAN_RUN) --netlist $(SCAN_DIR)/layout.v --log $(SCAN_DIR)/layout.log
 
 # The simulation must fail on a chain cut in the middle
 scan-sim-cut:
@@ -157,3 +166,10 @@ compare-pins-moved:
 	@grep -q '^compare-pins: clk (south) differs' $(PINS_DIR)/moved.log && grep -q '^FAIL compare-pins: 1 differences' $(PINS_DIR)/moved.log || \
 		{ echo "FAIL compare-pins-moved: the moved clk pin was not the one difference"; exit 1; }
 	@echo "PASS compare-pins-moved: the comparison finds the moved pin"
+
+# All checks, and all failing inputs
+.PHONY: layout-checks layout-check-cases
+
+layout-checks: equiv-place scan-sim scan-sim-layout xcheck clock-report compare-pins
+
+layout-check-cases: equiv-place-broken scan-sim-cut xcheck-bad clock-report-skewed compare-pins-moved
