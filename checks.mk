@@ -154,7 +154,8 @@ compare-pins:
 	@test -n "$(PINS_DEF_A)" -a -n "$(PINS_DEF_B)" || { echo "FAIL compare-pins: revision A or B has no DEF"; exit 1; }
 	python3 scripts/compare_pins.py $(PINS_DEF_A) $(PINS_DEF_B)
 
-# The comparison must pass A against its own pins and fail with clk moved by one pitch
+# The comparison must pass A against its own pins, fail with clk moved by one pitch, and fail with ring_in
+# moved above ring_shift
 compare-pins-moved:
 	@test -n "$(PINS_DEF_A)" || { echo "FAIL compare-pins-moved: revision A has no DEF"; exit 1; }
 	mkdir -p $(PINS_DIR)
@@ -165,7 +166,12 @@ compare-pins-moved:
 		test $$status -eq 1 || { echo "FAIL compare-pins-moved: ended with $$status, expected 1"; exit 1; }
 	@grep -q '^compare-pins: clk (south) differs' $(PINS_DIR)/moved.log && grep -q '^FAIL compare-pins: 1 differences' $(PINS_DIR)/moved.log || \
 		{ echo "FAIL compare-pins-moved: the moved clk pin was not the one difference"; exit 1; }
-	@echo "PASS compare-pins-moved: the comparison finds the moved pin"
+	python3 scripts/move_pin.py $(PINS_DEF_A) $(PINS_DIR)/ring.def --pin ring_in --dy 9450
+	python3 scripts/compare_pins.py $(PINS_DEF_A) $(PINS_DIR)/ring.def > $(PINS_DIR)/ring.log; status=$$?; cat $(PINS_DIR)/ring.log; \
+		test $$status -eq 1 || { echo "FAIL compare-pins-moved: the ring order case ended with $$status, expected 1"; exit 1; }
+	@grep -q '^compare-pins: the ring pins of B run' $(PINS_DIR)/ring.log || \
+		{ echo "FAIL compare-pins-moved: the ring pins out of order were not found"; exit 1; }
+	@echo "PASS compare-pins-moved: the comparison finds the moved pin and the ring pins out of order"
 
 # All checks, and all failing inputs
 .PHONY: layout-checks layout-check-cases

@@ -76,7 +76,7 @@ for corner_spec in arguments.corner:
 # Tabulate the registers of each clock
 lines = []
 failures = []
-lines.append(f"Clock arrivals of {arguments.layout}, late, with the SDC's derates (ns)")
+lines.append(f"Clock arrivals of {arguments.layout} (ns), late, with the SDC's derates and wires estimated from placement")
 lines.append("")
 lines.append(f"{'clock':<10}{'corner':<8}{'registers':>10}{'min':>8}{'mean':>8}{'max':>8}{'skew':>8}{'limit':>8}  result")
 for clock in SKEW_LIMITS:
