@@ -1,6 +1,7 @@
 # Illiniza-RNN
 
 include flow.mk
+include checks.mk
 
 SIGNOFF_A = signoff/illiniza_a.toml
 SIGNOFF_B = signoff/illiniza_b.toml
