@@ -144,6 +144,7 @@ A record is a header beat followed by two beats for each 64-bit word, the low 32
 
 The address increments by one for each word and wraps within the target's size.
 weight_ready is high whenever the core is out of reset and no frame is running, so a record can be sent at any time between frames, and it must be complete before the next frame can start.
+A frame runs from the cycle after its frame_start is taken until frame_done rises, so weight_ready stays low while results are held back by result_ready.
 The last word of a record has been written before frame_done rises.
 
 A beat that arrives where a header is due and lacks the code 0xA5 is dropped and counted in the status.
@@ -159,9 +160,10 @@ The ring is a 32-bit shift register on ring_clk.
 While ring_shift is high, each rising edge shifts ring_in into bit 31 and bit 0 out toward ring_out, so ring_out always shows bit 0.
 A pulse of ring_update with ring_shift low copies bits 15:0 into the ring's held configuration and loads bits 31:16 with the latest status.
 ring_update is ignored while ring_shift is high.
+The shift register resets to all zeros, so ring_out is low after a ring reset until something is shifted in.
 To write a configuration you shift in 32 bits, bit 0 first, and pulse ring_update; the bits that you shift out during the next 32 shifts are the written configuration and the status.
 
-.. list-table:: Ring register
+.. list-table:: Ring register (reset values are those of the held configuration and the status)
    :header-rows: 1
 
    * - Bits
