@@ -1,0 +1,68 @@
+Illiniza-RNN integration notes
+==============================
+
+These notes are for you if you place Illiniza-RNN in the chip.
+The block is flat, has one core clock and one ring clock, and is delivered in two revisions with the same netlist and the same pins on every edge but the west one.
+
+Views
+-----
+
+``make handoff`` and ``make handoff-b`` build the views of each revision into ``build/handoff_a`` and ``build/handoff_b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``illiniza_a.gds``, with the kit's cells and memories merged
+   * - abstract
+     - ``illiniza_a.lef``, with the L-shaped outline, pins and routing obstructions
+   * - timing
+     - ``illiniza_a_slow.lib``, ``illiniza_a_typ.lib``, ``illiniza_a_fast.lib``, each written in a session with its corner alone
+   * - netlist
+     - ``illiniza_a.v``, the final netlist with scan stitched
+   * - parasitics
+     - ``illiniza_a_slow.spef`` and ``illiniza_a_fast.spef``
+   * - constraints
+     - ``func.sdc`` and ``shift.sdc`` with the files that they source
+   * - pin comparison
+     - ``pins_a_b.txt``, the output of ``make compare-pins``
+
+Outline and neighbours
+----------------------
+
+The outline is an L whose notch, at the north-east corner, is left for the analysis filterbank.
+The feature pins sit on both notch edges within 150 um of the inside corner, so the filterbank's outputs reach them without crossing the block.
+The south edge carries the clock, reset, weight, result, frame and test pins, and the west edge carries the configuration ring, in the order ring_clk, ring_rst_n, ring_shift, ring_update, ring_in, ring_out from north to south.
+In revision B the west edge is 156 um further east, and every other pin keeps its exact position.
+
+Supplies
+--------
+
+The block's supply pins are its vertical TopMetal1 straps, VDD and VSS, 4.92 um wide with a pair every 98.4 um.
+TopMetal2 belongs to the chip and is not used inside the block.
+Run horizontal TopMetal2 straps over the block, a VDD and VSS pair every 100 um (VDD at y = 25 um plus a multiple of 100, VSS 50 um above), and connect them to the block's straps with vias where they cross.
+The block's static IR-drop figure is computed with those crossings as its only feed points, and it must stay within the 3% per rail that the specification gives the block.
+The drop in the chip grid above TopMetal2 adds to it, so the chip's own grid needs its own share of the chip-level budget.
+
+Clocks and resets
+-----------------
+
+clk is the core clock at 117.6 MHz and ring_clk the ring clock at 20 MHz, unrelated in phase.
+Drive both with a cell no stronger than sg13g2_buf_4, as the block's constraints assume.
+The block's port budgets count from the mean clock arrival at its registers, so balance the chip's clock tree to that arrival, which the timing views give.
+
+rst_n can be asserted at any time.
+It is released inside the block through a two-stage synchronizer, so the block is not ready until two clk edges after you release it.
+Reset the boot DMA together with rst_n.
+A DMA that carries on after rst_n in mid-record has its remaining beats dropped and counted, which is safe unless a data beat happens to carry the header code 0xA5 in its top byte.
+
+ring_rst_n must be driven by the ring host on ring_clk with the same timing as ring_shift, because it clears the ring registers directly and is timed for recovery and removal like ring data.
+
+Test
+----
+
+In shift mode drive test_mode and scan_en high and run both clocks at 25 MHz.
+Chains 0 to 6 are on clk and chain 7 on ring_clk, from scan_in[c] to scan_out[c].
+Assert rst_n after a shift sequence and before functional use.
