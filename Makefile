@@ -32,7 +32,7 @@ bench:
 	signoff run $(SIGNOFF_A) --only lock,design,bench --out build/signoff/bench
 
 front:
-	signoff run $(SIGNOFF_A) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/front
+	signoff run $(SIGNOFF_A) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/front
 
 # Constraints and taps on the placed layout
 early-a: place

@@ -56,6 +56,19 @@ modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# Scan ports in functional mode keep a fifth of their clock's period, as in shift
+[[timing.port]]
+name = ["scan_in[7]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.7]
+output_ns = [0.0, 1.7]
+
 # Crossings
 [[crossing]]
 scheme = "reset"

@@ -30,7 +30,7 @@ The design is not signed off. What stands open is listed in signoff/pending.
 |---|---|
 | `make vectors-check` | regenerates the reference model's vectors and compares them with tests/cases |
 | `make bench` | the testbench's nine runs through the sign-off command |
-| `make front` | the lock check, the testbench and the mutants |
+| `make front` | the lock check, the testbench, coverage and the mutants |
 | `make place` | synthesis, floorplan, pins, power grid, scan swap and placement of revision A |
 | `make check-floorplan` | holds the placed layout to the floorplan targets |
 | `make early-a`, `make early-b` | the sign-off command's constraint checks on the placed A and the synthesized netlist |
