@@ -43,3 +43,33 @@ early-b: synth
 
 ci:
 	bash .ci/run
+
+# Hand-off views, each corner's timing view written in a session of its own
+HANDOFF_A = build/handoff_a
+HANDOFF_B = build/handoff_b
+CORNER_NAME_slow = slow_1p08V_125C
+CORNER_NAME_typ = typ_1p20V_25C
+CORNER_NAME_fast = fast_1p32V_m40C
+MACRO_CORNER_fast = fast_1p32V_m55C
+MACRO_CORNER_slow = slow_1p08V_125C
+MACRO_CORNER_typ = typ_1p20V_25C
+
+define handoff_views
+$(2)/$(3).lef: $(1)/final.gds flow/handoff.tcl $(SDC_FILES)
+	mkdir -p $(2)
+	$$(foreach corner,slow typ fast,$(FLOW_ENV) BUILD_DIR=$(2) SDC=$(FLOW_SDC) IN_DB=$(1)/final.odb \
+		HANDOFF_DIR=$(2) HANDOFF_NAME=$(3) HANDOFF_CORNER=$$(corner) \
+		SLOW_LIB=$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$$(CORNER_NAME_$$(corner)).lib \
+		MACRO_SLOW_LIBS="$$(foreach memory,$(MEMORIES),$(KIT_REF)/sg13g2_sram/lib/$$(memory)_$$(MACRO_CORNER_$$(corner)).lib)" \
+		$(LAYOUT_RUN) $(LAYOUT_LOG) $(2)/handoff_$$(corner).log flow/handoff.tcl &&) true
+	cp $(1)/final.gds $(2)/$(3).gds
+	cp constraints/*.sdc $(2)/
+endef
+
+$(eval $(call handoff_views,$(FLOW_A),$(HANDOFF_A),illiniza_a))
+$(eval $(call handoff_views,$(FLOW_B),$(HANDOFF_B),illiniza_b))
+
+.PHONY: handoff handoff-b
+handoff: $(HANDOFF_A)/illiniza_a.lef
+handoff-b: $(HANDOFF_B)/illiniza_b.lef
+	$(MAKE) compare-pins > $(HANDOFF_B)/pins_a_b.txt

@@ -108,3 +108,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Revision B is revision A's netlist placed again in the narrower outline
+[frozen]
+start = "build/flow_a/final.def"
+keep = ["ports", "logic", "pin_order"]
+reason = "B keeps A's logic, registers, ports and pin order; only the west edge, the standard-cell placement and the buffering change"

@@ -1,0 +1,29 @@
+# Hand-off views of one corner
+
+set skip_constraints 1
+source flow/open.tcl
+
+# Read the constraints as sign-off does, after the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Extract at this corner's RC
+set corner $::env(HANDOFF_CORNER)
+set out $::env(HANDOFF_DIR)/$::env(HANDOFF_NAME)
+extract_parasitics
+if {$corner ne "typ"} {
+    write_spef ${out}_$corner.spef
+}
+
+# Write the timing view of this corner alone
+# Each corner gets its own session, because with several corners loaded the fast view takes the slow
+# corner's clock-to-output and hides hold misses at the chip.
+write_timing_model -library_name $::env(HANDOFF_NAME)_$corner ${out}_$corner.lib
+
+# Write the abstract and netlist once
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers ${out}.lef
+    write_verilog ${out}.v
+}
+puts "handoff: wrote the $corner views of $::env(HANDOFF_NAME)"
