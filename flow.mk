@@ -17,6 +17,9 @@ MACRO_SLOW_LIBS = $(foreach memory,$(MEMORIES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/s
 FAST_LIB = $(KIT_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 MACRO_FAST_LIBS = $(foreach memory,$(MEMORIES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(memory)_fast_1p32V_m55C.lib)
 RC_TCL = $(KIT_VIEWS)/setRC.tcl
+RCX_RULES = $(KIT_VIEWS)/rcx_patterns.rules
+CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS = $(foreach memory,$(MEMORIES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(memory).gds)
 
 # Design
 DESIGN_TOP = illiniza
@@ -35,9 +38,10 @@ FLOW_ENV = TOP=$(DESIGN_TOP) THREADS=$(THREADS) \
 	SLOW_LIB=$(SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" RC_TCL=$(RC_TCL)
 
 # Stages from the clock tree on repair at both corners
-CORNERS_ENV = FAST_LIB=$(FAST_LIB) MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)"
+CORNERS_ENV = FAST_LIB=$(FAST_LIB) MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)" RCX_RULES=$(RCX_RULES)
 
-.PHONY: synth floorplan place cts check-floorplan check-floorplan-cases
+.PHONY: synth floorplan place cts route final floorplan-b place-b cts-b route-b final-b check-floorplan \
+	check-floorplan-cases
 
 # Synthesis
 synth: $(NETLIST)
@@ -81,10 +85,66 @@ $(FLOW_A)/scan.v $(FLOW_A)/scan_chains.txt: $(FLOW_A)/2_3_stitch.odb
 $(FLOW_A)/2_4_detail.odb: $(FLOW_A)/2_3_stitch.odb flow/place.tcl $(FLOW_COMMON)
 	$(LAYOUT_A) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_A)/2_4_place.log flow/place.tcl
 
-cts: $(FLOW_A)/3_3_cts.odb
+# Revision B layout stages
+# B lays out A's stitched netlist in A's outline less the west strip, so it has no scan stages of its own.
+FLOW_B = build/flow_b
+LAYOUT_B = $(FLOW_ENV) BUILD_DIR=$(FLOW_B) REVISION=b OUTLINE=$(FLOW_A)/outline.tcl SDC=$(FLOW_SDC)
 
-$(FLOW_A)/3_3_cts.odb: $(FLOW_A)/2_4_detail.odb flow/cts.tcl $(FLOW_COMMON)
-	$(LAYOUT_A) $(CORNERS_ENV) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_A)/3_cts.log flow/cts.tcl
+floorplan-b: $(FLOW_B)/1_3_pdn.odb
+
+$(FLOW_B)/1_1_floorplan.odb: $(FLOW_A)/2_3_stitch.odb $(FLOW_A)/1_1_floorplan.odb flow/floorplan.tcl $(FLOW_COMMON)
+	mkdir -p $(FLOW_B)
+	$(LAYOUT_B) NETLIST=$(FLOW_A)/scan.v $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_B)/1_1_floorplan.log flow/floorplan.tcl
+
+$(FLOW_B)/1_2_pins.odb: $(FLOW_B)/1_1_floorplan.odb flow/pins.tcl $(FLOW_COMMON)
+	$(LAYOUT_B) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_B)/1_2_pins.log flow/pins.tcl
+
+$(FLOW_B)/1_3_pdn.odb: $(FLOW_B)/1_2_pins.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(LAYOUT_B) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_B)/1_3_pdn.log flow/pdn.tcl
+
+place-b: $(FLOW_B)/2_4_detail.odb
+
+$(FLOW_B)/2_4_detail.odb: $(FLOW_B)/1_3_pdn.odb flow/place.tcl $(FLOW_COMMON)
+	$(LAYOUT_B) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_B)/2_4_place.log flow/place.tcl
+
+# Clock tree, routing and final views of a revision
+# $(1) is the revision's build folder and $(2) its layout command line.
+define route_stages
+$(1)/3_3_cts.odb: $(1)/2_4_detail.odb flow/cts.tcl flow/report.tcl $(FLOW_COMMON)
+	$(2) $(CORNERS_ENV) IN_DB=$$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(1)/3_cts.log flow/cts.tcl
+
+$(1)/4_1_groute.odb: $(1)/3_3_cts.odb flow/global_route.tcl flow/report.tcl $(FLOW_COMMON)
+	$(2) $(CORNERS_ENV) TREE_BUILT=1 IN_DB=$$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(1)/4_groute.log flow/global_route.tcl
+
+$(1)/5_1_route.odb: $(1)/4_1_groute.odb flow/route.tcl flow/report.tcl $(FLOW_COMMON)
+	$(2) $(CORNERS_ENV) TREE_BUILT=1 IN_DB=$$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(1)/5_route.log flow/route.tcl
+
+$(1)/6_1_eco.odb: $(1)/5_1_route.odb flow/eco.tcl flow/report.tcl $(FLOW_COMMON)
+	$(2) $(CORNERS_ENV) TREE_BUILT=1 IN_DB=$$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(1)/6_eco.log flow/eco.tcl
+
+$(1)/final.def: $(1)/6_1_eco.odb flow/final.tcl $(FLOW_COMMON)
+	$(2) $(CORNERS_ENV) TREE_BUILT=1 IN_DB=$$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(1)/7_final.log flow/final.tcl
+
+$(1)/final.gds: $(1)/final.def flow/stream_gds.py
+	klayout -b -r flow/stream_gds.py -rd tech=$(KIT_VIEWS)/sg13g2.lyt -rd design=$(1)/final.def -rd output=$$@ \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd cells="$(CELL_GDS) $(MACRO_GDS)" > $(1)/7_gds.log 2>&1 \
+		|| { tail -5 $(1)/7_gds.log; exit 1; }
+	grep '^stream:' $(1)/7_gds.log
+
+$(1)/routed.png: $(1)/final.def flow/image.tcl
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" DEF=$(1)/final.def IMAGE=$$@ \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(1)/7_image.log 2>&1
+endef
+
+$(eval $(call route_stages,$(FLOW_A),$(LAYOUT_A)))
+$(eval $(call route_stages,$(FLOW_B),$(LAYOUT_B)))
+
+cts: $(FLOW_A)/3_3_cts.odb
+route: $(FLOW_A)/6_1_eco.odb
+final: $(FLOW_A)/final.gds $(FLOW_A)/routed.png
+cts-b: $(FLOW_B)/3_3_cts.odb
+route-b: $(FLOW_B)/6_1_eco.odb
+final-b: $(FLOW_B)/final.gds $(FLOW_B)/routed.png
 
 # Placed picture
 $(FLOW_A)/placed.png: $(FLOW_A)/2_4_detail.odb flow/image.tcl

@@ -84,10 +84,10 @@ foreach inst [$block getInsts] {
         set net $input_net
     }
 
-    # Take the nearest net early enough for the lead buffer
+    # Take the nearest net early enough for the lead buffer that has a spare load
     set chosen ""
     foreach {candidate arrival} $branch {
-        if {$arrival + $macro_clock_buffer_delay <= $target} {
+        if {$arrival + $macro_clock_buffer_delay <= $target && [llength [$candidate getITerms]] <= $clock_fanout_limit} {
             set chosen $candidate
             break
         }
@@ -158,14 +158,5 @@ estimate_parasitics -placement
 save_stage 3_3_cts
 
 # Report timing after the tree
-set reports $::env(BUILD_DIR)/reports
-file mkdir $reports
-report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -digits 3 > $reports/cts_setup.rpt
-report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 10 -digits 3 > $reports/cts_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.rpt
-report_clock_skew
-report_design_area
-foreach corner {slow fast} {
-    puts "cts: $corner corner setup [format %.3f [sta::worst_slack -max -corner $corner]] ns, hold [format %.3f [sta::worst_slack -min -corner $corner]] ns"
-}
-report_tns
+source flow/report.tcl
+report_stage cts

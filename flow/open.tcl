@@ -33,8 +33,15 @@ if {![info exists ::env(IN_DB)] || $::env(IN_DB) eq ""} {
     link_design $::env(TOP)
 }
 
+# Read the constraints, with port budgets from the built tree once there is one
+if {[info exists ::env(TREE_BUILT)] && $::env(TREE_BUILT)} {
+    set ::clock_tree_built 1
+}
 if {![info exists skip_constraints]} {
     read_sdc $::env(SDC)
+    if {[info exists ::clock_tree_built]} {
+        set_propagated_clock [all_clocks]
+    }
 }
 source $::env(RC_TCL)
 

@@ -22,7 +22,7 @@ set pin_layer_vertical_edge   Metal3
 set pin_pitch                 3.84
 set feature_pin_reach         150.0
 
-# Routing
+# Signal layers
 set route_layers        Metal2-Metal5
 
 # Placement
@@ -46,7 +46,17 @@ set cts_root_buffer          sg13g2_buf_16
 set macro_clock_buffer       sg13g2_buf_4
 set macro_clock_buffer_delay 0.15
 set macro_clock_lead         0.5
+set clock_fanout_limit       8
 
 # Timing repair
 set setup_margin        0.05
 set hold_margin         0.1
+
+# Routing
+set route_adjustments   {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+set antenna_diode       sg13g2_antennanp
+set antenna_margin      15
+set route_congestion_rounds 100
+
+# Fill without decap cells, whose Metal1 breaks M1.b
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
