@@ -73,3 +73,8 @@ $(eval $(call handoff_views,$(FLOW_B),$(HANDOFF_B),illiniza_b))
 handoff: $(HANDOFF_A)/illiniza_a.lef
 handoff-b: $(HANDOFF_B)/illiniza_b.lef
 	$(MAKE) compare-pins > $(HANDOFF_B)/pins_a_b.txt
+
+# Chip grid feed points for the IR-drop check, from each revision's routed DEF
+power-sources: $(FLOW_A)/final.def $(FLOW_B)/final.def
+	python3 scripts/power_sources.py $(FLOW_A)/final.def --height 2124.36 > signoff/illiniza_a.sources.toml
+	python3 scripts/power_sources.py $(FLOW_B)/final.def --height 2124.36 > signoff/illiniza_b.sources.toml

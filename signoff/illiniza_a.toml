@@ -1,10 +1,13 @@
-include = "signoff/illiniza_a.limits.toml"
+include = ["signoff/illiniza_a.limits.toml", "signoff/illiniza_a.sources.toml"]
 design = "design.json"
+
+[vars]
+layout = "build/flow_a"
 
 [files]
 synth = "build/synth/illiniza.v"
-def = "build/flow_a/final.def"
-gds = "build/flow_a/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1,10 +1,13 @@
-include = "signoff/illiniza_b.limits.toml"
+include = ["signoff/illiniza_b.limits.toml", "signoff/illiniza_b.sources.toml"]
 design = "design.json"
+
+[vars]
+layout = "build/flow_b"
 
 [files]
 synth = "build/synth/illiniza.v"
-def = "build/flow_b/final.def"
-gds = "build/flow_b/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
