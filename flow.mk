@@ -40,7 +40,7 @@ FLOW_ENV = TOP=$(DESIGN_TOP) THREADS=$(THREADS) \
 # Stages from the clock tree on repair at both corners
 CORNERS_ENV = FAST_LIB=$(FAST_LIB) MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)" RCX_RULES=$(RCX_RULES)
 
-.PHONY: synth floorplan place cts route final floorplan-b place-b cts-b route-b final-b check-floorplan \
+.PHONY: synth floorplan place cts route final floorplan-b place-b cts-b route-b final-b pictures check-floorplan \
 	check-floorplan-cases
 
 # Synthesis
@@ -139,12 +139,17 @@ endef
 $(eval $(call route_stages,$(FLOW_A),$(LAYOUT_A)))
 $(eval $(call route_stages,$(FLOW_B),$(LAYOUT_B)))
 
+# Routed pictures for runs/, about 1,000 pixels wide
+runs/%_routed.png: build/flow_%/routed.png
+	convert $< -resize 1000x1000 -strip -colors 64 PNG8:$@
+
 cts: $(FLOW_A)/3_3_cts.odb
 route: $(FLOW_A)/6_1_eco.odb
 final: $(FLOW_A)/final.gds $(FLOW_A)/routed.png
 cts-b: $(FLOW_B)/3_3_cts.odb
 route-b: $(FLOW_B)/6_1_eco.odb
 final-b: $(FLOW_B)/final.gds $(FLOW_B)/routed.png
+pictures: runs/a_routed.png runs/b_routed.png
 
 # Placed picture
 $(FLOW_A)/placed.png: $(FLOW_A)/2_4_detail.odb flow/image.tcl
