@@ -84,20 +84,11 @@ foreach inst [$block getInsts] {
         set net $input_net
     }
 
-    # Take the nearest net early enough for the lead buffer that has a spare load
-    set chosen ""
-    foreach {candidate arrival} $branch {
-        if {$arrival + $macro_clock_buffer_delay <= $target && [llength [$candidate getITerms]] <= $clock_fanout_limit} {
-            set chosen $candidate
-            break
-        }
+    if {[llength $branch] == 0} {
+        error "cts: $name hangs on no buffered branch"
     }
-    if {$chosen eq ""} {
-        if {[llength $branch] == 0} {
-            error "cts: $name hangs on no buffered branch"
-        }
-        lassign [lrange $branch end-1 end] chosen arrival
-    }
+
+    # Place the lead buffer by the clock pin
     set pin_box [$clock_pin getBBox]
     set macro_box [$inst getBBox]
     set pin_x [expr {[$pin_box xCenter] / double($dbu)}]
@@ -113,11 +104,29 @@ foreach inst [$block getInsts] {
     $clock_pin disconnect
     $clock_pin connect $lead_net
     [$lead findITerm X] connect $lead_net
-    [$lead findITerm A] connect $chosen
     $lead setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
     $lead setPlacementStatus PLACED
-    puts [format "cts: %s has %d registers at a mean of %.3f ns, taps %s at %.3f ns" \
-        $name [llength $registers] $register_mean [$chosen getName] $arrival]
+    set lead_input [$lead findITerm A]
+
+    # Tap the nearest net with a spare load that gives the lead
+    # The wire from a far tap can cost more than the buffer, so each tap is timed before it is kept.
+    foreach {candidate arrival} $branch {
+        if {[llength [$candidate getITerms]] > $clock_fanout_limit} continue
+        if {$arrival + $macro_clock_buffer_delay > $target} continue
+        $lead_input disconnect
+        $lead_input connect $candidate
+        estimate_parasitics -placement
+        set achieved [expr {$register_mean - [clock_arrival $name/A_CLK]}]
+        if {$achieved >= $macro_clock_lead - $macro_clock_lead_tolerance} break
+    }
+    if {[$lead_input getNet] eq "NULL"} {
+        lassign [lrange $branch end-1 end] candidate arrival
+        $lead_input connect $candidate
+        estimate_parasitics -placement
+        set achieved [expr {$register_mean - [clock_arrival $name/A_CLK]}]
+    }
+    puts [format "cts: %s has %d registers at a mean of %.3f ns, taps %s, lead %.3f ns" \
+        $name [llength $registers] $register_mean [[$lead_input getNet] getName] $achieved]
 }
 global_connect
 detailed_placement

@@ -46,6 +46,7 @@ set cts_root_buffer          sg13g2_buf_16
 set macro_clock_buffer       sg13g2_buf_4
 set macro_clock_buffer_delay 0.15
 set macro_clock_lead         0.5
+set macro_clock_lead_tolerance 0.1
 set clock_fanout_limit       8
 
 # Timing repair
