@@ -27,8 +27,8 @@ Sizing
 ``flow/floorplan.tcl`` sizes revision A from the synthesized netlist it reads, so a new synthesis moves the
 outline without an edit. It measures the cells by their LEF sizes, which come to 0.05 % more than the Liberty
 area that synthesis reports and the floorplan check uses. It writes the result to ``build/flow_a/outline.tcl``, which revision B, the pin
-stage and the floorplan check read. The figures below come from the first synthesis of the complete RTL
-(``runs/a1_first_placement.rst``).
+stage and the floorplan check read. The figures below come from the synthesis of the RTL that revision A
+was routed from (``runs/a2_routed.rst``).
 
 The stack height comes first. A channel of 90 um and a gap of 20 um are rounded up to whole rows, so the
 memories of a stack sit 283.50 um and 211.68 um apart and a stack of four is 970.02 um tall, or 1,010.02 um
@@ -42,19 +42,19 @@ with its halos. The west arm is 0.45 H tall, so the stack alone would need H of 
      - Value
    * - Cell area A\ :sub:`c`
      - synthesized netlist
-     - 490,169 um²
+     - 489,854 um²
    * - Memory area A\ :sub:`m`
      - eight 784.48 x 191.34, one 784.48 x 118.78, one 784.48 x 64.36
      - 1,344,489 um²
    * - L core needed
      - (A\ :sub:`c` + A\ :sub:`m`) / 0.50
-     - 3,669,316 um²
+     - 3,668,685 um²
    * - Box of a square L
-     - L core / (1 - 0.4 x 0.45), side 2,115.4 um
-     - 4,474,775 um²
+     - L core / (1 - 0.4 x 0.45), side 2,115.2 um
+     - 4,474,006 um²
    * - W for H = 2,244.5 um
      - box / H
-     - 1,993.7 um
+     - 1,993.3 um
    * - Least W
      - (784.48 + 20 + 2 x 3.84) / 0.4
      - 2,030.4 um
@@ -72,21 +72,21 @@ The core side is rounded up to whole rows and sites, and the notch to whole rows
    * - Quantity
      - Value
    * - W x H (die)
-     - 2,123.52 x 2,124.36 um
+     - 2,123.04 x 2,124.36 um
    * - Notch (die)
-     - 849.60 x 956.34 um, inside corner at (1,273.92, 1,168.02)
+     - 849.12 x 956.34 um, inside corner at (1,273.92, 1,168.02)
    * - Core of revision A
-     - 2,115.84 x 2,116.80 um less the notch, 3,666,304 um²
+     - 2,115.36 x 2,116.80 um less the notch, 3,665,747 um²
    * - Starting utilization of A
-     - 1,834,658 / 3,666,304 = 50.04 %
+     - 1,834,342 / 3,665,747 = 50.04 %
 
 Revision B moves the west edge in by a full-height strip s, chosen so that the same netlist fills 55 % of
 the core:
 
    s = (core\ :sub:`A` - (A\ :sub:`c` + A\ :sub:`m`) / 0.55) / core height
-   = (3,666,304 - 3,335,742) / 2,116.80 = 156.2 um,
+   = (3,665,747 - 3,335,168) / 2,116.80 = 156.2 um,
 
-rounded to the nearest site, 156.00 um. Revision B's core is then 3,336,083 um² and its starting utilization
+rounded to the nearest site, 156.00 um. Revision B's core is then 3,335,526 um² and its starting utilization
 54.99 %. The west stack and the small memories start at x = 3.84 + 176.16 = 180.00 um, which is s + 20 um
 from B's west core edge rounded up to a site, so every memory keeps its place in B and A's strip holds only
 standard cells.
@@ -102,16 +102,16 @@ Memories
      - Lower-left corner (um)
    * - u_lane0.u_weights_layer0.u_macro
      - MX
-     - (1,334.88, 173.88)
+     - (1,334.40, 173.88)
    * - u_lane0.u_weights_layer1.u_macro
      - R0
-     - (1,334.88, 457.38)
+     - (1,334.40, 457.38)
    * - u_lane1.u_weights_layer0.u_macro
      - MX
-     - (1,334.88, 669.06)
+     - (1,334.40, 669.06)
    * - u_lane1.u_weights_layer1.u_macro
      - R0
-     - (1,334.88, 952.56)
+     - (1,334.40, 952.56)
    * - u_lane2.u_weights_layer0.u_macro
      - MX
      - (180.00, 1,130.22)
@@ -160,8 +160,8 @@ vertical ones.
      - ring_clk, ring_rst_n, ring_shift, ring_update, ring_in, ring_out
      - in that order downwards, from 40 um below the west stack's halo, pitch 3.78 um
 
-The south window is 331.8 um wide, so its 90 pins take a pitch of 3.36 um (seven tracks) in place of the
-3.84 um that a wider box would allow. All south pins lie east of x = 1,000 um, far east of s + 20 um, so
+The south window is 329.92 um wide, so its 90 pins take a pitch of 3.36 um (seven tracks) in place of the
+3.84 um that a wider box would allow. All south pins lie east of x = 999 um, far east of s + 20 um, so
 revision B keeps each of them where it is, and the ring pins keep their order on B's west edge.
 
 Power grid
@@ -175,6 +175,44 @@ more VDD straps across each of its Metal4 bands VDD! and VDDARRAY!, placed from 
 orientation, and VSS straps between them over the full-height VSS! bands. The 64x64 memory's bands are 39 and
 19 um tall, which no core-wide pitch could cross. Global connections join VDD! and VDDARRAY! to VDD and VSS!
 to VSS. The stage ends with a connectivity check of both nets.
+
+Scan chains
+-----------
+
+Every flip-flop is a scan flip-flop, in eight chains from scan_in[c] to scan_out[c]. Chains 0 to 6 hold the
+clk flip-flops and chain 7 the 75 ring_clk flip-flops, so no chain crosses a clock domain. After a first
+global placement without timing, the clk flip-flops are ordered along a Hilbert curve over the die and the
+order is cut into seven chains of 798 or 799, so that each chain stays in one part of the die. Each
+synchronizer's first stage is followed by its own second stage, whose data input is already on the first
+stage's output, so no chain ends on a first stage. The chain runs through Q, so no bit is inverted. The RTL's
+tie-off of scan_out is removed and scan_in is connected in the database.
+
+The stitched netlist is ``build/flow_a/scan.v`` and the chain list ``build/flow_a/scan_chains.txt``, one
+line per flip-flop with its chain, its place from scan_in (0 first) and its instance name. Revision B lays
+out the same netlist, so its chains are A's.
+
+Clock tree
+----------
+
+clk and ring_clk each get a buffered tree whose leaves drive at most eight sinks, the kit's fanout limit,
+from clusters up to 150 um across. The clk tree has about 1,170 buffers, a latency of 1.3 to 1.7 ns at the
+slow corner and about 0.3 ns of skew.
+
+Each memory is clocked about 0.5 ns at the slow corner ahead of the registers wired to its pins. After the
+tree is built, the memory's clock pin is moved to a net further up its own branch, through one buffer placed
+beside the pin, and the tap is kept only if the timed lead is at least 0.4 ns. The lead gives the weight read
+its slack and eases the hold of the memory inputs. It comes to 0.43 to 0.65 ns at the slow corner and about
+0.2 ns at the fast corner. The constraints are then read again, so that the port budgets count from the built
+tree, and setup and hold are repaired at both corners with a hold margin of 0.1 ns.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5. Global routing keeps back 50 % of Metal2, 40 % of Metal3 and 10 % of
+Metal4 and Metal5 for the detailed router. Antennas are repaired with sg13g2_antennanp diodes after global
+routing. Fill cells (sg13g2_fill_1 to sg13g2_fill_8, no decap cells, whose Metal1 breaks M1.b) are placed
+before detailed routing. A last stage times the routed layout on extracted wires, repairs it and routes it
+again.
 
 Running it
 ----------
@@ -192,8 +230,25 @@ Running it
      - outline, memories, pins, power grid
      - ``flow_a/1_1_floorplan``, ``1_2_pins``, ``1_3_pdn`` (.odb and .def)
    * - ``make place``
-     - scan swap, global placement, repair, detailed placement, picture
-     - ``flow_a/2_1_scan`` to ``2_4_detail``, ``flow_a/reports``, ``flow_a/placed.png``
+     - scan swap, first global placement, scan stitching, placement with the chains, repair, detailed
+       placement, picture
+     - ``flow_a/2_1_scan`` to ``2_4_detail``, ``flow_a/scan.v``, ``flow_a/scan_chains.txt``,
+       ``flow_a/placed.png``
+   * - ``make cts``
+     - clock trees, memory lead, repair at both corners
+     - ``flow_a/3_1_tree``, ``3_2_skew``, ``3_3_cts``
+   * - ``make route``
+     - global route with its repair and antenna diodes, fill, detailed route, routed repair
+     - ``flow_a/4_1_groute``, ``5_1_route``, ``6_1_eco``
+   * - ``make final``
+     - final database, DEF, netlist and SPEF, GDS, routed picture
+     - ``flow_a/final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``, ``routed.png``
+   * - ``make floorplan-b``, ``place-b``, ``cts-b``, ``route-b``, ``final-b``
+     - the same stages for revision B, from A's stitched netlist
+     - the same files in ``flow_b``
+   * - ``make pictures``
+     - the routed pictures of both revisions at 1,000 pixels
+     - ``runs/a_routed.png``, ``runs/b_routed.png``
    * - ``make check-floorplan``
      - floorplan rules on the placed layout
      - report on the terminal
@@ -202,7 +257,9 @@ Running it
      - ``floorplan_bad_case.log``
 
 Each stage reads the previous stage's database, so make reruns only the stages after a changed script or
-setting. Settings live in ``flow/settings.tcl``, by stage. The scan swap turns every flip-flop into its scan
+setting. ``make final final-b`` builds both revisions from a clean checkout. Every stage writes its .odb and
+.def, and the stages from the clock tree on write their timing and limit reports to ``reports/``. The
+sign-off configurations read ``final.def`` and ``final.gds`` of each revision. Settings live in ``flow/settings.tcl``, by stage. The scan swap turns every flip-flop into its scan
 version, with its scan enable on scan_en and its scan input on its own output until the chains are stitched,
 so that placement and its timing see the final cells and loads.
 
