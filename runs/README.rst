@@ -27,3 +27,75 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - not run
      - 613,127
      - ``a1_first_placement.rst``
+   * - A2 trial, clock tree with a buffer spacing of 160 um
+     - clock tree, repair
+     - -2.051
+     - -2.1
+     - -0.035
+     - not run
+     - not run
+     - 645,966
+     - ``a2_routed.rst``
+   * - A2 trial, placement density 0.5, routability-driven
+     - global route, repair
+     - -0.031
+     - -0.031
+     - +0.065
+     - 1,079 tracks on 634 edges
+     - not run
+     - not recorded
+     - ``a2_routed.rst``
+   * - A2, revision A at ca30f0e
+     - GDS after routed repair
+     - +0.096
+     - 0
+     - +0.140
+     - 0 (3 edges over the adjusted capacity after repair)
+     - 34 (feature pins at the notch)
+     - 657,395
+     - ``a2_routed.rst``
+   * - A2 sign-off, slack and electrical
+     - sign-off timing of A2
+     - +0.745
+     - 0
+     - +0.119
+     - not judged
+     - not judged
+     - not judged
+     - ``a2_routed.rst``
+   * - B1 first, revision B at ca30f0e, memory taps by arrival alone
+     - GDS after routed repair
+     - +0.149
+     - 0
+     - +0.133
+     - 6 edges over the adjusted capacity
+     - 34 (feature pins at the notch)
+     - 650,107
+     - ``b1_routed.rst``
+   * - B1, memory taps timed
+     - GDS after routed repair
+     - +0.200
+     - 0
+     - +0.120
+     - 7 edges over the adjusted capacity
+     - 34 (feature pins at the notch)
+     - 648,653
+     - ``b1_routed.rst``
+   * - B1 first, sign-off, slack and electrical
+     - sign-off timing of B1 first
+     - +0.607
+     - 0
+     - +0.103
+     - not judged
+     - not judged
+     - not judged
+     - ``b1_routed.rst``
+   * - B1 sign-off, slack and electrical
+     - sign-off timing of B1
+     - +0.651
+     - 0
+     - +0.093
+     - not judged
+     - not judged
+     - not judged
+     - ``b1_routed.rst``

@@ -1,0 +1,179 @@
+A2: revision A from scan stitching to GDS
+==========================================
+
+Revision A was taken from the scan swap to a streamed GDS with ``make final`` at 4 threads, from the
+synthesis of the RTL at ca30f0e, and again unchanged at eebe99c. Setup is met by +0.096 ns at the slow corner and hold by +0.140 ns at the
+fast one on extracted wires, and the sign-off command's own timing passes every item. The router leaves 34
+markers where the feature pins touch the notch, and nothing else.
+
+Scan chains
+-----------
+
+A first global placement without timing gives each flip-flop a place. The stitch stage orders the clk
+flip-flops along a Hilbert curve over the die and cuts the order into chains 0 to 6. Chain 7 holds the
+ring_clk flip-flops. Every synchronizer's first stage is followed by its own second stage, so no chain ends
+on a first stage and no first stage gets a load outside its synchronizer::
+
+   scan: 5667 flip-flops, 5589 units on clk and 72 on ring_clk, 6 synchronizer pairs
+   scan: chain 3 has 798 flip-flops, from u_vector_file.input_group\[5\].entries\[17\]$_DFF_P_ to u_lane3.memory_data\[29\]$_DFF_P_
+   scan: chain 7 has 75 flip-flops, from u_config_ring.shift_register\[24\]$_DFFE_PN0P_ to u_config_ring.held_config\[4\]$_DFFE_PN0P_
+
+Chains 0 to 6 hold 798 or 799 flip-flops each. Chain 7 is shorter because the ring has only 75 flip-flops
+and no chain may cross a clock domain. Placement then runs again with the chains, and repair gives scan_en a
+tree that reaches all 5,843 scan and clock-gate enables with no net above a fanout of 8.
+
+Clock tree
+----------
+
+The first tree was built with a buffer spacing of 160 um. It came out 37 to 41 levels deep with 2,694
+buffers::
+
+   [INFO CTS-0102]  Path depth 37 - 41
+   [INFO CTS-0901]  Latency 3530.9 - 3796.3 ps, skew 265.4 ps, largest slew at a register 85.8 ps, wire 164192 um
+
+With that latency, the path from test_mode to weight_ready, which the layout constraints bound to one
+period because they leave test_mode free, missed by 2.05 ns. Three trees were then built from the same
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree settings
+     - Buffers
+     - Depth
+     - Latency (ps)
+     - Skew (ps)
+   * - spacing 160 um, cluster diameter 60 um
+     - 2,694
+     - 37 to 41
+     - 3,531 to 3,796
+     - 265
+   * - no spacing, cluster diameter 60 um
+     - 1,147
+     - 10 to 13
+     - 1,917 to 2,198
+     - 280
+   * - no spacing, cluster diameter 150 um
+     - 1,157
+     - 7 to 9
+     - 1,422 to 1,701
+     - 279
+   * - spacing 400 um, cluster diameter 60 um
+     - 1,203
+     - 12 to 15
+     - 2,014 to 2,341
+     - 327
+
+The flow uses the third. In the final run clk has 1,157 buffers, a latency of 1.42 to 1.70 ns and a skew of
+279 ps, and ring_clk has 15 buffers and 8 ps of skew. Every leaf drives at most eight sinks.
+
+Each memory is then moved up its own branch and driven through one buffer by its clock pin, from the net
+whose arrival lies about 0.5 ns before the mean arrival at the registers wired to the memory. Each tap is
+timed and kept only if the lead is at least 0.4 ns, because in revision B the first tap of the hidden memory
+gave only 0.34 ns (``b1_routed.rst``). The lead is 0.46 to 0.65 ns at the slow corner and 0.19 to 0.25 ns
+at the fast one. Setup and hold are then repaired at
+both corners with the port budgets of the built tree.
+
+Global route
+------------
+
+Global route was judged with three sets of layer adjustments on the same tree. The overflow is counted
+against the capacity that the adjustments leave, and every overfull edge still had free tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment, Metal2 / Metal3 / Metal4 / Metal5
+     - Overfull edges after repair
+     - Setup after repair (ns)
+   * - 0.65 / 0.5 / 0.15 / 0.15
+     - 77
+     - +0.031
+   * - 0.5 / 0.4 / 0.1 / 0.1
+     - 2
+     - +0.042
+   * - 0.3 / 0.3 / 0.3 / 0.3
+     - 12
+     - +0.037
+
+The overflow of the steep adjustments sat at the inside corner, west of lane 1's upper memory, where the
+feature pins and the lane 0 and 1 channels meet. The flow keeps 0.5, 0.4 and 0.1. A trial with a placement
+density of 0.5 and routability-driven placement was worse: 1,075 tracks over capacity, most of them in the
+closed east end of lane 0's channel, and setup at -0.09 ns after the tree.
+
+Routing and repair
+------------------
+
+Detailed routing converged in seven rounds and the antenna check found nothing. The first timing of the
+routed layout read setup +0.758 ns and hold -0.352 ns, because the extraction had not been passed to the
+timer. With the extracted wires in the timer, the routed layout gives setup +0.316 ns and hold +0.042 ns.
+The routed repair stage then brings hold at the fast corner over its 0.1 ns margin with 149 hold buffers,
+and routes again::
+
+   flow: eco_before setup 0.316 ns at the slow corner, tns max 0.000, hold 0.042 ns at the fast corner and 0.179 ns at the slow one
+   flow: eco setup 0.096 ns at the slow corner, tns max 0.000, hold 0.140 ns at the fast corner and 0.320 ns at the slow one
+   flow: final has 35998 standard cells of 657395 um2 and 107283 fill cells, utilization 54.6% of the 3665747 um2 core
+
+The router's own check leaves 34 markers, one for each feature pin::
+
+   [WARNING DRT-9950] 34 violations lie between ports or fixed metal and a notch of the die, which counts as an obstruction (first: feature_data[0]). No wire mends them.
+
+The pins touch the notch edges, as the floorplan requires. OpenROAD's ``drt::check_drc`` on the final DEF
+reports none of them, but it reports one minimum-width and one spacing marker on Metal2 that the router's
+check does not, at (965.25, 550.25) and (1143.17, 1155.01) um, each on a single net where the router added a
+small patch. The kit's KLayout deck, run on 12 um windows of the final GDS around both places, found no
+Metal2 width or spacing fault there, only the density rules that any small window breaks.
+
+Sign-off timing
+---------------
+
+``signoff run signoff/illiniza_a.toml --only slack,electrical`` passed on ``build/flow_a/final.def``::
+
+   PASS  electrical   19 of 19 items passed, 174 s
+   PASS  slack        42 of 42 items passed, 175 s
+   figures: period_ns=8.5 setup_slack_ns=0.74488 hold_slack_ns=0.11917
+
+Its setup slack is 0.65 ns better than the flow's, because the flow times scan_en and test_mode as free
+inputs and the sign-off modes hold them by case analysis. The worst sign-off paths are a lane accumulator
+(u_lane1.restart to u_lane1.accumulator[23], +0.745 ns) and, for hold, a gather into the lane 2 weight
+register (+0.119 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree
+     - Global route
+     - Routed
+     - After repair
+   * - Setup, slow corner (ns)
+     - +0.082
+     - +0.066
+     - +0.316
+     - +0.096
+   * - Hold, fast corner (ns)
+     - +0.066
+     - +0.022
+     - +0.042
+     - +0.140
+   * - Slew, capacitance, fanout violations
+     - 0
+     - 0
+     - 0
+     - 0
+
+Run times
+---------
+
+At 4 threads, beside revision B: synthesis and floorplan under 10 s, both global placements and the stitch
+20 s, the clock tree with its repair 80 s, global route 13 s, detailed route 11 s, the routed repair 12 s,
+the final views 3 s, the GDS 23 s and the picture 18 s. A fresh clone at eebe99c built both revisions with
+``make -j2 THREADS=4 final final-b`` in 3 min 28 s, synthesis included, and its final DEFs are byte for byte
+those recorded here.
+
+Not checked
+-----------
+
+Antenna diodes beside the memories' pins were not placed, since the memories' abstracts carry no antenna
+values. The full sign-off command, with its DRC, LVS, routing, antenna and clock checks, was not run here, so
+whether its routing check counts the notch markers or the two Metal2 markers is not known.

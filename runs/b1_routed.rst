@@ -1,0 +1,106 @@
+B1: revision B from A's stitched netlist to GDS
+================================================
+
+Revision B was laid out with ``make final-b`` at 4 threads, beside revision A, from A's stitched netlist
+(``build/flow_a/scan.v``) at ca30f0e. Its west edge is at x = 156.00 um, the strip of
+``doc/floorplan.rst``, and it runs the same placement, tree, routing and repair stages as A. Setup is met
+by +0.200 ns at the slow corner and hold by +0.120 ns at the fast one on extracted wires, and the sign-off
+command's own timing passes.
+
+Kept from A
+-----------
+
+The ten memories have the same names, places and orientations in both final DEFs. Of the 130 signal pins,
+the 124 on the south and notch edges have exactly A's places. The six ring pins sit on B's west edge, 156 um
+east of their places in A, in the same order and at the same heights:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - A (um)
+     - B (um)
+   * - ring_clk
+     - (0.36, 1,070.16)
+     - (156.36, 1,070.16)
+   * - ring_out
+     - (0.36, 1,051.26)
+     - (156.36, 1,051.26)
+
+The chains and their order are A's, because B places the stitched netlist and has no scan stages of its own.
+B's floorplan stage reports a starting utilization of 57.5 %, because it measures the stitched netlist with
+its scan flip-flops. Against the synthesized cells, as the floorplan targets count, it is 55.0 %.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A2
+     - B1
+   * - Setup, slow corner, flow (ns)
+     - +0.096
+     - +0.200
+   * - Hold, fast corner, flow (ns)
+     - +0.140
+     - +0.120
+   * - Setup, sign-off (ns)
+     - +0.745
+     - +0.651
+   * - Hold, sign-off (ns)
+     - +0.119
+     - +0.093
+   * - clk latency and skew (ps)
+     - 1,422 to 1,701, 279
+     - 1,329 to 1,645, 316
+   * - Memory lead, slow and fast corner (ns)
+     - 0.46 to 0.65, 0.19 to 0.25
+     - 0.49 to 0.66, 0.19 to 0.27
+   * - Overfull gcell edges after repair
+     - 3
+     - 7
+   * - Router markers
+     - 34
+     - 34
+   * - Antenna violations
+     - 0
+     - 0
+   * - Standard cells
+     - 35,998
+     - 35,425
+   * - Standard-cell area (um²)
+     - 657,395
+     - 648,653
+   * - Utilization of the L core
+     - 54.6 %
+     - 59.8 %
+   * - Signal wire (um)
+     - 2,779,698
+     - 2,748,499
+
+As in A, the 34 router markers are the feature pins against the notch (DRT-9950).
+
+The first run of B chose the hidden memory's tap by its arrival alone, and the wire from that tap added more
+than the 0.15 ns allowed for the lead buffer, so the memory led its registers by only 0.34 ns. The tree stage
+now times each tap and moves further up the branch until the lead is at least 0.4 ns, which raised the
+smallest lead in B to 0.49 ns and setup from +0.149 to +0.200 ns, for a hold of +0.120 in place of +0.133 ns.
+
+``signoff run signoff/illiniza_b.toml --only slack,electrical`` passed on ``build/flow_b/final.def``::
+
+   PASS  electrical   19 of 19 items passed, 184 s
+   PASS  slack        42 of 42 items passed, 185 s
+   figures: period_ns=8.5 setup_slack_ns=0.65145 hold_slack_ns=0.092529
+
+The worst setup path is a lane accumulator (u_lane1.product[1][1] to u_lane1.accumulator[23], +0.651 ns).
+The worst hold path is a scan shift between two vector-file registers behind different clock gates
+(u_vector_file.shadow_group[12].entry[2] to the scan input of shadow_group[8].entry[2], +0.093 ns), under the
+flow's margin of 0.1 ns because sign-off extracts the clock wires a little differently. On the first B1
+layout sign-off read +0.607 and +0.103 ns.
+
+Not checked
+-----------
+
+The equivalence of B's final netlist with A's, the full sign-off command and the [frozen] comparison with A's
+layout were not run here.
