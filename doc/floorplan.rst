@@ -209,8 +209,9 @@ Routing
 -------
 
 Signals are routed on Metal2 to Metal5. Global routing keeps back 50 % of Metal2, 40 % of Metal3 and 10 % of
-Metal4 and Metal5 for the detailed router. Antennas are repaired with sg13g2_antennanp diodes after global
-routing. Fill cells (sg13g2_fill_1 to sg13g2_fill_8, no decap cells, whose Metal1 breaks M1.b) are placed
+Metal4 and Metal5 for the detailed router. The memories' abstracts carry no antenna values, so before global
+routing an sg13g2_antennanp diode is placed beside each memory input that a cell drives and beside each gate
+that a memory output drives. Other antennas are repaired with the same diodes after global routing. Fill cells (sg13g2_fill_1 to sg13g2_fill_8, no decap cells, whose Metal1 breaks M1.b) are placed
 before detailed routing. A last stage times the routed layout on extracted wires, repairs it and routes it
 again.
 

@@ -99,3 +99,39 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - not judged
      - not judged
      - ``b1_routed.rst``
+   * - A3, memory pins guarded by diodes, at 4635abb
+     - GDS after routed repair
+     - +0.101
+     - 0
+     - +0.141
+     - 3 edges over the adjusted capacity
+     - 34 (feature pins at the notch)
+     - 661,360
+     - ``a2_routed.rst``
+   * - A3 sign-off, slack and electrical
+     - sign-off timing of A3
+     - +0.792
+     - 0
+     - +0.118
+     - not judged
+     - not judged
+     - not judged
+     - ``a2_routed.rst``
+   * - B2, memory pins guarded by diodes, at 4635abb
+     - GDS after routed repair
+     - +0.197
+     - 0
+     - +0.120
+     - 10 edges over the adjusted capacity
+     - 34 (feature pins at the notch)
+     - 656,684
+     - ``b1_routed.rst``
+   * - B2 sign-off, slack and electrical
+     - sign-off timing of B2
+     - +0.645
+     - 0
+     - +0.107
+     - not judged
+     - not judged
+     - not judged
+     - ``b1_routed.rst``

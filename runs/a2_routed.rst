@@ -2,9 +2,10 @@ A2: revision A from scan stitching to GDS
 ==========================================
 
 Revision A was taken from the scan swap to a streamed GDS with ``make final`` at 4 threads, from the
-synthesis of the RTL at ca30f0e, and again unchanged at eebe99c. Setup is met by +0.096 ns at the slow corner and hold by +0.140 ns at the
-fast one on extracted wires, and the sign-off command's own timing passes every item. The router leaves 34
-markers where the feature pins touch the notch, and nothing else.
+synthesis of the RTL at ca30f0e (run A2), and again at 4635abb with antenna diodes at the memories' pins
+(run A3, the layout in ``build/flow_a``). A3 meets setup by +0.101 ns at the slow corner and hold by
++0.141 ns at the fast one on extracted wires, and the sign-off command's own timing passes every item. The
+router leaves 34 markers where the feature pins touch the notch, and nothing else.
 
 Scan chains
 -----------
@@ -104,15 +105,15 @@ closed east end of lane 0's channel, and setup at -0.09 ns after the tree.
 Routing and repair
 ------------------
 
-Detailed routing converged in seven rounds and the antenna check found nothing. The first timing of the
-routed layout read setup +0.758 ns and hold -0.352 ns, because the extraction had not been passed to the
-timer. With the extracted wires in the timer, the routed layout gives setup +0.316 ns and hold +0.042 ns.
-The routed repair stage then brings hold at the fast corner over its 0.1 ns margin with 149 hold buffers,
-and routes again::
+Detailed routing converged in seven to nine rounds and the antenna check found nothing. The first timing of
+the routed layout read setup +0.758 ns and hold -0.352 ns, because the extraction had not been passed to the
+timer. With the extracted wires in the timer, A2 gives setup +0.316 ns and hold +0.042 ns. The routed repair
+stage then brings hold at the fast corner over its 0.1 ns margin with about 150 hold buffers, and routes
+again. For A3::
 
-   flow: eco_before setup 0.316 ns at the slow corner, tns max 0.000, hold 0.042 ns at the fast corner and 0.179 ns at the slow one
-   flow: eco setup 0.096 ns at the slow corner, tns max 0.000, hold 0.140 ns at the fast corner and 0.320 ns at the slow one
-   flow: final has 35998 standard cells of 657395 um2 and 107283 fill cells, utilization 54.6% of the 3665747 um2 core
+   flow: eco_before setup 0.320 ns at the slow corner, tns max 0.000, hold 0.011 ns at the fast corner and 0.179 ns at the slow one
+   flow: eco setup 0.101 ns at the slow corner, tns max 0.000, hold 0.141 ns at the fast corner and 0.329 ns at the slow one
+   flow: final has 36901 standard cells of 661360 um2 and 106743 fill cells, utilization 54.7% of the 3665747 um2 core
 
 The router's own check leaves 34 markers, one for each feature pin::
 
@@ -124,38 +125,79 @@ check does not, at (965.25, 550.25) and (1143.17, 1155.01) um, each on a single 
 small patch. The kit's KLayout deck, run on 12 um windows of the final GDS around both places, found no
 Metal2 width or spacing fault there, only the density rules that any small window breaks.
 
-Sign-off timing
----------------
+Memory antenna diodes
+---------------------
 
-``signoff run signoff/illiniza_a.toml --only slack,electrical`` passed on ``build/flow_a/final.def``::
+The memories' abstracts carry no antenna values, so neither the router nor its antenna check can see the
+gates behind the memory inputs or the wires from the memory outputs to their loads. Global routing now
+starts by placing an sg13g2_antennanp beside each memory input that a cell drives and beside each gate that a
+memory output drives, 1,380 diodes in all (run A3 in the table, at 4635abb)::
 
-   PASS  electrical   19 of 19 items passed, 174 s
-   PASS  slack        42 of 42 items passed, 175 s
-   figures: period_ns=8.5 setup_slack_ns=0.74488 hold_slack_ns=0.11917
-
-Its setup slack is 0.65 ns better than the flow's, because the flow times scan_en and test_mode as free
-inputs and the sign-off modes hold them by case analysis. The worst sign-off paths are a lane accumulator
-(u_lane1.restart to u_lane1.accumulator[23], +0.745 ns) and, for hold, a gather into the lane 2 weight
-register (+0.119 ns).
+   groute: placed 1380 diodes at the memories' pins
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - A2, without
+     - A3, with the diodes
+   * - Overfull gcell edges, first route
+     - 0
+     - 3
+   * - Setup, slow corner, after routed repair (ns)
+     - +0.096
+     - +0.101
+   * - Hold, fast corner, after routed repair (ns)
+     - +0.140
+     - +0.141
+   * - Hold buffers of the routed repair
+     - 149
+     - 157
+   * - Standard cells
+     - 35,998
+     - 36,901
+   * - Standard-cell area (um²)
+     - 657,395
+     - 661,360
+   * - Utilization of the L core
+     - 54.6 %
+     - 54.7 %
+   * - Signal wire (um)
+     - 2,779,698
+     - 2,784,256
+
+Sign-off timing
+---------------
+
+``signoff run signoff/illiniza_a.toml --only slack,electrical`` passed on A2 and on A3::
+
+   PASS  electrical   19 of 19 items passed, 216 s
+   PASS  slack        42 of 42 items passed, 217 s
+   figures: period_ns=8.5 setup_slack_ns=0.79208 hold_slack_ns=0.11794
+
+Its setup slack is about 0.7 ns better than the flow's, because the flow times scan_en and test_mode as free
+inputs and the sign-off modes hold them by case analysis. On A3 the worst setup path is a lane accumulator
+(u_lane1.restart to u_lane1.accumulator[23], +0.792 ns) and the worst hold path a vector-file register into
+lane 2's memory data register (+0.118 ns). A2 read +0.745 and +0.119 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (A3)
      - After the tree
      - Global route
      - Routed
      - After repair
    * - Setup, slow corner (ns)
      - +0.082
-     - +0.066
-     - +0.316
-     - +0.096
+     - +0.050
+     - +0.320
+     - +0.101
    * - Hold, fast corner (ns)
      - +0.066
-     - +0.022
-     - +0.042
-     - +0.140
+     - +0.020
+     - +0.011
+     - +0.141
    * - Slew, capacitance, fanout violations
      - 0
      - 0
@@ -174,6 +216,6 @@ those recorded here.
 Not checked
 -----------
 
-Antenna diodes beside the memories' pins were not placed, since the memories' abstracts carry no antenna
-values. The full sign-off command, with its DRC, LVS, routing, antenna and clock checks, was not run here, so
+The diodes at the memories' pins were not checked with the kit's antenna deck on the GDS. The full sign-off
+command, with its DRC, LVS, routing, antenna and clock checks, was not run here, so
 whether its routing check counts the notch markers or the two Metal2 markers is not known.

@@ -3,9 +3,9 @@ B1: revision B from A's stitched netlist to GDS
 
 Revision B was laid out with ``make final-b`` at 4 threads, beside revision A, from A's stitched netlist
 (``build/flow_a/scan.v``) at ca30f0e. Its west edge is at x = 156.00 um, the strip of
-``doc/floorplan.rst``, and it runs the same placement, tree, routing and repair stages as A. Setup is met
-by +0.200 ns at the slow corner and hold by +0.120 ns at the fast one on extracted wires, and the sign-off
-command's own timing passes.
+``doc/floorplan.rst``, and it runs the same placement, tree, routing and repair stages as A. In its last run
+(B2) setup is met by +0.197 ns at the slow corner and hold by +0.120 ns at the fast one on extracted wires,
+and the sign-off command's own timing passes.
 
 Kept from A
 -----------
@@ -34,24 +34,27 @@ its scan flip-flops. Against the synthesized cells, as the floorplan targets cou
 Results
 -------
 
+B2 is B1 with antenna diodes at the memories' pins (``a2_routed.rst``), at 4635abb, and is the layout in
+``build/flow_b``.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - A2
-     - B1
+     - A3
+     - B2
    * - Setup, slow corner, flow (ns)
-     - +0.096
-     - +0.200
+     - +0.101
+     - +0.197
    * - Hold, fast corner, flow (ns)
-     - +0.140
+     - +0.141
      - +0.120
    * - Setup, sign-off (ns)
-     - +0.745
-     - +0.651
+     - +0.792
+     - +0.645
    * - Hold, sign-off (ns)
-     - +0.119
-     - +0.093
+     - +0.118
+     - +0.107
    * - clk latency and skew (ps)
      - 1,422 to 1,701, 279
      - 1,329 to 1,645, 316
@@ -60,7 +63,7 @@ Results
      - 0.49 to 0.66, 0.19 to 0.27
    * - Overfull gcell edges after repair
      - 3
-     - 7
+     - 11
    * - Router markers
      - 34
      - 34
@@ -68,17 +71,17 @@ Results
      - 0
      - 0
    * - Standard cells
-     - 35,998
-     - 35,425
+     - 36,901
+     - 36,872
    * - Standard-cell area (um²)
-     - 657,395
-     - 648,653
+     - 661,360
+     - 656,684
    * - Utilization of the L core
-     - 54.6 %
-     - 59.8 %
+     - 54.7 %
+     - 60.0 %
    * - Signal wire (um)
-     - 2,779,698
-     - 2,748,499
+     - 2,784,256
+     - 2,758,498
 
 As in A, the 34 router markers are the feature pins against the notch (DRT-9950).
 
@@ -87,17 +90,21 @@ than the 0.15 ns allowed for the lead buffer, so the memory led its registers by
 now times each tap and moves further up the branch until the lead is at least 0.4 ns, which raised the
 smallest lead in B to 0.49 ns and setup from +0.149 to +0.200 ns, for a hold of +0.120 in place of +0.133 ns.
 
-``signoff run signoff/illiniza_b.toml --only slack,electrical`` passed on ``build/flow_b/final.def``::
+``signoff run signoff/illiniza_b.toml --only slack,electrical`` passed on B1 and on B2::
 
-   PASS  electrical   19 of 19 items passed, 184 s
-   PASS  slack        42 of 42 items passed, 185 s
-   figures: period_ns=8.5 setup_slack_ns=0.65145 hold_slack_ns=0.092529
+   PASS  electrical   19 of 19 items passed, 202 s
+   PASS  slack        42 of 42 items passed, 202 s
+   figures: period_ns=8.5 setup_slack_ns=0.64496 hold_slack_ns=0.10651
 
-The worst setup path is a lane accumulator (u_lane1.product[1][1] to u_lane1.accumulator[23], +0.651 ns).
-The worst hold path is a scan shift between two vector-file registers behind different clock gates
-(u_vector_file.shadow_group[12].entry[2] to the scan input of shadow_group[8].entry[2], +0.093 ns), under the
-flow's margin of 0.1 ns because sign-off extracts the clock wires a little differently. On the first B1
-layout sign-off read +0.607 and +0.103 ns.
+On B2 the worst setup path is a lane accumulator (u_lane1.product[1][1] to u_lane1.accumulator[23],
++0.645 ns) and the worst hold path a feature input into the vector file (feature_data[12] to
+u_vector_file.input_group[20].entries[12], +0.107 ns). On B1 sign-off read +0.651 and +0.093 ns, the hold
+being a scan shift between two vector-file registers behind different clock gates, and on the first B1
+layout +0.607 and +0.103 ns.
+
+OpenROAD's ``drt::check_drc`` on B2's final DEF reports five single-net markers on Metal2 (three spacing and
+two minimum-width), each at a small patch that the router put beside a via. The kit's KLayout deck, run on
+12 um windows of the final GDS around each of them, found no fault there but the density rules.
 
 Not checked
 -----------
