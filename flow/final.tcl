@@ -34,3 +34,24 @@ puts [format "flow: final has %d standard cells of %.0f um2 and %d fill cells, u
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD_DIR)/final.spef
 puts "flow: wrote $::env(BUILD_DIR)/final.v and final.spef"
+
+# Report the spread of register clock arrivals around each clock's mean
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+foreach corner {slow fast} {
+    array unset arrivals
+    foreach pin [all_registers -clock_pins] {
+        set inst [$pin instance]
+        if {[get_property $inst is_macro] || ![string match sg13g2_sdf* [get_property $inst ref_name]]} continue
+        with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_full_name $pin]]
+        if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+            lappend arrivals($clock) [expr {($early + $late) / 2.0}]
+        }
+    }
+    foreach clock [lsort [array names arrivals]] {
+        set values $arrivals($clock)
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set spread [expr {max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values])}]
+        puts [format "flow: final %s corner, %d registers of %s at a mean of %.3f ns, all within %.3f ns of it" \
+            $corner [llength $values] $clock $mean $spread]
+    }
+}

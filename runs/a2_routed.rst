@@ -66,7 +66,12 @@ placement:
      - 327
 
 The flow uses the third. In the final run clk has 1,157 buffers, a latency of 1.42 to 1.70 ns and a skew of
-279 ps, and ring_clk has 15 buffers and 8 ps of skew. Every leaf drives at most eight sinks.
+279 ps, and ring_clk has 15 buffers and 8 ps of skew. Every leaf drives at most eight sinks. On the final
+extracted layout, every one of the 5,592 clk registers is clocked within 0.164 ns of their mean at the slow
+corner and within 0.074 ns at the fast one::
+
+   flow: final slow corner, 5592 registers of clk at a mean of 1.553 ns, all within 0.164 ns of it
+   flow: final fast corner, 5592 registers of clk at a mean of 0.676 ns, all within 0.074 ns of it
 
 Each memory is then moved up its own branch and driven through one buffer by its clock pin, from the net
 whose arrival lies about 0.5 ns before the mean arrival at the registers wired to the memory. Each tap is

@@ -58,6 +58,9 @@ B2 is B1 with antenna diodes at the memories' pins (``a2_routed.rst``), at 4635a
    * - clk latency and skew (ps)
      - 1,422 to 1,701, 279
      - 1,329 to 1,645, 316
+   * - clk registers' largest offset from their mean, slow and fast corner (ns)
+     - 0.164, 0.074
+     - 0.158, 0.099
    * - Memory lead, slow and fast corner (ns)
      - 0.46 to 0.65, 0.19 to 0.25
      - 0.49 to 0.66, 0.19 to 0.27
