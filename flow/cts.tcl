@@ -98,7 +98,8 @@ foreach inst [$block getInsts] {
         set pin_y [expr {[$macro_box yMax] / double($dbu) + $macro_halo + 2.0}]
     }
     set safe_name [string map {. _ \\ {} [ _ ] _} $name]
-    set lead [odb::dbInst_create $block $lead_buffer_master "${safe_name}_clock_lead"]
+    # Name the buffer and its net apart, because a netlist reader rejects a cell named like a wire
+    set lead [odb::dbInst_create $block $lead_buffer_master "${safe_name}_clock_lead_buffer"]
     set lead_net [odb::dbNet_create $block "${safe_name}_clock_lead"]
     $lead_net setSigType CLOCK
     $clock_pin disconnect
