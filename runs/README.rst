@@ -135,3 +135,12 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - not judged
      - not judged
      - ``b1_routed.rst``
+   * - S1, whole sign-off of A2
+     - sign-off, every check
+     - +0.745
+     - 0
+     - +0.119
+     - not judged
+     - 0 (routing check)
+     - 657,400
+     - ``s1_signoff_a.rst``
