@@ -3,6 +3,7 @@ design = "design.json"
 
 [vars]
 layout = "build/flow_b"
+start = "build/flow_a"
 
 [files]
 synth = "build/synth/illiniza.v"
@@ -114,6 +115,6 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 # Revision B is revision A's netlist placed again in the narrower outline
 [frozen]
-start = "build/flow_a/final.def"
+start = "$start/final.def"
 keep = ["ports", "logic", "pin_order"]
 reason = "B keeps A's logic, registers, ports and pin order; only the west edge, the standard-cell placement and the buffering change"
