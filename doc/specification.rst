@@ -437,3 +437,42 @@ Floorplan
 ---------
 
 The outline, the macro stacks, the pins and the power grid are derived in the floorplan description, "Illiniza-RNN floorplan".
+The outline of both revisions is final, and the figures below are the ones that the limits take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - bounding box W x H
+     - 2,123.04 x 2,124.36 um
+     - 1,967.04 x 2,124.36 um, west edge at x = 156.00 um
+   * - bounding box area
+     - 4,510,101 um2
+     - 4,178,701 um2
+   * - notch at the north-east corner
+     - 849.12 x 956.34 um, inside corner at (1,273.92, 1,168.02)
+     - the same
+   * - strip s
+     -
+     - 156.00 um, full height
+   * - L-shaped die area
+     - 3,698,054 um2
+     - 3,366,654 um2
+   * - L-shaped core area
+     - 3,665,747 um2
+     - 3,335,526 um2
+   * - starting utilization (cells and memories over the L core)
+     - 50.04 %
+     - 54.99 %
+
+The core is the die less one row (3.78 um) at the south and north edges and eight sites (3.84 um) at the west and east edges.
+The starting utilization counts the synthesized cell area (489,854 um2) and the memories (1,344,489 um2).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 85285ac.
+The first full pass of both revisions to GDS and sign-off asked for no change to it.
+A later change to rtl/ needs a reason from a sign-off report, a review finding or a failing test, named in its commit.
