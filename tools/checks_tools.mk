@@ -22,3 +22,6 @@ SCAN_SIM = $(SIM_RUN) --top scan_shift_tb -nospecify
 
 # Reset check from unknown state, in four states
 XCHECK_SIM = $(SIM_RUN) --top xcheck_tb -nospecify
+
+# Proof of revision B against revision A
+EQUIV_REVISIONS = THREADS=$(CHECK_THREADS) tools/equiv_revisions.sh
