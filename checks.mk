@@ -179,3 +179,23 @@ compare-pins-moved:
 layout-checks: equiv-place scan-sim scan-sim-layout xcheck clock-report compare-pins
 
 layout-check-cases: equiv-place-broken scan-sim-cut xcheck-bad clock-report-skewed compare-pins-moved
+
+# Equivalence of revision B with revision A, final netlists without their scan outputs
+REVISIONS_DIR = $(shell mkdir -p build && realpath build)/equiv_revisions
+REVISIONS_NETLIST = mkdir -p $(REVISIONS_DIR)/in && IN_DB=$(1)/final.odb OUT_NETLIST=$(REVISIONS_DIR)/in/$(2).v \
+	$(CHECK_LAYOUT_RUN) scripts/equiv_netlist.tcl
+
+.PHONY: equiv-revisions equiv-revisions-broken
+equiv-revisions:
+	@test -f $(FLOW_A)/final.odb -a -f $(FLOW_B)/final.odb || { echo "FAIL equiv-revisions: a final database is missing"; exit 1; }
+	$(call REVISIONS_NETLIST,$(FLOW_A),a)
+	$(call REVISIONS_NETLIST,$(FLOW_B),b)
+	$(EQUIV_REVISIONS) $(REVISIONS_DIR) "$(EQUIV_LIBS)"
+
+# The proof must find one changed gate in B
+equiv-revisions-broken: equiv-revisions
+	python3 scripts/break_netlist.py $(REVISIONS_DIR)/in/b.v $(REVISIONS_DIR)/in/b_good.v.broken
+	mv $(REVISIONS_DIR)/in/b.v $(REVISIONS_DIR)/in/b_good.v && cp $(REVISIONS_DIR)/in/b_good.v.broken $(REVISIONS_DIR)/in/b.v
+	$(EQUIV_REVISIONS) $(REVISIONS_DIR) "$(EQUIV_LIBS)"; status=$$?; mv $(REVISIONS_DIR)/in/b_good.v $(REVISIONS_DIR)/in/b.v; \
+		test $$status -eq 1 || { echo "FAIL equiv-revisions-broken: the broken netlist ended with $$status, expected 1"; exit 1; }
+	@echo "PASS equiv-revisions-broken: the proof finds the changed gate"
