@@ -78,3 +78,24 @@ handoff-b: $(HANDOFF_B)/illiniza_b.lef
 power-sources: $(FLOW_A)/final.def $(FLOW_B)/final.def
 	python3 scripts/power_sources.py $(FLOW_A)/final.def --height 2124.36 > signoff/illiniza_a.sources.toml
 	python3 scripts/power_sources.py $(FLOW_B)/final.def --height 2124.36 > signoff/illiniza_b.sources.toml
+
+# Floorplan rules on revision B's placed layout
+check-floorplan-b: $(FLOW_B)/2_4_detail.odb
+	$(CHECK_FLOORPLAN) --revision b --outline $(FLOW_B)/outline.tcl --counts $(SYNTH_DIR)/counts.txt \
+		--def $(FLOW_B)/2_4_detail.def
+
+# Feed points must match the routed layouts
+power-sources-check: $(FLOW_A)/final.def $(FLOW_B)/final.def
+	python3 scripts/power_sources.py $(FLOW_A)/final.def --height 2124.36 | cmp - signoff/illiniza_a.sources.toml
+	python3 scripts/power_sources.py $(FLOW_B)/final.def --height 2124.36 | cmp - signoff/illiniza_b.sources.toml
+
+# Both revisions from a clean checkout to GDS, the project's own checks, then the sign-off command
+SIGNOFF_JOBS ?= 6
+.PHONY: signoff own-checks check-floorplan-b power-sources-check power-sources
+own-checks: final final-b
+	$(MAKE) check-floorplan check-floorplan-b power-sources-check
+	$(MAKE) scan-sim-layout xcheck clock-report compare-pins equiv-revisions
+
+signoff: own-checks
+	signoff run $(SIGNOFF_A) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_a
+	signoff run $(SIGNOFF_B) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_b
