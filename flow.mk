@@ -107,6 +107,9 @@ place-b: $(FLOW_B)/2_4_detail.odb
 $(FLOW_B)/2_4_detail.odb: $(FLOW_B)/1_3_pdn.odb flow/place.tcl $(FLOW_COMMON)
 	$(LAYOUT_B) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_B)/2_4_place.log flow/place.tcl
 
+# OpenROAD's routing check, whose markers the pin access repair reads
+OPENROAD_CHECK = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)"
+
 # Clock tree, routing and final views of a revision
 # $(1) is the revision's build folder and $(2) its layout command line.
 define route_stages
@@ -122,7 +125,28 @@ $(1)/5_1_route.odb: $(1)/4_1_groute.odb flow/route.tcl flow/report.tcl $(FLOW_CO
 $(1)/6_1_eco.odb: $(1)/5_1_route.odb flow/eco.tcl flow/report.tcl $(FLOW_COMMON)
 	$(2) $(CORNERS_ENV) TREE_BUILT=1 IN_DB=$$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(1)/6_eco.log flow/eco.tcl
 
-$(1)/final.def: $(1)/6_1_eco.odb flow/final.tcl $(FLOW_COMMON)
+$(1)/6_2_markers.rpt: $(1)/6_1_eco.odb flow/check_routing.tcl
+	$(OPENROAD_CHECK) DEF=$(1)/6_1_eco.def REPORT=$$@ openroad -threads $(THREADS) -no_splash -exit \
+		flow/check_routing.tcl > $(1)/6_2_check.log 2>&1
+
+$(1)/6_3_access.odb: $(1)/6_2_markers.rpt flow/access_eco.tcl $(FLOW_COMMON)
+	$(2) $(CORNERS_ENV) TREE_BUILT=1 IN_DB=$(1)/6_1_eco.odb MARKERS=$$< ACCESS_MOVE=mirror ACCESS_STAGE=6_3_access \
+		$(LAYOUT_RUN) $(LAYOUT_LOG) $(1)/6_3_access.log flow/access_eco.tcl
+
+$(1)/6_4_markers.rpt: $(1)/6_3_access.odb flow/check_routing.tcl
+	$(OPENROAD_CHECK) DEF=$(1)/6_3_access.def REPORT=$$@ openroad -threads $(THREADS) -no_splash -exit \
+		flow/check_routing.tcl > $(1)/6_4_check.log 2>&1
+
+$(1)/6_5_access.odb: $(1)/6_4_markers.rpt flow/access_eco.tcl $(FLOW_COMMON)
+	$(2) $(CORNERS_ENV) TREE_BUILT=1 IN_DB=$(1)/6_3_access.odb MARKERS=$$< ACCESS_MOVE=shift ACCESS_STAGE=6_5_access \
+		$(LAYOUT_RUN) $(LAYOUT_LOG) $(1)/6_5_access.log flow/access_eco.tcl
+
+$(1)/final_markers.rpt: $(1)/final.def flow/check_routing.tcl
+	$(OPENROAD_CHECK) DEF=$(1)/final.def REPORT=$$@ openroad -threads $(THREADS) -no_splash -exit \
+		flow/check_routing.tcl > $(1)/7_check.log 2>&1
+	@echo "$(1): $$$$(grep -c '^violation type' $$@ || true) markers from OpenROAD's routing check"
+
+$(1)/final.def: $(1)/6_5_access.odb flow/final.tcl $(FLOW_COMMON)
 	$(2) $(CORNERS_ENV) TREE_BUILT=1 IN_DB=$$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(1)/7_final.log flow/final.tcl
 
 $(1)/final.gds: $(1)/final.def flow/stream_gds.py
@@ -145,10 +169,10 @@ runs/%_routed.png: build/flow_%/routed.png
 
 cts: $(FLOW_A)/3_3_cts.odb
 route: $(FLOW_A)/6_1_eco.odb
-final: $(FLOW_A)/final.gds $(FLOW_A)/routed.png
+final: $(FLOW_A)/final.gds $(FLOW_A)/routed.png $(FLOW_A)/final_markers.rpt
 cts-b: $(FLOW_B)/3_3_cts.odb
 route-b: $(FLOW_B)/6_1_eco.odb
-final-b: $(FLOW_B)/final.gds $(FLOW_B)/routed.png
+final-b: $(FLOW_B)/final.gds $(FLOW_B)/routed.png $(FLOW_B)/final_markers.rpt
 pictures: runs/a_routed.png runs/b_routed.png
 
 # Placed picture

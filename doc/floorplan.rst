@@ -212,8 +212,15 @@ Signals are routed on Metal2 to Metal5. Global routing keeps back 50 % of Metal2
 Metal4 and Metal5 for the detailed router. The memories' abstracts carry no antenna values, so before global
 routing an sg13g2_antennanp diode is placed beside each memory input that a cell drives and beside each gate
 that a memory output drives. Other antennas are repaired with the same diodes after global routing. Fill cells (sg13g2_fill_1 to sg13g2_fill_8, no decap cells, whose Metal1 breaks M1.b) are placed
-before detailed routing. A last stage times the routed layout on extracted wires, repairs it and routes it
-again.
+before detailed routing. A repair stage then times the routed layout on extracted wires, repairs it and
+routes it again.
+
+The router closes a few pin accesses with a small Metal2 patch beside the via, which its own check passes and
+OpenROAD's routing check reports as a width or spacing fault on that one net. The last two stages run
+OpenROAD's check and repair each such marker. The first round mirrors the cell whose pin lies under the
+marker, which keeps its footprint, so nothing else moves. A mirrored pin can land on the same spot, so the
+second round shifts any cell that still has a marker by one site along its row. Both reroute only the moved
+cells' nets. ``make final`` checks the final DEF the same way and prints the count of markers.
 
 Running it
 ----------
@@ -241,6 +248,9 @@ Running it
    * - ``make route``
      - global route with its repair and antenna diodes, fill, detailed route, routed repair
      - ``flow_a/4_1_groute``, ``5_1_route``, ``6_1_eco``
+   * - (part of ``make final``)
+     - OpenROAD's routing check and the pin access repair
+     - ``flow_a/6_2_markers.rpt`` to ``6_5_access``, ``final_markers.rpt``
    * - ``make final``
      - final database, DEF, netlist and SPEF, GDS, routed picture
      - ``flow_a/final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``, ``routed.png``

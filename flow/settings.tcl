@@ -58,6 +58,7 @@ set route_adjustments   {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      15
 set route_congestion_rounds 100
+set access_reach        2.0
 
 # Fill without decap cells, whose Metal1 breaks M1.b
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
