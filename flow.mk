@@ -146,7 +146,7 @@ $(1)/final_markers.rpt: $(1)/final.def flow/check_routing.tcl
 		flow/check_routing.tcl > $(1)/7_check.log 2>&1
 	@echo "$(1): $$$$(grep -c '^violation type' $$@ || true) markers from OpenROAD's routing check"
 
-$(1)/final.def: $(1)/6_5_access.odb flow/final.tcl $(FLOW_COMMON)
+$(1)/final.def: $(1)/6_5_access.odb flow/final.tcl flow/report.tcl $(FLOW_COMMON)
 	$(2) $(CORNERS_ENV) TREE_BUILT=1 IN_DB=$$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(1)/7_final.log flow/final.tcl
 
 $(1)/final.gds: $(1)/final.def flow/stream_gds.py

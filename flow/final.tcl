@@ -35,8 +35,12 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD_DIR)/final.spef
 puts "flow: wrote $::env(BUILD_DIR)/final.v and final.spef"
 
-# Report the spread of register clock arrivals around each clock's mean
+# Time the final layout
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+source flow/report.tcl
+report_stage final
+
+# Report the spread of register clock arrivals around each clock's mean
 foreach corner {slow fast} {
     array unset arrivals
     foreach pin [all_registers -clock_pins] {
