@@ -144,3 +144,39 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - 0 (routing check)
      - 657,400
      - ``s1_signoff_a.rst``
+   * - A4, pin access repair and repairs that keep the synthesized logic, at ec8d696
+     - GDS after routed and pin access repair
+     - -0.134 (test_mode to weight_ready), +0.615 between registers
+     - -0.134
+     - +0.116
+     - 5 edges over the adjusted capacity
+     - 34 (feature pins at the notch), 0 by OpenROAD's check
+     - 659,915
+     - ``a2_routed.rst``
+   * - A4 sign-off, slack and electrical
+     - sign-off timing of A4
+     - +0.554
+     - 0
+     - +0.124
+     - not judged
+     - not judged
+     - not judged
+     - ``a2_routed.rst``
+   * - B3, pin access repair and repairs that keep the synthesized logic, at ec8d696
+     - GDS after routed and pin access repair
+     - +0.016 (test_mode to weight_ready), +0.806 between registers
+     - 0
+     - +0.067 (test_mode to weight_ready), +0.139 between registers
+     - 17 edges over the adjusted capacity
+     - 34 (feature pins at the notch), 0 by OpenROAD's check
+     - 664,903
+     - ``b1_routed.rst``
+   * - B3 sign-off, slack and electrical
+     - sign-off timing of B3
+     - +0.704
+     - 0
+     - +0.107
+     - not judged
+     - not judged
+     - not judged
+     - ``b1_routed.rst``

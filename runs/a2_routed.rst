@@ -2,10 +2,13 @@ A2: revision A from scan stitching to GDS
 ==========================================
 
 Revision A was taken from the scan swap to a streamed GDS with ``make final`` at 4 threads, from the
-synthesis of the RTL at ca30f0e (run A2), and again at 4635abb with antenna diodes at the memories' pins
-(run A3, the layout in ``build/flow_a``). A3 meets setup by +0.101 ns at the slow corner and hold by
-+0.141 ns at the fast one on extracted wires, and the sign-off command's own timing passes every item. The
-router leaves 34 markers where the feature pins touch the notch, and nothing else.
+synthesis of the RTL at ca30f0e (run A2), again at 4635abb with antenna diodes at the memories' pins (A3),
+and at ec8d696 with the pin access repair and with repairs that keep the synthesized logic (A4, the layout
+in ``build/flow_a``). Between registers A4 meets setup by +0.615 ns at the slow corner and hold by
++0.139 ns at the fast one on extracted wires, and the sign-off command's own timing passes every item at
++0.554 and +0.124 ns. The flow's own worst path, test_mode to weight_ready, misses by 0.134 ns, and exists
+in neither sign-off mode. The router leaves 34 markers where the feature pins touch the notch, and
+OpenROAD's routing check finds none.
 
 Scan chains
 -----------
@@ -125,10 +128,28 @@ The router's own check leaves 34 markers, one for each feature pin::
    [WARNING DRT-9950] 34 violations lie between ports or fixed metal and a notch of the die, which counts as an obstruction (first: feature_data[0]). No wire mends them.
 
 The pins touch the notch edges, as the floorplan requires. OpenROAD's ``drt::check_drc`` on the final DEF
-reports none of them, but it reports one minimum-width and one spacing marker on Metal2 that the router's
-check does not, at (965.25, 550.25) and (1143.17, 1155.01) um, each on a single net where the router added a
-small patch. The kit's KLayout deck, run on 12 um windows of the final GDS around both places, found no
-Metal2 width or spacing fault there, only the density rules that any small window breaks.
+reports none of them.
+
+Pin access repair
+-----------------
+
+OpenROAD's check reports two markers on A3 that the router's own check passes, both on Metal2 and each on a
+single net where the router put a small patch beside a via at a cell pin::
+
+   violation type: Min Width
+           srcs: net:_07328_
+           bbox = (965.2450, 550.2450) - (965.4450, 550.4250) on Layer Metal2
+   violation type: Metal Spacing
+           srcs: net:_11862_
+           bbox = (1143.1700, 1155.0050) - (1143.2600, 1155.2500) on Layer Metal2
+
+The kit's KLayout deck, run on 12 um windows of the GDS around both, found no fault there but the density
+rules that any small window breaks. Rerouting the two nets alone, also with another router seed, gave the
+same patches. Mirroring the two cells under them (sg13g2_xnor2_1 _28328_ and sg13g2_or2_1 _32862_) in place
+and rerouting their nets cleared both. The flow now runs OpenROAD's check after the routed repair, mirrors
+the cell under each single-net marker, checks again and shifts by one site any cell that is still marked
+(A4 in the table). In A4 five cells were mirrored and none needed the shift, and OpenROAD's check of the
+final DEF is clean.
 
 Memory antenna diodes
 ---------------------
@@ -209,6 +230,73 @@ lane 2's memory data register (+0.118 ns). A2 read +0.745 and +0.119 ns.
      - 0
      - 0
 
+Repairs that keep the synthesized logic
+---------------------------------------
+
+From 470d6f3 every layout stage keeps the synthesized logic, so that repairs only size, buffer and clone and
+revision B's registers can be matched gate by gate with A's. In A4 the routed repair could then no longer
+rebuild the reset bypass behind test_mode, and the path from test_mode to weight_ready is the worst in the
+flow::
+
+   Startpoint: test_mode (input port clocked by clk)
+   Endpoint: weight_ready (output port clocked by clk)
+      1.700    3.633 ^ input external delay
+      ...
+      4.384   data arrival time
+      4.250   data required time
+     -0.134   slack (VIOLATED)
+
+The layout constraints bound the test controls to one clk period with ``-ignore_clock_latency``, while the
+input delay of test_mode counts from the tree's mean arrival (1.93 ns), so this path gets the latency on one
+side only. Both sign-off modes hold test_mode constant, so the path is not timed there. A trial in a fresh
+clone bounded the test controls only to registers, which leaves paths to output ports their clk budgets.
+The routed repair then ended at setup +1.126 ns and hold +0.142 ns in A and +0.804 and +0.130 ns in B.
+That constraint also changes synthesis, which moves B's strip from 156.00 to 156.48 um, so it was not taken
+into the layouts here and was not run through sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A3
+     - A4
+   * - Setup between registers, flow (ns)
+     - +0.101
+     - +0.615
+   * - Hold between registers, flow (ns)
+     - +0.141
+     - +0.139
+   * - Setup, sign-off (ns)
+     - +0.792
+     - +0.554
+   * - Hold, sign-off (ns)
+     - +0.118
+     - +0.124
+   * - clk latency and skew (ps)
+     - 1,422 to 1,701, 279
+     - 1,764 to 2,044, 280
+   * - clk registers' largest offset from their mean, slow and fast (ns)
+     - 0.164, 0.074
+     - 0.113, 0.046
+   * - Memory lead, slow and fast corner (ns)
+     - 0.46 to 0.65, 0.19 to 0.25
+     - 0.45 to 0.63, 0.19 to 0.27
+   * - Standard cells
+     - 36,901
+     - 37,068
+   * - Standard-cell area (um²)
+     - 661,360
+     - 659,915
+   * - Cells moved by the pin access repair
+     - none
+     - 5 mirrored
+   * - OpenROAD routing markers, final
+     - 2
+     - 0
+
+Sign-off's worst A4 paths are the lane accumulator (u_lane1.restart to u_lane1.accumulator[23], +0.554 ns)
+and a scan shift between two vector-file registers (+0.124 ns).
+
 Run times
 ---------
 
@@ -222,5 +310,5 @@ Not checked
 -----------
 
 The diodes at the memories' pins were not checked with the kit's antenna deck on the GDS. The full sign-off
-command, with its DRC, LVS, routing, antenna and clock checks, was not run here, so
-whether its routing check counts the notch markers or the two Metal2 markers is not known.
+command, with its DRC, LVS, routing, antenna and clock checks, was not run here, so whether its routing check
+counts the 34 notch markers of the router is not known.

@@ -3,9 +3,11 @@ B1: revision B from A's stitched netlist to GDS
 
 Revision B was laid out with ``make final-b`` at 4 threads, beside revision A, from A's stitched netlist
 (``build/flow_a/scan.v``) at ca30f0e. Its west edge is at x = 156.00 um, the strip of
-``doc/floorplan.rst``, and it runs the same placement, tree, routing and repair stages as A. In its last run
-(B2) setup is met by +0.197 ns at the slow corner and hold by +0.120 ns at the fast one on extracted wires,
-and the sign-off command's own timing passes.
+``doc/floorplan.rst``, and it runs the same placement, tree, routing and repair stages as A. Its last run (B3,
+at ec8d696, with the pin access repair and repairs that keep the synthesized logic, in ``build/flow_b``)
+meets setup by +0.806 ns and hold by +0.139 ns between registers on extracted wires, and the sign-off
+command's own timing passes at +0.704 and +0.107 ns. As in A, the flow's worst path runs from test_mode to
+weight_ready (+0.016 ns setup, +0.067 ns hold), which neither sign-off mode times.
 
 Kept from A
 -----------
@@ -105,12 +107,81 @@ u_vector_file.input_group[20].entries[12], +0.107 ns). On B1 sign-off read +0.65
 being a scan shift between two vector-file registers behind different clock gates, and on the first B1
 layout +0.607 and +0.103 ns.
 
+B3 against A4
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A4
+     - B3
+   * - Setup between registers, flow (ns)
+     - +0.615
+     - +0.806
+   * - Hold between registers, flow (ns)
+     - +0.139
+     - +0.139
+   * - Setup, sign-off (ns)
+     - +0.554
+     - +0.704
+   * - Hold, sign-off (ns)
+     - +0.124
+     - +0.107
+   * - clk latency and skew (ps)
+     - 1,764 to 2,044, 280
+     - 1,585 to 1,826, 242
+   * - clk registers' largest offset from their mean, slow and fast (ns)
+     - 0.113, 0.046
+     - 0.185, 0.091
+   * - Memory lead, slow and fast corner (ns)
+     - 0.45 to 0.63, 0.19 to 0.27
+     - 0.54 to 0.77, 0.21 to 0.32
+   * - Overfull gcell edges after repair
+     - 5
+     - 17
+   * - Router markers, OpenROAD markers
+     - 34, 0
+     - 34, 0
+   * - Standard cells
+     - 37,068
+     - 37,348
+   * - Standard-cell area (um²)
+     - 659,915
+     - 664,903
+   * - Utilization of the L core
+     - 54.7 %
+     - 60.2 %
+   * - Signal wire (um)
+     - 2,804,037
+     - 2,774,633
+
+Sign-off's worst B3 paths are a weight-load input (weight_data[25] to u_weight_loader.dropped_count[6],
++0.704 ns) and scan_in[0] into the first flip-flop of chain 0 (+0.107 ns).
+
+Pin access
+----------
+
 OpenROAD's ``drt::check_drc`` on B2's final DEF reports five single-net markers on Metal2 (three spacing and
 two minimum-width), each at a small patch that the router put beside a via. The kit's KLayout deck, run on
-12 um windows of the final GDS around each of them, found no fault there but the density rules.
+12 um windows of the final GDS around each of them, found no fault there but the density rules. The pin
+access repair of ``a2_routed.rst`` (B3 in the table) mirrors the five cells. That cleared four, and moved the
+fifth onto the sg13g2_a22oi_1's other B input, which lies on the same spot once mirrored::
+
+   violation type: Min Width
+           srcs: net:net3967
+           bbox = (1099.5800, 1306.2450) - (1099.7800, 1306.4250) on Layer Metal2
+
+Its second round shifts that cell by one site, after which OpenROAD's check of the final DEF is clean. In B3
+the first round mirrored three cells and the second shifted one.
+
+Equivalence
+-----------
+
+``make equiv-revisions`` proved B3's final netlist equal to A4's (``PASS equiv revisions: B equal to A``).
 
 Not checked
 -----------
 
-The equivalence of B's final netlist with A's, the full sign-off command and the [frozen] comparison with A's
-layout were not run here.
+The full sign-off command and its [frozen] comparison with A's layout (``build/flow_a/final.def``) were not
+run here.
