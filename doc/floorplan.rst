@@ -195,14 +195,14 @@ Clock tree
 ----------
 
 clk and ring_clk each get a buffered tree whose leaves drive at most eight sinks, the kit's fanout limit,
-from clusters up to 150 um across. The clk tree has about 1,170 buffers, a latency of 1.3 to 1.7 ns at the
-slow corner and about 0.3 ns of skew.
+from clusters up to 150 um across. In the final layouts the clk tree has about 1,200 buffers, a latency of
+1.6 to 2.0 ns at the slow corner and 0.24 to 0.28 ns of skew (``runs/a2_routed.rst``).
 
 Each memory is clocked about 0.5 ns at the slow corner ahead of the registers wired to its pins. After the
 tree is built, the memory's clock pin is moved to a net further up its own branch, through one buffer placed
 beside the pin, and the tap is kept only if the timed lead is at least 0.4 ns. The lead gives the weight read
-its slack and eases the hold of the memory inputs. It comes to 0.43 to 0.65 ns at the slow corner and about
-0.2 ns at the fast corner. The constraints are then read again, so that the port budgets count from the built
+its slack and eases the hold of the memory inputs. It comes to 0.45 to 0.77 ns at the slow corner and 0.19 to
+0.32 ns at the fast corner. The constraints are then read again, so that the port budgets count from the built
 tree, and setup and hold are repaired at both corners with a hold margin of 0.1 ns.
 
 Routing
