@@ -13,6 +13,8 @@ LAYOUT_LOG = -log
 # The tree builder spends skew on data paths unless a bound is given. Port registers must stay near the
 # mean arrival, so skew is bounded and the memories get their lead by script.
 LAYOUT_CTS_OPTIONS = -max_skew 0.25
+# Settings of the layout tool's own, read by every layout stage
+LAYOUT_SETUP = tools/layout_setup.tcl
 
 # Simulation
 SIM_RUN = poppy sim
