@@ -35,7 +35,7 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 FLOW_ENV = TOP=$(DESIGN_TOP) THREADS=$(THREADS) \
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
-	SLOW_LIB=$(SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" RC_TCL=$(RC_TCL)
+	SLOW_LIB=$(SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" RC_TCL=$(RC_TCL) LAYOUT_SETUP=$(LAYOUT_SETUP)
 
 # Stages from the clock tree on repair at both corners
 CORNERS_ENV = FAST_LIB=$(FAST_LIB) MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)" RCX_RULES=$(RCX_RULES)
@@ -54,7 +54,7 @@ $(NETLIST): $(RTL_FILES) $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl tools/tools
 
 # Revision A layout stages
 LAYOUT_A = $(FLOW_ENV) BUILD_DIR=$(FLOW_A) REVISION=a OUTLINE=$(FLOW_A)/outline.tcl SDC=$(FLOW_SDC)
-FLOW_COMMON = flow/open.tcl flow/settings.tcl $(SDC_FILES) flow.mk tools/tools.mk
+FLOW_COMMON = flow/open.tcl flow/settings.tcl $(SDC_FILES) flow.mk tools/tools.mk $(LAYOUT_SETUP)
 
 floorplan: $(FLOW_A)/1_3_pdn.odb
 

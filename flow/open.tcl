@@ -46,10 +46,10 @@ if {![info exists skip_constraints]} {
 source $::env(RC_TCL)
 
 source flow/settings.tcl
+if {[info exists ::env(LAYOUT_SETUP)] && $::env(LAYOUT_SETUP) ne ""} {
+    source $::env(LAYOUT_SETUP)
+}
 
-# Keep the synthesized logic through every repair
-# Revision B is checked against revision A gate by gate, where only sizes, buffers and clones may differ.
-set_opt_config -keep_logic 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
