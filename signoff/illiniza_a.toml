@@ -3,9 +3,10 @@ design = "design.json"
 
 [vars]
 layout = "build/flow_a"
+synth = "build/synth/illiniza.v"
 
 [files]
-synth = "build/synth/illiniza.v"
+synth = "$synth"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 

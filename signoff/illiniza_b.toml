@@ -3,10 +3,11 @@ design = "design.json"
 
 [vars]
 layout = "build/flow_b"
+synth = "build/synth/illiniza.v"
 start = "build/flow_a"
 
 [files]
-synth = "build/synth/illiniza.v"
+synth = "$synth"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
