@@ -180,3 +180,12 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - not judged
      - not judged
      - ``b1_routed.rst``
+   * - S2, whole sign-off of A3 and B2
+     - sign-off, every check
+     - A +0.745, B +0.651
+     - 0
+     - A +0.118, B +0.093
+     - not judged
+     - 0 (routing check)
+     - A 661,360, B 656,684
+     - ``s2_signoff.rst``
