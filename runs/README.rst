@@ -182,9 +182,9 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - ``b1_routed.rst``
    * - S2, whole sign-off of A3 and B2
      - sign-off, every check
-     - A +0.745, B +0.651
+     - A +0.792, B +0.645
      - 0
-     - A +0.118, B +0.093
+     - A +0.118, B +0.107
      - not judged
      - 0 (routing check)
      - A 661,360, B 656,684
