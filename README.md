@@ -5,24 +5,41 @@ Once per audio frame it takes a 128-entry feature vector, runs one time step of 
 Four lanes, one per gate, each read a 64-bit word of four weight entries per cycle from a pair of 512x64 SRAMs, gather their operands from a 384-entry vector file and feed 16 multipliers, so the engine does 16 multiply-accumulates per cycle at 117.6 MHz.
 The block is flat, with ten SRAM macros in an L-shaped outline, and ships in two revisions of one netlist: A, and B with its west edge moved in by a 156 um strip.
 
-![Revision A after placement](runs/a_placed.png)
+<img src="runs/a_routed.png" alt="Revision A, routed" width="420">
 
 ## Targets and results
 
-Figures are at the slow corner (1.08 V, 125 C) with 5% OCV unless the row says otherwise, and each names the run in runs/ that made it.
+The design is not signed off yet: see the status below.
+Figures are the sign-off command's, at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the fast corner (1.32 V, -40 C) for hold, in both modes, unless the row says otherwise.
+Each names the run in runs/ that made it.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
-| Core clock clk | 8.5 ns | setup WNS +0.735 ns after placement, ideal clocks (A1) | not yet laid out |
-| Ring clock ring_clk | 50 ns | met after placement (A1) | not yet laid out |
-| Hold, fast corner | 0 ns | not yet run | not yet run |
-| Step cycles, two layers | at most 1,080 | 1,057 (testbench, workload run) | same netlist |
-| Cells | about 33,000 | 26,916 synthesized, 33,055 placed (A1) | same netlist |
-| Starting utilization | 50% (A), 55% (B) | 50.03% (A1) | 54.99% (floorplan derivation) |
-| Static IR drop | 3% per rail | not yet run | not yet run |
-| Signal layers | Metal1 to Metal5 | held by the floorplan check (A1) | |
+| Core clock clk, setup slack | 8.5 ns period, 0.25 ns uncertainty | +0.792 ns (S2) | +0.645 ns (S2) |
+| Hold slack, every corner and mode | 0 ns or more, 0.05 ns uncertainty | +0.118 ns (S2) | +0.107 ns (S2) |
+| Ring clock ring_clk | 50 ns, asynchronous, 1 ns uncertainty | met (S2, slack check) | met (S2) |
+| Scan shift | 25 MHz on both clocks | setup +10.1 ns, hold +0.118 ns (S2) | met (S2) |
+| Port budgets, at the mean clock arrival | as the limits give | met, port skew 0.19 ns (S2) | met (S2) |
+| Step cycles, two layers | at most 1,080 | 1,057 (testbench workload run) | same netlist |
+| Cells | about 33,000 | 26,916 synthesized, 36,901 placed with scan, tree and repair (S2) | same netlist |
+| Starting utilization over the L core | 50% (A), 55% (B) | 50.04% (floorplan derivation) | 54.99% (floorplan derivation) |
+| Static IR drop per rail | 3% | 0.08% (S2) | 0.12% (S2) |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | met (S2, routing check) | met (S2) |
+| DRC and LVS | clean | clean (S2) | clean (S2) |
+| Power on the workload run | not limited | 29.7 mW (S2) | 29.8 mW (S2) |
 
-The design is not signed off. What stands open is listed in signoff/pending.
+The IR-drop figure is fed only where the chip's TopMetal2 straps, at the pitch in doc/integration.rst, cross the block's TopMetal1 supply straps.
+The sign-off command counts the bounding box, so the utilization over the L-shaped core comes from the project's floorplan check.
+The design has no hierarchy of hardened blocks, so the sign-off command's own timing is the flat timing of the block.
+
+### Sign-off status
+
+The last whole sign-off runs (S2, in runs/s2_signoff.rst) passed 28 checks on each revision, DRC, LVS, timing, IR drop and gate-level simulation among them.
+They failed the rtl check (a wrong reset description in design.json), B's frozen check (repair had rebuilt logic differently in A and B) and the record check (no recorded figures yet).
+All three are fixed, and the runs on the fixed layouts are recorded in runs/.
+Whatever stays open is listed in signoff/pending.
+
+The RTL is frozen at commit 85285ac (doc/specification.rst, section "RTL freeze").
 
 ## Using it
 
@@ -31,23 +48,27 @@ The design is not signed off. What stands open is listed in signoff/pending.
 | `make vectors-check` | regenerates the reference model's vectors and compares them with tests/cases |
 | `make bench` | the testbench's nine runs through the sign-off command |
 | `make front` | the lock check, the testbench, coverage and the mutants |
-| `make place` | synthesis, floorplan, pins, power grid, scan swap and placement of revision A |
-| `make check-floorplan` | holds the placed layout to the floorplan targets |
-| `make early-a`, `make early-b` | the sign-off command's constraint checks on the placed A and the synthesized netlist |
-| `make ci` | what CI runs (`.ci/run`) |
+| `make place` | synthesis, floorplan, pins, power grid, scan swap and stitching, and placement of revision A |
+| `make final`, `make final-b` | clock tree, routing, repair and GDS of revision A or B |
+| `make check-floorplan` | holds the placed layout to the floorplan and scan targets |
+| `make equiv-place`, `make equiv-revisions` | proves the placed netlist equal to the RTL, and B's final netlist equal to A's |
+| `make scan-sim`, `make xcheck`, `make clock-report`, `make compare-pins` | the project's own checks of scan chains, reset, clock tree and kept pins |
+| `make handoff`, `make handoff-b` | GDS, LEF, timing views, netlist, SPEF and constraints of each revision |
+| `make signoff` | both revisions from a clean checkout to GDS, the own checks, then the sign-off command on both |
+| `make ci` | what CI runs |
 
 The test command that CI calls is `bash .ci/run`.
 
 ## Tools
 
 The project needs the `signoff` command, which is the project's sign-off, and the synthesis, layout, simulation and equivalence tools listed with their versions in tools/README.rst, together with OpenROAD, Yosys, Verilator and KLayout.
-Everything that names a vendor tool or holds its commands lives in tools/.
-The design has no hierarchy of hardened blocks, so the sign-off command's own timing is the flat timing of the block.
+Everything that names one of those four tools or holds their commands lives in tools/.
 
 ## Documents
 
-- doc/specification.rst: data formats, arithmetic, schedule, memories, clocks and resets
+- doc/specification.rst: data formats, arithmetic, schedule, memories, clocks, resets, the final outline and the RTL freeze
 - doc/interface.rst: ports, records, ring register and the outcome of every request conflict
-- doc/floorplan.rst: the outline, macros, pins and power grid, with their sizes derived
+- doc/floorplan.rst: the outline, macros, pins, power grid and clock tree, with their sizes derived
+- doc/integration.rst: what the chip must provide and the hand-off views
 - doc/design_review.rst: the review findings and the test or run that covers each
 - runs/: the table of runs and a record of each run that decided something
