@@ -300,11 +300,14 @@ and a scan shift between two vector-file registers (+0.124 ns).
 Run times
 ---------
 
-At 4 threads, beside revision B: synthesis and floorplan under 10 s, both global placements and the stitch
-20 s, the clock tree with its repair 80 s, global route 13 s, detailed route 11 s, the routed repair 12 s,
-the final views 3 s, the GDS 23 s and the picture 18 s. A fresh clone at eebe99c built both revisions with
-``make -j2 THREADS=4 final final-b`` in 3 min 28 s, synthesis included, and its final DEFs are byte for byte
-those recorded here.
+A4 at 4 threads, beside B: synthesis 4 s, floorplan, pins and grid 2 s, scan swap 1 s, first placement 6 s,
+stitch under 1 s, placement with the chains 17 s, clock tree 55 s and its repair 19 s, global route 13 s,
+detailed route 12 s, routed repair 16 s, each of the three OpenROAD routing checks about 3 min, the two pin
+access rounds 7 and 3 s, the GDS 17 s and the picture 19 s. ``make -j2 THREADS=4 final final-b`` took
+11 min 28 s from synthesis, of which the routing checks are three quarters. A fresh clone at eebe99c (before
+the routing checks) built both revisions in 3 min 28 s, and its final DEFs were byte for byte those of A2.
+A fresh clone at 5578cca, with the layout tool's setup read from tools/, gave final DEFs byte for byte those
+of A4 and B3.
 
 Not checked
 -----------
