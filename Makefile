@@ -93,9 +93,20 @@ power-sources-check: $(FLOW_A)/final.def $(FLOW_B)/final.def
 SIGNOFF_JOBS ?= 6
 .PHONY: signoff own-checks check-floorplan-b power-sources-check power-sources
 own-checks: final final-b
-	$(MAKE) check-floorplan check-floorplan-b power-sources-check
+	$(MAKE) check-floorplan check-floorplan-b check-chains power-sources-check
 	$(MAKE) scan-sim-layout xcheck clock-report compare-pins equiv-revisions
 
 signoff: own-checks
 	signoff run $(SIGNOFF_A) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_a
 	signoff run $(SIGNOFF_B) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_b
+
+# Scan chain rules: count, clock domains, links, and no chain ending on a synchronizer's first stage
+CHAIN_CASES = tests/cases/chains
+check-chains:
+	python3 scripts/check_chains.py --chains $(FLOW_A)/scan_chains.txt --netlist $(FLOW_A)/scan.v
+
+check-chains-cases:
+	python3 scripts/check_chains.py --chains $(CHAIN_CASES)/good_chains.txt --netlist $(CHAIN_CASES)/good.v
+	! python3 scripts/check_chains.py --chains $(CHAIN_CASES)/bad_chains.txt --netlist $(CHAIN_CASES)/bad.v
+	@echo "check-chains-cases: the good case passes and the bad one fails"
+.PHONY: check-chains check-chains-cases
