@@ -57,11 +57,13 @@ MACRO_CORNER_typ = typ_1p20V_25C
 define handoff_views
 $(2)/$(3).lef: $(1)/final.gds flow/handoff.tcl $(SDC_FILES)
 	mkdir -p $(2)
-	$$(foreach corner,slow typ fast,$(FLOW_ENV) BUILD_DIR=$(2) SDC=$(FLOW_SDC) IN_DB=$(1)/final.odb \
+	$$(foreach corner,slow typ fast,$(FLOW_ENV) BUILD_DIR=$(2) SDC=constraints/func.sdc RCX_RULES=$(RCX_RULES) IN_DB=$(1)/final.odb \
 		HANDOFF_DIR=$(2) HANDOFF_NAME=$(3) HANDOFF_CORNER=$$(corner) \
-		SLOW_LIB=$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$$(CORNER_NAME_$$(corner)).lib \
-		MACRO_SLOW_LIBS="$$(foreach memory,$(MEMORIES),$(KIT_REF)/sg13g2_sram/lib/$$(memory)_$$(MACRO_CORNER_$$(corner)).lib)" \
+		SLOW_LIB=$(KIT_VIEWS)/lib/sg13g2_stdcell_$$(CORNER_NAME_$$(corner)).lib \
+		MACRO_SLOW_LIBS="$$(foreach memory,$(MEMORIES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$$(memory)_$$(MACRO_CORNER_$$(corner)).lib)" \
 		$(LAYOUT_RUN) $(LAYOUT_LOG) $(2)/handoff_$$(corner).log flow/handoff.tcl &&) true
+	mv $(2)/$(3).lef $(2)/$(3)_unclipped.lef
+	python3 scripts/lef_notch.py $(2)/$(3)_unclipped.lef --def $(1)/final.def --output $(2)/$(3).lef
 	cp $(1)/final.gds $(2)/$(3).gds
 	cp constraints/*.sdc $(2)/
 endef

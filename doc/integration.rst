@@ -17,13 +17,13 @@ Views
    * - layout
      - ``illiniza_a.gds``, with the kit's cells and memories merged
    * - abstract
-     - ``illiniza_a.lef``, with the L-shaped outline, pins and routing obstructions
+     - ``illiniza_a.lef``, with pins, obstructions clipped to the L and the L-shaped outline on the OVERLAP layer, so the notch is free
    * - timing
      - ``illiniza_a_slow.lib``, ``illiniza_a_typ.lib``, ``illiniza_a_fast.lib``, each written in a session with its corner alone
    * - netlist
      - ``illiniza_a.v``, the final netlist with scan stitched
    * - parasitics
-     - ``illiniza_a_slow.spef`` and ``illiniza_a_fast.spef``
+     - ``illiniza_a.spef``, extracted with the kit's nominal rules, which serve every corner
    * - constraints
      - ``func.sdc`` and ``shift.sdc`` with the files that they source
    * - pin comparison
