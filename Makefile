@@ -83,7 +83,7 @@ power-sources: $(FLOW_A)/final.def $(FLOW_B)/final.def
 
 # Floorplan rules on revision B's placed layout
 check-floorplan-b: $(FLOW_B)/2_4_detail.odb
-	$(CHECK_FLOORPLAN) --revision b --outline $(FLOW_B)/outline.tcl --counts $(SYNTH_DIR)/counts.txt \
+	$(CHECK_FLOORPLAN) --revision b --outline $(FLOW_A)/outline.tcl --counts $(SYNTH_DIR)/counts.txt \
 		--def $(FLOW_B)/2_4_detail.def
 
 # Feed points must match the routed layouts
