@@ -189,3 +189,12 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - 0 (routing check)
      - A 661,360, B 656,684
      - ``s2_signoff.rst``
+   * - S3, whole sign-off of A4 and B3, recorded
+     - sign-off, every check: SIGNOFF PASS on both
+     - A +0.554, B +0.704
+     - 0
+     - A +0.124, B +0.107
+     - not judged
+     - 0 (routing check)
+     - A 659,915, B 664,903
+     - ``s3_signoff.rst``
