@@ -68,8 +68,8 @@ The record check wrote the runs' figures to runs/signoff.csv, so later runs are 
      -
      - 37,348
 
-Setup slack in A fell from S2 to S3 because repair may no longer rebuild logic, and the worst path is now a
-weight read into its capture register. The notes that stay are the ones that every run prints: the memories
+Setup slack in A fell from S2 to S3, the first run in which repair could no longer rebuild logic. Its
+worst path was not traced for this record. The notes that stay are the ones that every run prints: the memories
 are black boxes to DRC and LVS, density is not checked, 351 of 19,870 compare points of the rtl check rest on
 20,000 random cycles, and two equivalent mutants survive (tb/README.rst).
 
