@@ -9,35 +9,33 @@ The block is flat, with ten SRAM macros in an L-shaped outline, and ships in two
 
 ## Targets and results
 
-The design is not signed off yet: see the status below.
+Both revisions pass the sign-off command (SIGNOFF PASS on illiniza_a and illiniza_b, run S3 in runs/s3_signoff.rst), and every project check passes except one of the project's own clock-report limits in revision B, listed in signoff/pending.
 Figures are the sign-off command's, at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the fast corner (1.32 V, -40 C) for hold, in both modes, unless the row says otherwise.
 Each names the run in runs/ that made it.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
-| Core clock clk, setup slack | 8.5 ns period, 0.25 ns uncertainty | +0.792 ns (S2) | +0.645 ns (S2) |
-| Hold slack, every corner and mode | 0 ns or more, 0.05 ns uncertainty | +0.118 ns (S2) | +0.107 ns (S2) |
-| Ring clock ring_clk | 50 ns, asynchronous, 1 ns uncertainty | met (S2, slack check) | met (S2) |
-| Scan shift | 25 MHz on both clocks | setup +10.1 ns, hold +0.118 ns (S2) | met (S2) |
-| Port budgets, at the mean clock arrival | as the limits give | met, port skew 0.19 ns (S2) | met (S2) |
+| Core clock clk, setup slack | 8.5 ns period, 0.25 ns uncertainty | +0.554 ns (S3) | +0.704 ns (S3) |
+| Hold slack, every mode and corner | 0 ns or more, 0.05 ns uncertainty | +0.124 ns (S3) | +0.107 ns (S3) |
+| Ring clock ring_clk | 50 ns, asynchronous, 1 ns uncertainty | met (S3, slack check) | met (S3) |
+| Scan shift, setup slack | 25 MHz on both clocks | +10.96 ns (S3) | +11.00 ns (S3) |
+| Port budgets, at the mean clock arrival | as the limits give | met, port skew 0.100 ns (S3) | met, port skew 0.144 ns (S3) |
+| Clock insertion delay and skew | no limit in the specification | 1.98 ns mean, skew 0.227 ns (S3) | 1.85 ns mean, skew 0.337 ns (S3) |
 | Step cycles, two layers | at most 1,080 | 1,057 (testbench workload run) | same netlist |
-| Cells | about 33,000 | 26,916 synthesized, 36,901 placed with scan, tree and repair (S2) | same netlist |
-| Starting utilization over the L core | 50% (A), 55% (B) | 50.04% (floorplan derivation) | 54.99% (floorplan derivation) |
-| Static IR drop per rail | 3% | 0.08% (S2) | 0.12% (S2) |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | met (S2, routing check) | met (S2) |
-| DRC and LVS | clean | clean (S2) | clean (S2) |
-| Power on the workload run | not limited | 29.7 mW (S2) | 29.8 mW (S2) |
+| Cells | about 33,000 | 26,916 synthesized, 37,068 placed with scan, tree and repair (S3) | 37,348 placed (S3) |
+| Starting utilization over the L core | 50% (A), 55% (B) | 50.03% (floorplan check) | 54.99% (floorplan check) |
+| Static IR drop per rail | 3% | 0.05% (S3) | 0.08% (S3) |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | met (S3, routing check) | met (S3) |
+| DRC and LVS | clean | clean (S3) | clean (S3) |
+| Power on the workload run | not limited | 30.3 mW (S3) | 30.3 mW (S3) |
 
 The IR-drop figure is fed only where the chip's TopMetal2 straps, at the pitch in doc/integration.rst, cross the block's TopMetal1 supply straps.
-The sign-off command counts the bounding box, so the utilization over the L-shaped core comes from the project's floorplan check.
+The sign-off command counts the bounding box, so the utilization over the L-shaped core comes from the project's floorplan check (make check-floorplan, make check-floorplan-b).
 The design has no hierarchy of hardened blocks, so the sign-off command's own timing is the flat timing of the block.
+Revision B's final netlist is proved equal to A's register by register (make equiv-revisions), and the sign-off frozen check holds B's logic, ports and pin order to A's final layout.
 
-### Sign-off status
-
-The last whole sign-off runs (S2, in runs/s2_signoff.rst) passed 28 checks on each revision, DRC, LVS, timing, IR drop and gate-level simulation among them.
-They failed the rtl check (a wrong reset description in design.json), B's frozen check (repair had rebuilt logic differently in A and B) and the record check (no recorded figures yet).
-All three are fixed, and the runs on the fixed layouts are recorded in runs/.
-Whatever stays open is listed in signoff/pending.
+The project's clock report holds the clk skew among registers to 0.300 ns, a limit of the project's own.
+Revision B reads 0.401 ns there at the slow corner on wires estimated from placement, so B is signed off by the command but misses that own limit.
 
 The RTL is frozen at commit 85285ac (doc/specification.rst, section "RTL freeze").
 
