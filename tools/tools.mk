@@ -29,3 +29,11 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --
 .PHONY: tool-versions
 tool-versions:
 	$(TOOL_VERSIONS)
+
+# Check that every tool of the flow is installed
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
+.PHONY: tool-check
+tool-check:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null || { echo "tool-check: $$tool is not installed"; exit 1; }; done
+	@echo "tool-check: $(TOOL_COMMANDS) installed"
