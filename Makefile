@@ -95,12 +95,16 @@ power-sources-check: $(FLOW_A)/final.def $(FLOW_B)/final.def
 SIGNOFF_JOBS ?= 6
 .PHONY: signoff own-checks check-floorplan-b power-sources-check power-sources
 own-checks: final final-b
-	$(MAKE) check-floorplan check-floorplan-b check-chains power-sources-check
-	$(MAKE) scan-sim-layout xcheck clock-report compare-pins equiv-revisions
+	$(MAKE) -k check-floorplan check-floorplan-b check-chains power-sources-check \
+		scan-sim-layout xcheck clock-report compare-pins equiv-revisions
 
-signoff: own-checks
-	signoff run $(SIGNOFF_A) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_a
-	signoff run $(SIGNOFF_B) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_b
+# The sign-off runs go first, so that a failing own check never hides their verdicts
+signoff: final final-b
+	signoff run $(SIGNOFF_A) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_a; \
+	a=$$?; signoff run $(SIGNOFF_B) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_b; \
+	b=$$?; $(MAKE) own-checks; own=$$?; \
+	echo "signoff: illiniza_a exit $$a, illiniza_b exit $$b, own checks exit $$own"; \
+	test $$a -eq 0 -a $$b -eq 0 -a $$own -eq 0
 
 # Scan chain rules: count, clock domains, links, and no chain ending on a synchronizer's first stage
 CHAIN_CASES = tests/cases/chains
