@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      - asynchronous
-     - core reset, active low
+     - core reset, active low, synchronized on both edges
    * - feature_valid, feature_ready, feature_data
      - in, out, in
      - 1, 1, 32
@@ -38,6 +38,11 @@ Ports
      - 1, 1, 32
      - clk
      - weight-load records from the boot DMA
+   * - weight_first
+     - in
+     - 1
+     - clk
+     - high with the header beat of a record, low with its data beats
    * - result_valid, result_ready, result_data
      - out, in, out
      - 1, 1, 32
@@ -87,7 +92,7 @@ Ports
 Frame
 -----
 
-frame_done is high while the engine is idle: out of reset, holding a configuration received from the ring since the last rst_n, with no frame running and no weight-load record open.
+frame_done is high while the engine is idle: out of reset with its state cleared, holding a configuration received from the ring since the last rst_n, with no frame running and no weight-load record open.
 frame_start is taken in a cycle in which frame_start and frame_done are both high, and frame_done is low from the next cycle on.
 In any other cycle frame_start is ignored.
 
@@ -108,6 +113,7 @@ Weight load
 
 The boot DMA writes every memory through the weight port in records.
 A record is a header beat followed by two beats for each 64-bit word, the low 32 bits first.
+weight_first is high with the header beat and low with every data beat, and is sampled with weight_data.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -147,11 +153,36 @@ weight_ready is high whenever the core is out of reset and no frame is running, 
 A frame runs from the cycle after its frame_start is taken until frame_done rises, so weight_ready stays low while results are held back by result_ready.
 The last word of a record has been written before frame_done rises.
 
-A beat that arrives where a header is due and lacks the code 0xA5 is dropped and counted in the status.
-This lets a boot DMA that carries on after rst_n in mid-record lose only that record, as long as no data beat carries 0xA5 in its top byte.
-Reset the boot DMA together with rst_n to avoid even that case.
+.. list-table:: How a beat is taken
+   :header-rows: 1
 
-Before the first frame the boot load must write every weight word that the configured layers read, every unit-state word (biases and starting cell states) and every hidden word (the starting hidden vectors, normally zero).
+   * - weight_first
+     - Record open
+     - Top byte
+     - Outcome
+   * - 1
+     - either
+     - 0xA5
+     - header: opens a new record, and an open record is abandoned
+   * - 1
+     - either
+     - other
+     - dropped and counted in the status, and an open record is abandoned
+   * - 0
+     - yes
+     - any
+     - data beat of the open record
+   * - 0
+     - no
+     - any
+     - dropped and counted in the status
+
+Words of an abandoned record that were complete stay written, and a low half that waits for its high half is discarded.
+Weight data never opens a record, whatever it holds, so a boot DMA that carries on after rst_n in mid-record loses the rest of that record and writes nothing else.
+
+Every rst_n clears the cell field of every unit-state word and every hidden word (see "Resets").
+Before the first frame the boot load must write every weight word that the configured layers read and every unit-state word, whose cell field it can set to zero or to another starting state.
+It can also write hidden words to start from a hidden vector other than zero.
 
 Configuration ring
 ------------------
@@ -193,12 +224,12 @@ To write a configuration you shift in 32 bits, bit 0 first, and pulse ring_updat
    * - 31 : 24
      - dropped
      - 0
-     - beats dropped for lack of the header code since rst_n, held at 255 (status)
+     - beats dropped since rst_n (see "Weight load"), held at 255 (status)
 
 The held configuration crosses to the core by a four-phase handshake that completes within 8 ring_clk cycles of the update when no transfer is under way, or after the transfer under way otherwise, so the latest update always arrives.
 The core applies a received configuration in the first cycle in which no frame is running.
 A frame runs with the configuration that was applied in the cycle its frame_start was taken.
-The status is sampled from the core continuously, and the value loaded by ring_update is at most 16 ring_clk cycles old.
+The status is sampled from the core continuously, and the value loaded by ring_update is at most 16 ring_clk cycles old, except while rst_n is low and in the 64 ring_clk cycles after it rises, when it can be older (see "Resets").
 
 Where requests meet
 -------------------
@@ -226,11 +257,43 @@ Where requests meet
      - the configuration reaches the core and is applied after the frame
    * - two ring updates before the core applies either
      - the later one is applied
+   * - weight_first high while a record is open
+     - the open record is abandoned and the beat is taken as a header, or dropped if it lacks the code
 
 Resets
 ------
 
-Every port that accepts a transfer is held not ready while the logic behind it is in reset: feature_ready, weight_ready, result_valid and frame_done are low while rst_n is low and for two more clk edges after it rises.
+rst_n passes through a two-stage synchronizer on both edges, and every clk register takes its reset synchronously from the synchronizer's output.
+The clk domain therefore enters and leaves reset only at clk edges, and no port, memory input or register changes between edges.
+Hold rst_n low for at least two rising edges of clk, with clk running, also at power-on.
+
+Let edge a be the first rising edge of clk at which rst_n is low, and edge b the first at which it is high again.
+The clk registers take their reset values at edge a + 2 and keep them through edge b + 1.
+A transfer taken at edge a or a + 1 is taken by logic that then resets, so it is lost like the rest of an interrupted record or frame.
+
+.. list-table:: Port levels around rst_n
+   :header-rows: 1
+
+   * - From the value after edge
+     - Up to the value after edge
+     - feature_ready, result_valid
+     - weight_ready
+     - frame_done
+   * - a + 2
+     - b + 256
+     - low
+     - low
+     - low
+   * - b + 257
+     - the next frame
+     - low
+     - high
+     - high once a configuration has arrived
+
+From edge b + 2 to edge b + 257 the engine clears its recurrent state.
+It writes zero into the cell field of unit-state words 0 to 255 and into hidden words 0 to 63, at one address a cycle, and leaves the biases and the weights unchanged.
+The next frame therefore starts from the state at which every c and every saved h is zero, like the first step of a sequence.
+weight_ready and frame_done stay low until the clear is done, so the first weight beat or frame_start after rst_n is taken at edge b + 258 at the earliest.
 ring_out is low while ring_rst_n is low.
 
 rst_n alone
@@ -238,12 +301,11 @@ rst_n alone
 
 Every clk register returns to its reset value.
 A frame under way is abandoned and sends no more result words.
-An open weight record is abandoned, and the loader expects a header.
-The memories keep their contents.
-A frame interrupted by rst_n leaves the cell fields of the units it finished, and the hidden words it saved, with their new values, while biases and weights are never changed.
-Reload the cell fields and hidden words through the weight port if the next frame needs the old state.
+An open weight record is abandoned, and the loader drops beats until one with weight_first high.
+The weights and biases keep their values, and the cell fields and hidden words are cleared as above.
 The status counters return to zero.
 The core's configuration returns to the reset values of the ring register and the core then asks the ring for its held configuration, and frame_done rises only once that has arrived.
+The core answers no status request until the clear is done, so the ring's status copy can be up to 64 ring_clk cycles old after rst_n.
 The ring domain carries on and keeps its held configuration, whatever number of updates it has seen.
 
 ring_rst_n alone
@@ -257,8 +319,8 @@ The first rising edge of ring_clk after ring_rst_n rises shifts if ring_shift is
 The first cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A weight beat offered in the first cycle after rst_n rises waits two cycles and is then taken.
-frame_start offered in that cycle is ignored, because frame_done is still low, so a host waits for frame_done before it starts a frame.
+A weight beat offered in the first cycle after rst_n rises waits until edge b + 258 and is then taken.
+frame_start offered before then is ignored, because frame_done is still low, so a host waits for frame_done before it starts a frame.
 A ring shift in the first ring_clk cycle after ring_rst_n rises is taken.
 
 Scan
@@ -267,3 +329,4 @@ Scan
 In shift mode test_mode and scan_en are 1 and both clocks run at 25 MHz.
 Chain c runs from scan_in[c] to scan_out[c]; chains 0 to 6 are on clk and chain 7 on ring_clk.
 Assert rst_n after shifting, before functional use.
+In shift mode test_mode bypasses the reset synchronizer, so rst_n acts as a synchronous reset at the next clk edge.

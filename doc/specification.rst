@@ -331,7 +331,7 @@ Memories
 
 All memories are single-port macros of the kit, each behind a wrapper that ties the BIST inputs off and A_DLY high.
 Read data is registered at the pins.
-The registers that drive a macro's enables, address, data and mask take a synchronous reset and no asynchronous clear, so an asynchronous rst_n can never move A_MEN or A_WEN inside the macro's setup and hold window.
+No clk register has an asynchronous clear, so rst_n cannot move a macro's enables, address, data or mask, or any register that feeds them, inside the macro's setup and hold window.
 
 .. list-table::
    :header-rows: 1
@@ -365,8 +365,9 @@ The registers that drive a macro's enables, address, data and mask take a synchr
    * - 63 : 48
      - cell state c
 
-The boot load writes every macro, the hidden memory and the cell fields included, so no frame reads contents that nothing wrote.
-The memories are written only through the weight-load port while no frame runs, and by the engine itself (cell fields and hidden words) while a frame runs.
+After every rst_n the sequencer writes zero into the cell field of all 256 unit-state words (with the bit mask, so the biases stay) and into all 64 hidden words, one address a cycle for 256 cycles, before weight_ready or frame_done can rise.
+The boot load then writes every weight word and every unit-state word, so no frame reads contents that nothing wrote.
+The memories are written only by this clear, through the weight-load port while no frame runs, and by the engine itself (cell fields and hidden words) while a frame runs.
 
 Clocks
 ------
@@ -397,7 +398,9 @@ Resets
 ------
 
 rst_n resets the clk domain.
-It asserts asynchronously and is released through a two-stage synchronizer, which test_mode bypasses.
+It passes through a two-stage synchronizer on both edges, which test_mode bypasses, and every clk register takes its reset synchronously from the result.
+The clk domain therefore enters and leaves reset at clk edges, and no macro input, port or register changes between them.
+rst_n must be low for at least two clk edges with clk running.
 ring_rst_n resets the ring domain.
 It is driven by the ring host on ring_clk and timed like the ring's data, so the ring takes a shift in the first cycle after its release.
 Either reset can be asserted while the other domain runs.
@@ -432,6 +435,14 @@ Crossings
 The only crossings are the configuration (ring to core), the status readback (core to ring) and rst_n.
 Each handshake crossing is a four-phase request and acknowledge whose levels pass through two-stage synchronizers, with the data held stable while the request is high.
 Every idle level is the reset level on both sides, so neither reset alone can fake a transfer.
+The data registers of both crossings have no reset, so neither reset changes data that the other side may be capturing.
+
+The receiving side captures the data at most three of its cycles after it last sees the request, and the sending side must hold the data that long.
+
+* The ring loads the configuration word only in the cycle that raises its request, and that needs the request low and the synchronized acknowledge low, so the word holds for at least one ring_clk cycle (50 ns) after the request falls. The core captures it at most three clk cycles (25.5 ns) after its synchronizer last sees the request.
+* The core loads the status word only in the cycle that raises its acknowledge. The ring copies it up to two ring_clk cycles (100 ns) after its first synchronizer stage has seen the acknowledge, and a core reset can drop and raise the acknowledge within that time. After rst_n the core therefore answers no status request until the state clear is done (256 clk cycles, 2.2 us), so the status word cannot change while the ring copies the value from before the reset.
+
+Both rules are asserted in the RTL: the core's capture needs the configuration word unchanged over the two clk cycles before it, and the ring's copy needs the status word unchanged since the previous ring_clk edge.
 
 Floorplan
 ---------
