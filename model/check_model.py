@@ -185,7 +185,7 @@ def replay_case(folder):
         problems.append(f"load.hex holds {len(files['load.hex'])} beats, meta.hex says {load_beats}")
     if len(configs) != frames or not configs or configs[0] != first_config:
         problems.append("configs.hex does not match meta.hex")
-    for name in ("features.hex", "results.hex"):
+    for name in ("features.hex", "results.hex", "cleared.hex"):
         if len(files[name]) != frames * sizes.vector_words:
             problems.append(f"{name} holds {len(files[name])} words, not {frames} x {sizes.vector_words}")
     if len(files["restore.hex"]) != (frames + 1) * block_beats:
@@ -208,6 +208,16 @@ def replay_case(folder):
     compare("results.hex", results, files["results.hex"])
     compare("restore.hex", [beat for block in restore for beat in block], files["restore.hex"])
 
+    # Run each frame alone from the state that rst_n leaves after the boot load
+    cleared = []
+    for frame, config in enumerate(configs):
+        engine = model.Engine(vlen)
+        engine.load(files["load.hex"])
+        engine.reset()
+        words = files["features.hex"][frame * sizes.vector_words:(frame + 1) * sizes.vector_words]
+        cleared.extend(model.vector_to_words(engine.run_frame(config, model.words_to_vector(words, 4)), 4))
+    compare("cleared.hex", cleared, files["cleared.hex"])
+
     # Check that every restore block loads the state it claims
     for block in range(frames + 1 if block_beats else 0):
         beats = files["restore.hex"][block * block_beats:(block + 1) * block_beats]
@@ -228,6 +238,11 @@ def case_properties(checker, case, files, statistics):
         checker.expect(not any(beat >> 24 == model.HEADER_CODE for beat in data),
                        f"a data beat of the record at beat {position} carries the header code")
         position += 1 + 2 * len(words)
+
+    # Confirm that the cleared state changes what a busy start gives
+    if case.start == "busy":
+        checker.expect(files["cleared.hex"][:sizes.vector_words] != files["results.hex"][:sizes.vector_words],
+                       "frame 0 gives the same results from the cleared state as from the boot state")
 
     # Confirm that the boot load writes every word
     written = {target: set() for target in model.TARGET_SIZES}

@@ -2,6 +2,7 @@
 # Illiniza-RNN test vector generator
 
 import argparse
+import copy
 import os
 import sys
 
@@ -11,7 +12,7 @@ import illiniza_model as model
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_FOLDER = os.path.join(REPOSITORY, "tests", "cases")
-CASE_FILES = ("meta.hex", "configs.hex", "load.hex", "features.hex", "results.hex", "restore.hex")
+CASE_FILES = ("meta.hex", "configs.hex", "load.hex", "features.hex", "results.hex", "restore.hex", "cleared.hex")
 
 
 class Random:
@@ -299,6 +300,13 @@ def build_case(case):
     load_beats = sum(len(beats) for _, beats in load)
     restore = [("block 0, starting state", restore_records(*engine.snapshot()))]
 
+    # Run each frame alone from the state that rst_n leaves after the boot load
+    cleared = []
+    for frame, (config, values) in enumerate(zip(case.configs, features)):
+        fresh = copy.deepcopy(engine)
+        fresh.reset()
+        cleared.append(model.vector_to_words(fresh.run_frame(config, values), 4))
+
     # Run the frames
     results = []
     for frame, (config, values) in enumerate(zip(case.configs, features)):
@@ -322,11 +330,13 @@ def build_case(case):
     texts = {
         "meta.hex": hex_file(banner, [("beats in load.hex, frames, VLEN, first configuration, beats per restore block", meta)]),
         "configs.hex": hex_file(banner, [(None, case.configs)], digits=4),
-        "load.hex": hex_file(banner, load),
+        "load.hex": hex_file(banner, load, digits=9),
         "features.hex": hex_file(banner, [(f"frame {frame}", model.vector_to_words(values, 4))
                                           for frame, values in enumerate(features)]),
         "results.hex": hex_file(banner, [(f"frame {frame}", words) for frame, words in enumerate(results)]),
-        "restore.hex": hex_file(banner, restore_blocks),
+        "restore.hex": hex_file(banner, restore_blocks, digits=9),
+        "cleared.hex": hex_file(banner, [(f"frame {frame} from the cleared state", words)
+                                         for frame, words in enumerate(cleared)]),
     }
     if statistics.zero_result_words:
         raise model.ModelError(f"case {case.name} has {statistics.zero_result_words} all-zero result words")

@@ -3,6 +3,7 @@
 import math
 
 HEADER_CODE = 0xA5
+FIRST_BEAT = 1 << 32
 GATES = "ifgo"
 LAYER_WORD_BASE = 512
 UNIT_STATE_WORDS = 256
@@ -179,7 +180,7 @@ def record_beats(target, address, words):
         raise ModelError(f"a record carries 1 to 1,024 words, not {len(words)}")
     if not (0 <= target <= 15 and 0 <= address <= 1023):
         raise ModelError("target or address out of range")
-    beats = [HEADER_CODE << 24 | target << 20 | address << 10 | (len(words) - 1)]
+    beats = [FIRST_BEAT | HEADER_CODE << 24 | target << 20 | address << 10 | (len(words) - 1)]
     for word in words:
         beats.append(word & 0xFFFFFFFF)
         beats.append((word >> 32) & 0xFFFFFFFF)
@@ -191,8 +192,8 @@ def parse_beats(beats):
     position = 0
     while position < len(beats):
         header = beats[position]
-        if header >> 24 != HEADER_CODE:
-            raise ModelError(f"beat {position} is {header:#010x} where a header is due")
+        if header >> 24 != FIRST_BEAT >> 24 | HEADER_CODE:
+            raise ModelError(f"beat {position} is {header:#011x} where a header is due")
         target = (header >> 20) & 0xF
         address = (header >> 10) & 0x3FF
         count = (header & 0x3FF) + 1
@@ -200,6 +201,8 @@ def parse_beats(beats):
         if end > len(beats):
             raise ModelError(f"record at beat {position} runs past the end of the stream")
         data = beats[position + 1:end]
+        if any(beat >> 32 for beat in data):
+            raise ModelError(f"record at beat {position} has a data beat with weight_first high")
         words = [data[2 * index] | data[2 * index + 1] << 32 for index in range(count)]
         records.append((target, address, words))
         position = end
@@ -275,6 +278,10 @@ class Engine:
     def load(self, beats):
         for target, address, words in parse_beats(beats):
             self.write_record(target, address, words)
+
+    def reset(self):
+        self.unit_state = [word & ~CELL_MASK for word in self.unit_state]
+        self.hidden = [0] * HIDDEN_WORDS
 
     def snapshot(self):
         return list(self.unit_state), list(self.hidden)

@@ -4,7 +4,7 @@ module readmem_probe;
 
   localparam int Depth = 16384;
 
-  logic [32:0] words [Depth];
+  logic [33:0] words [Depth];
   string path;
   int count;
   logic [31:0] checksum;
@@ -17,19 +17,19 @@ module readmem_probe;
 
     // Mark every slot as unread
     for (int index = 0; index < Depth; index++) begin
-      words[index] = {1'b1, 32'h0};
+      words[index] = {1'b1, 33'h0};
     end
     $readmemh(path, words);
 
     // Count the words read and sum them by position
     count = 0;
     checksum = 0;
-    while (count < Depth && !words[count][32]) begin
-      checksum = checksum + words[count][31:0] * (count + 1);
+    while (count < Depth && !words[count][33]) begin
+      checksum = checksum + 32'(words[count][32:0] * (count + 1));
       count++;
     end
     for (int index = count; index < Depth; index++) begin
-      if (!words[index][32]) begin
+      if (!words[index][33]) begin
         $display("PROBE_ERROR gap before word %0d", index);
         $fatal(1);
       end
