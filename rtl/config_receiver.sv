@@ -8,6 +8,7 @@ module config_receiver (
   output logic        config_acknowledge,
   output logic        config_wanted,
   input  logic        frame_running,
+  input  logic        status_hold,
   output logic        two_layers,
   output logic [3:0]  shift0,
   output logic [3:0]  shift1,
@@ -26,14 +27,14 @@ module config_receiver (
   logic       status_arrival;
 
   // Synchronize the ring's requests
-  sync_2ff u_config_request_sync (
+  sync_2ff #(.HAS_RESET(1'b0)) u_config_request_sync (
     .clk(clk),
     .rst_n(rst_n),
     .d(config_request),
     .q(config_request_sync)
   );
 
-  sync_2ff u_status_request_sync (
+  sync_2ff #(.HAS_RESET(1'b0)) u_status_request_sync (
     .clk(clk),
     .rst_n(rst_n),
     .d(status_request),
@@ -43,7 +44,7 @@ module config_receiver (
   // Acknowledge by following the request
   assign config_arrival = config_request_sync & ~config_acknowledge;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_acknowledge <= 1'b0;
     end else begin
@@ -52,7 +53,7 @@ module config_receiver (
   end
 
   // Ask for the held configuration until one arrives
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_wanted <= 1'b1;
     end else if (config_arrival) begin
@@ -67,7 +68,7 @@ module config_receiver (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_pending <= 1'b0;
     end else if (config_arrival) begin
@@ -80,7 +81,7 @@ module config_receiver (
   // Apply only between frames. frame_running must be low in the cycle that
   // takes frame_start, so a configuration applied there is the one the frame
   // runs with.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       two_layers <= 1'b1;
       shift0 <= 4'd6;
@@ -94,14 +95,18 @@ module config_receiver (
     end
   end
 
-  // Answer each status request with a fresh sample
-  assign status_arrival = status_request_sync & ~status_acknowledge;
+  // Answer each status request with a fresh sample. After a reset the ring may
+  // still be copying the word from before it, up to two ring_clk cycles after
+  // seeing the old acknowledge, so no answer is given while status_hold is high.
+  assign status_arrival = status_request_sync & ~status_acknowledge & ~status_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_acknowledge <= 1'b0;
-    end else begin
-      status_acknowledge <= status_request_sync;
+    end else if (status_arrival) begin
+      status_acknowledge <= 1'b1;
+    end else if (!status_request_sync) begin
+      status_acknowledge <= 1'b0;
     end
   end
 
@@ -112,6 +117,9 @@ module config_receiver (
       status_data <= status_value;
     end
   end
+
+  // Check the ring's word held over the two cycles before its capture
+  assert property (@(posedge clk) disable iff (!rst_n) config_arrival |-> config_data == $past(config_data) && config_data == $past(config_data, 2));
 
   // Check the configuration holds during a frame
   assert property (@(posedge clk) disable iff (!rst_n) frame_running |=> $stable({two_layers, shift0, shift1}));

@@ -122,6 +122,9 @@ module config_ring (
     end
   end
 
+  // Check the status word held since the previous edge when copied
+  assert property (@(posedge ring_clk) disable iff (!ring_rst_n) (status_request & status_acknowledge_sync) |-> status_data == $past(status_data));
+
   // Check the transfer word holds while requested
   assert property (@(posedge ring_clk) disable iff (!ring_rst_n) config_request |=> !config_request || $stable(config_data));
 

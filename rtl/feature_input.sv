@@ -17,7 +17,7 @@ module feature_input #(
   assign feature_write = feature_valid & feature_ready;
 
   // Take exactly one vector of words per frame
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       feature_ready <= 1'b0;
       feature_word <= '0;

@@ -15,6 +15,8 @@ module hidden_transfer #(
   input  logic [7:0]  hidden_address,
   input  logic [7:0]  hidden_value,
   output logic        save_pending,
+  input  logic        clear_write,
+  input  logic [5:0]  clear_address,
   input  logic        load_write,
   input  logic [5:0]  load_address,
   input  logic [63:0] load_data,
@@ -34,7 +36,7 @@ module hidden_transfer #(
   // Count the reload reads
   assign reload_last = reload_active & (reload_count == 4'(WORDS - 1));
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       reload_active <= 1'b0;
       reload_count <= '0;
@@ -58,7 +60,7 @@ module hidden_transfer #(
   assign save_complete = hidden_valid & (hidden_address[2:0] == 3'd7);
   assign save_ready = save_pending | save_complete;
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       save_pending <= 1'b0;
     end else begin
@@ -81,10 +83,10 @@ module hidden_transfer #(
       memory_address <= '0;
       memory_data <= '0;
     end else begin
-      memory_enable <= load_write | reload_active | save_ready;
-      memory_write <= load_write | (save_ready & ~reload_active);
-      memory_address <= load_write ? load_address : (reload_active ? {1'b0, reload_upper, reload_count} : {1'b0, save_target});
-      memory_data <= load_write ? load_data : (hidden_valid ? {hidden_value, memory_data[63:8]} : memory_data);
+      memory_enable <= load_write | clear_write | reload_active | save_ready;
+      memory_write <= load_write | clear_write | (save_ready & ~reload_active);
+      memory_address <= load_write ? load_address : (clear_write ? clear_address : (reload_active ? {1'b0, reload_upper, reload_count} : {1'b0, save_target}));
+      memory_data <= load_write ? load_data : (clear_write ? 64'd0 : (hidden_valid ? {hidden_value, memory_data[63:8]} : memory_data));
     end
   end
 
@@ -96,7 +98,7 @@ module hidden_transfer #(
   assign reload_write = read_stage[2];
   assign reload_word = word_stage[2];
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       read_stage <= '0;
     end else begin
@@ -118,6 +120,7 @@ module hidden_transfer #(
   always_ff @(posedge clk) begin
     if (rst_sync_n) begin
       assert (!(load_write && (reload_active || save_ready)));
+      assert (!(clear_write && (load_write || reload_active || save_ready)));
       assert (!(reload_start && reload_active));
       assert (!(save_pending && hidden_valid));
     end

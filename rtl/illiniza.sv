@@ -11,6 +11,7 @@ module illiniza #(
   input  logic        weight_valid,
   output logic        weight_ready,
   input  logic [31:0] weight_data,
+  input  logic        weight_first,
   output logic        result_valid,
   input  logic        result_ready,
   output logic [31:0] result_data,
@@ -49,7 +50,9 @@ module illiniza #(
   logic        status_acknowledge;
   logic [15:0] status_data;
   logic        frame_running;
-  logic        frame_running_next;
+  logic        busy_next;
+  logic        clearing;
+  logic [7:0]  clear_address;
   logic        two_layers;
   logic [3:0]  shift0;
   logic [3:0]  shift1;
@@ -81,6 +84,7 @@ module illiniza #(
     .config_acknowledge (config_acknowledge),
     .config_wanted      (config_wanted),
     .frame_running      (frame_running),
+    .status_hold        (clearing),
     .two_layers         (two_layers),
     .shift0             (shift0),
     .shift1             (shift1),
@@ -100,14 +104,16 @@ module illiniza #(
   logic        header_arriving;
 
   // The loader's ready register follows the next cycle's phase, so weight_ready
-  // falls and rises in the same cycles as frame_done
+  // falls and rises in the same cycles as frame_done and stays low through the
+  // state clear after a reset
   weight_loader u_weight_loader (
     .clk           (clk),
     .rst_n         (rst_sync_n),
     .weight_valid  (weight_valid),
     .weight_data   (weight_data),
+    .weight_first  (weight_first),
     .weight_ready  (weight_ready),
-    .frame_running (frame_running_next),
+    .frame_running (busy_next),
     .write_valid   (write_valid),
     .write_target  (write_target),
     .write_address (write_address),
@@ -118,7 +124,7 @@ module illiniza #(
 
   // A header taken in this cycle opens a record only from the next, and must
   // already hold frame_done low
-  assign header_arriving = weight_valid & weight_ready & (weight_data[31:24] == 8'ha5);
+  assign header_arriving = weight_valid & weight_ready & weight_first & (weight_data[31:24] == 8'ha5);
 
   // Frame and layer control
   logic       frame_taken;
@@ -145,7 +151,9 @@ module illiniza #(
     .frame_done         (frame_done),
     .frame_taken        (frame_taken),
     .frame_running      (frame_running),
-    .frame_running_next (frame_running_next),
+    .busy_next          (busy_next),
+    .clearing           (clearing),
+    .clear_address      (clear_address),
     .config_valid       (config_valid),
     .two_layers         (two_layers),
     .record_open        (record_open),
@@ -300,6 +308,8 @@ module illiniza #(
     .accumulator_output    (accumulator[3]),
     .shift0                (shift0),
     .shift1                (shift1),
+    .clear_write           (clearing),
+    .clear_address         (clear_address),
     .load_write            (write_valid & (write_target == 4'd4)),
     .load_address          (write_address[7:0]),
     .load_data             (write_data),
@@ -329,6 +339,8 @@ module illiniza #(
     .hidden_address   (hidden_address),
     .hidden_value     (hidden_value),
     .save_pending     (save_pending),
+    .clear_write      (clearing & (clear_address[7:6] == 2'd0)),
+    .clear_address    (clear_address[5:0]),
     .load_write       (write_valid & (write_target == 4'd5)),
     .load_address     (write_address[5:0]),
     .load_data        (write_data),

@@ -10,15 +10,10 @@ module reset_sync (
   logic reset_sync_stage1;
   logic reset_sync_stage2;
 
-  // Assert at once, release on the second edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_sync_stage1 <= 1'b0;
-      reset_sync_stage2 <= 1'b0;
-    end else begin
-      reset_sync_stage1 <= 1'b1;
-      reset_sync_stage2 <= reset_sync_stage1;
-    end
+  // Synchronize both edges, so the clk domain enters and leaves reset on an edge
+  always_ff @(posedge clk) begin
+    reset_sync_stage1 <= rst_n;
+    reset_sync_stage2 <= reset_sync_stage1;
   end
 
   // Bypass in test mode so the tester drives the reset directly

@@ -28,7 +28,7 @@ module result_output #(
   assign load = (words_loaded != words_complete) & (~result_valid | result_ready);
   assign results_done = result_valid & result_ready & (words_loaded == 6'(WORDS));
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       words_complete <= '0;
       words_loaded <= '0;

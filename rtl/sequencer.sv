@@ -9,7 +9,9 @@ module sequencer #(
   output logic       frame_done,
   output logic       frame_taken,
   output logic       frame_running,
-  output logic       frame_running_next,
+  output logic       busy_next,
+  output logic       clearing,
+  output logic [7:0] clear_address,
   input  logic       config_valid,
   input  logic       two_layers,
   input  logic       record_open,
@@ -34,6 +36,7 @@ module sequencer #(
   localparam int K = VLEN / 32;
 
   typedef enum logic [2:0] {
+    CLEAR,
     IDLE,
     LOAD,
     PASS,
@@ -53,8 +56,9 @@ module sequencer #(
   logic       copy_done;
 
   assign frame_taken = frame_start & frame_done;
-  assign frame_running = phase != IDLE;
-  assign frame_running_next = phase_next != IDLE;
+  assign frame_running = (phase != IDLE) & (phase != CLEAR);
+  assign busy_next = phase_next != IDLE;
+  assign clearing = phase == CLEAR;
   assign read_request = phase == PASS;
   assign read_layer = layer;
   assign read_address = 9'(unit * K) + 9'(word);
@@ -71,6 +75,11 @@ module sequencer #(
   always_comb begin
     phase_next = phase;
     unique case (phase)
+      CLEAR: begin
+        if (clear_address == 8'hFF) begin
+          phase_next = IDLE;
+        end
+      end
       IDLE: begin
         if (frame_taken) begin
           phase_next = LOAD;
@@ -99,16 +108,25 @@ module sequencer #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      phase <= IDLE;
+      phase <= CLEAR;
     end else begin
       phase <= phase_next;
     end
   end
 
+  // Step through every unit-state word after a reset, and the hidden words with it
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      clear_address <= '0;
+    end else if (clearing) begin
+      clear_address <= clear_address + 8'd1;
+    end
+  end
+
   // Raise frame_done while idle, configured and with no weight record open or opening
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       frame_done <= 1'b0;
     end else begin
@@ -117,7 +135,7 @@ module sequencer #(
   end
 
   // Count finished frames for the status
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       frame_count <= '0;
     end else if (phase == DRAIN && results_done) begin
@@ -126,7 +144,7 @@ module sequencer #(
   end
 
   // Count words and units, wrapping to zero at the end of every pass
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       word <= '0;
       unit <= '0;
@@ -139,7 +157,7 @@ module sequencer #(
   end
 
   // Track the layer of the pass
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       layer <= 1'b0;
     end else if (frame_taken) begin
@@ -151,7 +169,7 @@ module sequencer #(
 
   // Copy the shadow bank to the input bank once it holds every new hidden value of
   // layer 0
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       copy_shadow <= 1'b0;
       copy_done <= 1'b0;
@@ -172,7 +190,7 @@ module sequencer #(
   assign unit_address = address_stage[2];
   assign first_word = first_stage[4];
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       unit_end <= '0;
     end else begin
@@ -191,7 +209,7 @@ module sequencer #(
 
   // Check the recurrent loop. The next pass's first weight read must come at most
   // 24 cycles after this pass's last, one more than the cycles spent at the boundary.
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       boundary_cycles <= '0;
     end else begin

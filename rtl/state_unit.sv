@@ -11,6 +11,8 @@ module state_unit (
   input  logic [23:0] accumulator_output,
   input  logic [3:0]  shift0,
   input  logic [3:0]  shift1,
+  input  logic        clear_write,
+  input  logic [7:0]  clear_address,
   input  logic        load_write,
   input  logic [7:0]  load_address,
   input  logic [63:0] load_data,
@@ -25,7 +27,7 @@ module state_unit (
   logic [7:0]  stage_address [3:11];
 
   // Track the unit in flight
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       stage_valid <= '0;
     end else begin
@@ -61,12 +63,12 @@ module state_unit (
       memory_address <= '0;
       memory_data <= '0;
     end else begin
-      memory_enable <= load_write | unit_request | writeback;
-      memory_write <= load_write | writeback;
+      memory_enable <= load_write | clear_write | unit_request | writeback;
+      memory_write <= load_write | clear_write | writeback;
       write_biases <= load_write;
-      memory_address <= load_write ? load_address : (writeback ? stage_address[9] : unit_address);
+      memory_address <= load_write ? load_address : (clear_write ? clear_address : (writeback ? stage_address[9] : unit_address));
       memory_data[47:0] <= load_data[47:0];
-      memory_data[63:48] <= load_write ? load_data[63:48] : cell_next;
+      memory_data[63:48] <= load_write ? load_data[63:48] : (clear_write ? 16'd0 : cell_next);
     end
   end
 
@@ -188,7 +190,7 @@ module state_unit (
   // Scale by the output gate (cycle 11)
   assign hidden_product = $signed({1'b0, output_gate[11]}) * $signed(cell_tanh);
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       hidden_valid <= 1'b0;
     end else begin
@@ -206,6 +208,7 @@ module state_unit (
     if (rst_sync_n) begin
       assert (!(unit_request && writeback));
       assert (!(load_write && (unit_request || writeback)));
+      assert (!(clear_write && (load_write || unit_request || writeback)));
     end
   end
 

@@ -5,6 +5,7 @@ module weight_loader (
   input  logic        rst_n,
   input  logic        weight_valid,
   input  logic [31:0] weight_data,
+  input  logic        weight_first,
   output logic        weight_ready,
   input  logic        frame_running,
   output logic        write_valid,
@@ -43,37 +44,36 @@ module weight_loader (
   endfunction
 
   // Accept beats only between frames. Because weight_ready is registered,
-  // frame_running must give the frame state of the next cycle. The register is
-  // preset and gated by the reset, so weight_ready rises with the second
-  // synchronizer edge and not one edge later.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // frame_running must give the frame state of the next cycle.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      between_frames <= 1'b1;
+      between_frames <= 1'b0;
     end else begin
       between_frames <= ~frame_running;
     end
   end
 
-  assign weight_ready = between_frames & rst_n;
+  assign weight_ready = between_frames;
 
-  // Classify the beat
+  // Classify the beat. Only a beat marked first can open a record, so weight
+  // data that carries the code can never pass as a header.
   assign beat = weight_valid & weight_ready;
-  assign header_beat = beat & ~in_record & (weight_data[31:24] == HEADER_CODE);
-  assign dropped_beat = beat & ~in_record & (weight_data[31:24] != HEADER_CODE);
-  assign data_beat = beat & in_record;
+  assign header_beat = beat & weight_first & (weight_data[31:24] == HEADER_CODE);
+  assign dropped_beat = beat & (weight_first ? (weight_data[31:24] != HEADER_CODE) : ~in_record);
+  assign data_beat = beat & ~weight_first & in_record;
   assign word_beat = data_beat & high_half;
   assign last_beat = word_beat & (words_left == 10'd0);
 
   // Track the open record
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_record <= 1'b0;
       high_half <= 1'b0;
       target <= 4'd0;
       address <= 10'd0;
       words_left <= 10'd0;
-    end else if (header_beat) begin
-      in_record <= 1'b1;
+    end else if (beat & weight_first) begin
+      in_record <= header_beat;
       high_half <= 1'b0;
       target <= weight_data[23:20];
       address <= weight_data[19:10] & address_mask(weight_data[23:20]);
@@ -96,7 +96,7 @@ module weight_loader (
   end
 
   // Register each word toward the memories
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
@@ -112,21 +112,22 @@ module weight_loader (
     end
   end
 
-  // Hold the record open through the write and one cycle after, so the
-  // consumer's register has reached the macro before frame_done can rise.
-  // The header's own cycle counts too, because frame_done is registered.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Hold the record open through each write and one cycle after, so the
+  // consumer's register has reached the macro before frame_done can rise, also
+  // where a record is abandoned. The header's own cycle counts too, because
+  // frame_done is registered.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       closing <= 2'b00;
     end else begin
-      closing <= {closing[0], last_beat};
+      closing <= {closing[0], word_beat};
     end
   end
 
   assign record_open = header_beat | in_record | closing[0] | closing[1];
 
   // Count headerless beats, saturating
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropped_count <= 8'd0;
     end else if (dropped_beat && dropped_count != 8'hFF) begin
