@@ -65,7 +65,9 @@
       "+test=conflicts",
       "+test=resets",
       "+test=ring_resets",
-      "+test=status"
+      "+test=status",
+      "+test=weight_first",
+      "+test=crossings"
     ]
   },
   "spec": "doc/specification.rst",

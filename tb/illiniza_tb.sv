@@ -10,11 +10,18 @@ module illiniza_tb;
   localparam int MAX_LOAD_BEATS = 16384;
   localparam int MAX_RESTORE_BEATS = 8192;
   localparam int STEP_LIMIT = 1080;
-  localparam int RESET_QUIET_EDGES = 2;
+  localparam int RESET_ENTRY_EDGES = 2;
+  localparam int RESET_QUIET_EDGES = 256;
   localparam int HANDSHAKE_RING_CYCLES = 8;
   localparam int STATUS_AGE_RING_CYCLES = 16;
-  localparam int WATCHDOG_EDGES = 120000;
+  localparam int STATUS_RESET_RING_CYCLES = 64;
+  localparam int WATCHDOG_EDGES = 150000;
   localparam int MAX_ERRORS = 12;
+  localparam int CLEARED = MAX_FRAMES;
+  localparam int MEMORY_UNKNOWN = -1;
+  localparam int MEMORY_CLEARED = -2;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam logic [7:0] HEADER_CODE = 8'hA5;
   localparam logic [15:0] RING_RESET_CONFIG = 16'h00CD;
   localparam real RING_PERIOD_NS = 50.0;
   localparam real RING_DRIVE_NS = 5.0;
@@ -31,6 +38,7 @@ module illiniza_tb;
   logic weight_valid = 1'b0;
   wire weight_ready;
   logic [31:0] weight_data = '0;
+  logic weight_first = 1'b0;
   wire result_valid;
   logic result_ready = 1'b0;
   wire [31:0] result_data;
@@ -56,6 +64,7 @@ module illiniza_tb;
     .weight_valid (weight_valid),
     .weight_ready (weight_ready),
     .weight_data  (weight_data),
+    .weight_first (weight_first),
     .result_valid (result_valid),
     .result_ready (result_ready),
     .result_data  (result_data),
@@ -85,17 +94,18 @@ module illiniza_tb;
   // case vectors
   logic [31:0] meta [0:7];
   logic [31:0] configs [0:MAX_FRAMES-1];
-  logic [31:0] load_beats [0:MAX_LOAD_BEATS-1];
+  logic [32:0] load_beats [0:MAX_LOAD_BEATS-1];
   logic [31:0] features [0:MAX_FRAMES*WORDS-1];
   logic [31:0] results [0:MAX_FRAMES*WORDS-1];
-  logic [31:0] restore_beats [0:MAX_RESTORE_BEATS-1];
+  logic [31:0] cleared [0:MAX_FRAMES*WORDS-1];
+  logic [32:0] restore_beats [0:MAX_RESTORE_BEATS-1];
   int load_count = 0;
   int frame_count = 0;
   int block_beats = 0;
 
   // sources and sink
   logic [31:0] feature_queue [$];
-  logic [31:0] weight_queue [$];
+  logic [32:0] weight_queue [$];
   int start_queue [$];
   int feature_percent = 100;
   int weight_percent = 100;
@@ -113,15 +123,25 @@ module illiniza_tb;
   int sample_tick = 0;
   longint edge_count = 0;
   longint ring_edge_count = 0;
+  realtime clk_rise_ns = 0.0;
+  realtime ring_rise_ns = 0.0;
+  realtime reset_phase_ns = 0.0;
   logic clk_sample = 1'b0;
   logic ring_sample = 1'b0;
   bit done_now = 1'b0;
   bit done_before = 1'b0;
   bit done_may_fall = 1'b0;
-  bit in_reset = 1'b1;
-  int reset_hold = 0;
+  bit in_reset = 1'b0;
   int reset_events = 0;
-  longint release_sample_edge = -1;
+  longint reset_edge = -1;
+  longint release_edge = -1;
+  longint quiet_from = 0;
+  longint quiet_to = -2;
+  longint lost_to = -1;
+  longint release_ring_edge = -1000;
+  longint first_weight_after_release = -1;
+  int weights_at_release = 0;
+  int lost_beats = 0;
   bit frame_active = 1'b0;
   int frame_index = -1;
   int feature_count = 0;
@@ -137,6 +157,7 @@ module illiniza_tb;
   bit record_open = 1'b0;
   int record_beats_left = 0;
   int dropped_count = 0;
+  int abandoned_total = 0;
   int frames_finished = 0;
   int frames_idle = 0;
   int frames_total = 0;
@@ -147,7 +168,6 @@ module illiniza_tb;
   int headers_total = 0;
   longint last_start_edge = -1;
   longint last_header_edge = -1;
-  longint first_weight_after_release = -1;
 
   // ring state
   logic [31:0] ring_model = '0;
@@ -166,8 +186,8 @@ module illiniza_tb;
   int early_frames = 0;
   int early_dropped = 0;
 
-  // memory contents, as the index of the next frame they are ready for
-  int memory_state = -1;
+  // Memory contents, as the index of the next frame they are ready for, or one of the MEMORY_ states.
+  int memory_state = MEMORY_UNKNOWN;
 
   // random numbers
   logic [31:0] random_state = 32'h2545_f491;
@@ -216,6 +236,7 @@ module illiniza_tb;
       #(period_ns / 2.0 - lead_ns) clk_sample = 1'b1;
       #(lead_ns);
       clk_sample = 1'b0;
+      clk_rise_ns = $realtime;
       clk = 1'b1;
       edge_count++;
       #(period_ns / 2.0) clk = 1'b0;
@@ -229,13 +250,14 @@ module illiniza_tb;
       #(RING_PERIOD_NS / 2.0 - RING_LEAD_NS) ring_sample = 1'b1;
       #(RING_LEAD_NS);
       ring_sample = 1'b0;
+      ring_rise_ns = $realtime;
       ring_clk = 1'b1;
       ring_edge_count++;
       #(RING_PERIOD_NS / 2.0) ring_clk = 1'b0;
     end
   end
 
-  // Assert rst_n before the first clk edge with a real falling edge, so asynchronous clears act at once.
+  // power-on reset from before the first clk edge
   initial #0.5 rst_n = 1'b0;
 
   initial begin : watchdog
@@ -254,6 +276,12 @@ module illiniza_tb;
     sample_ports();
     sample_tick++;
   end
+
+  // Every clk output is registered and the simulation has zero delay, so outputs move only in a clk rise's time step.
+  always @(feature_ready, weight_ready, result_valid, result_data, frame_done)
+    if ($realtime != clk_rise_ns && $realtime > 0.0)
+      fail($sformatf("output changed %0.3f ns after the last rising edge of clk: feature_ready %b weight_ready %b result_valid %b frame_done %b result_data %h",
+                     $realtime - clk_rise_ns, feature_ready, weight_ready, result_valid, frame_done, result_data));
 
   // Model the ring shift register; status bits and the state after ring_rst_n count as unknown.
   always @(posedge ring_sample) begin
@@ -275,6 +303,8 @@ module illiniza_tb;
   task automatic drive_ports();
     // core reset
     if (reset_request > 0) begin
+      if (rst_n === 1'b1)
+        reset_phase_ns = $realtime - ring_rise_ns;
       rst_n = 1'b0;
       reset_request--;
     end else if (rst_n !== 1'b1) begin
@@ -305,7 +335,7 @@ module illiniza_tb;
     end
     if (!weight_valid && !weight_pause && weight_queue.size() != 0 && chance(weight_percent)) begin
       weight_valid = 1'b1;
-      weight_data = weight_queue[0];
+      {weight_first, weight_data} = weight_queue[0];
     end
 
     // result sink
@@ -321,16 +351,32 @@ module illiniza_tb;
       start_pulse--;
   endtask
 
+  function automatic void clear_model();
+    frame_active = 1'b0;
+    feature_count = 0;
+    result_count = 0;
+    step_pending = 1'b0;
+    record_open = 1'b0;
+    record_beats_left = 0;
+    dropped_count = 0;
+    frames_finished = 0;
+    frames_idle = 0;
+    hold_previous = 1'b0;
+    done_before = 1'b0;
+  endfunction
+
   task automatic sample_ports();
     logic done;
     logic feature_open;
     logic weight_open;
     logic result_offered;
+    bit resetting;
     bit feature_transfer;
     bit weight_transfer;
     bit result_transfer;
     bit start_taken;
     int expected_index;
+    logic [31:0] expected_word;
 
     done = frame_done;
     feature_open = feature_ready;
@@ -338,38 +384,53 @@ module illiniza_tb;
     result_offered = result_valid;
     done_now = done === 1'b1;
 
-    // core reset: nothing may be accepted
+    // port levels around rst_n
+    if (edge_count >= quiet_from && edge_count <= quiet_to && {feature_open, weight_open, result_offered, done} !== 4'b0000)
+      fail($sformatf("not idle after edge %s: feature_ready %b weight_ready %b result_valid %b frame_done %b",
+                     in_reset ? $sformatf("a + %0d", edge_count - reset_edge) : $sformatf("b + %0d", edge_count - release_edge),
+                     feature_open, weight_open, result_offered, done));
+    if (edge_count == quiet_to + 1 && {feature_open, weight_open, result_offered} !== 3'b010)
+      fail($sformatf("after edge b + %0d: feature_ready %b weight_ready %b result_valid %b, expected weight_ready alone high",
+                     RESET_QUIET_EDGES + 1, feature_open, weight_open, result_offered));
+
+    // reset entry and release, as edges a and b
     if (rst_n !== 1'b1) begin
-      if (edge_count >= 4 && {feature_open, weight_open, result_offered, done} !== 4'b0000)
-        fail($sformatf("not idle while rst_n is low: feature_ready %b weight_ready %b result_valid %b frame_done %b",
-                       feature_open, weight_open, result_offered, done));
-      if (!in_reset)
+      if (!in_reset) begin
+        in_reset = 1'b1;
         reset_events++;
-      in_reset = 1'b1;
-      reset_hold = RESET_QUIET_EDGES;
-      frame_active = 1'b0;
-      feature_count = 0;
-      result_count = 0;
-      step_pending = 1'b0;
-      record_open = 1'b0;
-      record_beats_left = 0;
-      dropped_count = 0;
-      frames_finished = 0;
-      frames_idle = 0;
-      hold_previous = 1'b0;
-      done_before = 1'b0;
-      return;
-    end
-    if (in_reset) begin
+        reset_edge = edge_count + 1;
+        lost_to = reset_edge + RESET_ENTRY_EDGES - 1;
+        if (edge_count > quiet_to)
+          quiet_from = reset_edge + RESET_ENTRY_EDGES;
+      end
+      quiet_to = NEVER;
+    end else if (in_reset) begin
       in_reset = 1'b0;
-      release_sample_edge = edge_count;
+      release_edge = edge_count + 1;
+      quiet_to = release_edge + RESET_QUIET_EDGES;
+      release_ring_edge = ring_edge_count;
       first_weight_after_release = -1;
+      weights_at_release = weights_total;
     end
-    if (reset_hold > 0) begin
-      if ({feature_open, weight_open, result_offered, done} !== 4'b0000)
-        fail($sformatf("not idle %0d edges after rst_n rose: feature_ready %b weight_ready %b result_valid %b frame_done %b",
-                       RESET_QUIET_EDGES + 1 - reset_hold, feature_open, weight_open, result_offered, done));
-      reset_hold--;
+
+    // Transfers at edges a to a + 2 meet logic that then resets: the sources move on, the model forgets them.
+    resetting = in_reset || edge_count <= lost_to;
+    if (resetting) begin
+      if (weight_valid && weight_open === 1'b1) begin
+        weights_total++;
+        lost_beats++;
+        weight_taken = 1'b1;
+      end
+      if (feature_valid && feature_open === 1'b1) begin
+        features_total++;
+        feature_taken = 1'b1;
+      end
+      if (frame_start && done === 1'b1 && start_queue.size() != 0)
+        void'(start_queue.pop_front());
+      if (!in_reset)
+        weights_at_release = weights_total;
+      clear_model();
+      return;
     end
     if ($isunknown({feature_open, weight_open, result_offered, done}))
       fail($sformatf("unknown handshake output: feature_ready %b weight_ready %b result_valid %b frame_done %b",
@@ -394,7 +455,7 @@ module illiniza_tb;
     if (done_before && done !== 1'b1 && !done_may_fall)
       fail("frame_done fell with no frame_start or header beat taken");
     done_before = done === 1'b1;
-    done_may_fall = start_taken || (weight_transfer && !record_open && weight_data[31:24] == 8'hA5);
+    done_may_fall = start_taken || (weight_transfer && weight_first && weight_data[31:24] == HEADER_CODE);
     if (done === 1'b1) begin
       if (frame_active)
         fail($sformatf("frame_done high with %0d of %0d result words of the frame still due", WORDS - result_count, WORDS));
@@ -422,15 +483,22 @@ module illiniza_tb;
       weight_taken = 1'b1;
       if (first_weight_after_release < 0)
         first_weight_after_release = edge_count;
-      if (record_open) begin
+      if (weight_first) begin
+        if (record_open)
+          abandoned_total++;
+        record_open = 1'b0;
+        if (weight_data[31:24] == HEADER_CODE) begin
+          record_open = 1'b1;
+          record_beats_left = 2 * (int'(weight_data[9:0]) + 1);
+          headers_total++;
+          last_header_edge = edge_count;
+        end else begin
+          dropped_count++;
+        end
+      end else if (record_open) begin
         record_beats_left--;
         if (record_beats_left == 0)
           record_open = 1'b0;
-      end else if (weight_data[31:24] == 8'hA5) begin
-        record_open = 1'b1;
-        record_beats_left = 2 * (int'(weight_data[9:0]) + 1);
-        headers_total++;
-        last_header_edge = edge_count;
       end else begin
         dropped_count++;
       end
@@ -444,12 +512,15 @@ module illiniza_tb;
     if (result_offered === 1'b1 && !(frame_active && result_count < WORDS)) begin
       fail($sformatf("result_valid high with no result word due (frame running %b, %0d words taken)", frame_active, result_count));
     end else if (result_transfer) begin
-      expected_index = frame_index * WORDS + result_count;
+      if (frame_index >= CLEARED)
+        expected_word = cleared[(frame_index - CLEARED) * WORDS + result_count];
+      else if (frame_index >= 0)
+        expected_word = results[frame_index * WORDS + result_count];
       if (feature_count != WORDS)
         fail($sformatf("result word %0d before the frame's last feature word", result_count));
-      if (frame_index >= 0 && result_data !== results[expected_index])
-        fail($sformatf("frame %0d result word %0d is %h, expected %h", frame_index, result_count, result_data,
-                       results[expected_index]));
+      if (frame_index >= 0 && result_data !== expected_word)
+        fail($sformatf("frame %0d%s result word %0d is %h, expected %h", frame_index % CLEARED,
+                       frame_index >= CLEARED ? " from the cleared state" : "", result_count, result_data, expected_word));
       results_total++;
       result_count++;
       if (result_count == WORDS) begin
@@ -520,6 +591,14 @@ module illiniza_tb;
     end
   endtask
 
+  task automatic wait_results(int count, string what, int limit = 20000);
+    for (int waited = 0; !(frame_active && result_count >= count); waited++) begin
+      if (waited >= limit)
+        abort($sformatf("%0d result words not taken within %0d cycles (%s)", count, limit, what));
+      tick();
+    end
+  endtask
+
   task automatic wait_frames(int target, string what, int limit = 40000);
     for (int waited = 0; !(frames_total >= target && done_now); waited++) begin
       if (waited >= limit)
@@ -556,6 +635,7 @@ module illiniza_tb;
     foreach (meta[index]) meta[index] = 'x;
     foreach (configs[index]) configs[index] = 'x;
     foreach (results[index]) results[index] = 'x;
+    foreach (cleared[index]) cleared[index] = 'x;
 
     read_hex({folder, "meta.hex"}, found);
     if (!found) finish_run();
@@ -579,17 +659,20 @@ module illiniza_tb;
     if (found) $readmemh({folder, "features.hex"}, features);
     read_hex({folder, "results.hex"}, found);
     if (found) $readmemh({folder, "results.hex"}, results);
+    read_hex({folder, "cleared.hex"}, found);
+    if (found) $readmemh({folder, "cleared.hex"}, cleared);
     read_hex({folder, "restore.hex"}, found);
     if (found) $readmemh({folder, "restore.hex"}, restore_beats);
     if (errors != 0)
       finish_run();
 
-    if ($isunknown(configs[frame_count - 1]) || $isunknown(results[frame_count * WORDS - 1]))
-      abort($sformatf("case %s: configs.hex or results.hex is shorter than meta.hex says", name));
+    if ($isunknown(configs[frame_count - 1]) || $isunknown(results[frame_count * WORDS - 1])
+        || $isunknown(cleared[frame_count * WORDS - 1]))
+      abort($sformatf("case %s: configs.hex, results.hex or cleared.hex is shorter than meta.hex says", name));
     if (configs[0][15:0] !== meta[3][15:0])
       abort($sformatf("case %s: first configuration %h differs from meta.hex %h", name, configs[0], meta[3]));
-    if (load_beats[0][31:24] != 8'hA5 || restore_beats[0][31:24] != 8'hA5)
-      abort($sformatf("case %s: load.hex or restore.hex does not begin with a header", name));
+    if (load_beats[0][32:24] != {1'b1, HEADER_CODE} || restore_beats[0][32:24] != {1'b1, HEADER_CODE})
+      abort($sformatf("case %s: load.hex or restore.hex does not begin with a header beat", name));
     $display("[%s] case %s: %0d load beats, %0d frames, %0d beats per restore block", test_name, name, load_count,
              frame_count, block_beats);
   endtask
@@ -615,15 +698,17 @@ module illiniza_tb;
     ring_held = RING_RESET_CONFIG;
     core_config = RING_RESET_CONFIG;
     readback_due = 1'b0;
+    memory_state = MEMORY_CLEARED;
     wait_idle("power-on reset", 2000);
     $display("[%s] frame_done high at cycle %0d", test_name, edge_count);
   endtask
 
-  // Pulse rst_n low for the given number of cycles; the core then fetches the ring's held configuration.
+  // Pulse rst_n low for the given number of cycles; the core then clears its state and fetches the held configuration.
   task automatic core_reset(int cycles);
     reset_request = cycles;
     tick(cycles + 1);
     core_config = ring_held;
+    memory_state = MEMORY_CLEARED;
   endtask
 
   // weight loads
@@ -637,8 +722,22 @@ module illiniza_tb;
       weight_queue.push_back(restore_beats[block * block_beats + index]);
   endtask
 
+  task automatic push_beats(int first, int count);
+    for (int index = first; index < first + count; index++)
+      weight_queue.push_back(restore_beats[index]);
+  endtask
+
+  // Push a complete record header and its words as data beats, weight_first low throughout.
+  task automatic push_fake_record(logic [3:0] target, logic [9:0] address, int words, logic [63:0] value);
+    weight_queue.push_back({1'b0, HEADER_CODE, target, address, 10'(words - 1)});
+    for (int word = 0; word < words; word++) begin
+      weight_queue.push_back({1'b0, value[31:0] ^ 32'(word)});
+      weight_queue.push_back({1'b0, value[63:32]});
+    end
+  endtask
+
   task automatic boot_load();
-    int start_edge = int'(edge_count);
+    longint start_edge = edge_count;
     push_load(0, load_count);
     wait_weights("the boot load");
     wait_idle("the boot load", 200);
@@ -698,7 +797,8 @@ module illiniza_tb;
       ring_held = word[15:0];
       readback_due = 1'b1;
       readback_config = word[15:0];
-      status_checkable = early_reset_events == late_reset_events && !early_in_reset && !late_in_reset;
+      status_checkable = early_reset_events == late_reset_events && !early_in_reset && !late_in_reset
+                         && ring_edge_count - release_ring_edge > STATUS_RESET_RING_CYCLES + 2;
       status_frames_low = idle_at_early;
       status_frames_high = late_frames;
       status_dropped_low = early_dropped > 255 ? 255 : early_dropped;
@@ -754,8 +854,11 @@ module illiniza_tb;
     core_config = config_word;
   endtask
 
+  // The status copy can be stale for 64 ring cycles after rst_n rises, so the update waits until that has passed.
   task automatic read_status(logic [15:0] config_word, output int frames, output int dropped);
     logic [31:0] seen;
+    while (in_reset || ring_edge_count + 33 <= release_ring_edge + STATUS_RESET_RING_CYCLES + 2)
+      ring_tick();
     ring_transfer({16'h0000, config_word}, 1'b1, seen);
     ring_transfer({16'h0000, config_word}, 1'b0, seen);
     frames = int'(seen[23:16]);
@@ -810,16 +913,32 @@ module illiniza_tb;
              last_step, core_config);
   endtask
 
-  // Find a cut in the first record of a restore block after which no beat carries the header code.
-  function automatic int find_cut(int block);
-    int first = block * block_beats;
-    int record_end = first + 2 * (int'(restore_beats[first][9:0]) + 1);
-    int cut = record_end - 100;
-    for (int index = cut; index < record_end; index++)
-      if (restore_beats[index][31:24] == 8'hA5)
-        cut = index + 1;
-    return cut - first;
-  endfunction
+  // Run a frame on the state that rst_n leaves after the boot load, checked against cleared.hex.
+  task automatic run_cleared_frame(int frame);
+    int target = frames_total + 1;
+    if (memory_state != MEMORY_CLEARED)
+      abort($sformatf("frame %0d from the cleared state asked for, but the memories hold state %0d", frame, memory_state));
+    if (core_config !== frame_config(frame))
+      ring_write(frame_config(frame));
+    queue_features(frame);
+    start_queue.push_back(CLEARED + frame);
+    wait_frames(target, $sformatf("%0d from the cleared state", frame));
+    memory_state = MEMORY_UNKNOWN;
+    $display("[%s] frame %0d from the cleared state checked at cycle %0d, configuration %h", test_name, frame,
+             edge_count, core_config);
+  endtask
+
+  // Start a frame and return once the given number of its result words (or its last feature word) have been taken.
+  task automatic start_frame_until(int frame, int result_words, string what);
+    prepare(frame);
+    queue_features(frame);
+    start_queue.push_back(frame);
+    wait_starts(starts_total + 1, what);
+    if (result_words > 0)
+      wait_results(result_words, what);
+    else
+      wait_last_feature(what);
+  endtask
 
   // runs
   task automatic run_workload();
@@ -1033,12 +1152,12 @@ module illiniza_tb;
 
     // junk, a discarded record whose data carries the header code, then frame 0 from the start state
     $display("[%s] dropped beats and a record to an empty target", test_name);
-    weight_queue.push_back(32'h1234_5678);
-    weight_queue.push_back(32'h00A5_0000);
-    weight_queue.push_back({8'hA5, 4'd9, 10'd1000, 10'd3});
+    weight_queue.push_back({1'b0, 32'h1234_5678});
+    weight_queue.push_back({1'b0, 32'h00A5_0000});
+    weight_queue.push_back({1'b1, HEADER_CODE, 4'd9, 10'd1000, 10'd3});
     for (int word = 0; word < 4; word++) begin
-      weight_queue.push_back({8'hA5, 24'(word)});
-      weight_queue.push_back({8'hA5, 4'd4, 20'(word)});
+      weight_queue.push_back({1'b0, HEADER_CODE, 24'(word)});
+      weight_queue.push_back({1'b0, HEADER_CODE, 4'd4, 20'(word)});
     end
     wait_weights("junk beats");
     wait_idle("junk beats", 200);
@@ -1047,9 +1166,10 @@ module illiniza_tb;
   endtask
 
   task automatic run_resets();
+    int record_end;
     int cut;
-    int remaining;
     int base;
+    int header_count;
     load_case("config_change");
     if (frame_count < 4)
       abort("the resets run needs four frames");
@@ -1057,8 +1177,8 @@ module illiniza_tb;
     boot_load();
     run_frame(0);
 
-    // held results, rst_n, then the next frame without a reload
-    $display("[%s] frame 1 with result_ready low, rst_n, frame 2 without reload", test_name);
+    // held results, rst_n, then a frame from the cleared state
+    $display("[%s] frame 1 with result_ready low, rst_n, frame 2 from the cleared state", test_name);
     prepare(1);
     result_mode = READY_HELD;
     queue_features(1);
@@ -1072,47 +1192,73 @@ module illiniza_tb;
     core_reset(3);
     result_mode = READY_ALWAYS;
     wait_idle("rst_n after held results", 1000);
-    memory_state = 2;
-    run_frame(2);
+    run_cleared_frame(2);
+
+    // rst_n in layer 0 of a one-layer frame, after part of it was written back
+    $display("[%s] rst_n after 12 result words of one-layer frame 1, then frame 3 from the cleared state", test_name);
+    start_frame_until(1, 12, "frame 1");
+    core_reset(5);
+    wait_idle("rst_n in layer 0", 1000);
+    run_cleared_frame(3);
+
+    // rst_n in layer 1 of a two-layer frame
+    $display("[%s] rst_n after 9 result words of two-layer frame 2, then frame 0 from the cleared state", test_name);
+    start_frame_until(2, 9, "frame 2");
+    core_reset(2);
+    wait_idle("rst_n in layer 1", 1000);
+    run_cleared_frame(0);
 
     // rst_n in mid-frame, a weight beat and frame_start in the first cycle after it
     $display("[%s] rst_n during frame 3, a header and frame_start in the first cycle after", test_name);
-    prepare(3);
-    queue_features(3);
-    start_queue.push_back(3);
-    wait_last_feature("frame 3");
+    start_frame_until(3, 0, "frame 3");
     tick(300);
     weight_pause = 1'b1;
     push_block(3);
     release_offer = 1'b1;
     release_start_pulse = 1;
     core_reset(3);
-    tick(4);
-    if (first_weight_after_release != release_sample_edge + RESET_QUIET_EDGES)
-      fail($sformatf("weight beat offered in the first cycle after rst_n taken at cycle %0d, expected %0d",
-                     first_weight_after_release + 1, release_sample_edge + RESET_QUIET_EDGES + 1));
+    for (int waited = 0; first_weight_after_release < 0; waited++) begin
+      if (waited > 1000)
+        abort("no weight beat taken within 1000 cycles of rst_n rising");
+      tick();
+    end
+    if (first_weight_after_release + 1 != release_edge + RESET_QUIET_EDGES + 2)
+      fail($sformatf("weight beat offered in the first cycle after rst_n taken at edge b + %0d, expected b + %0d",
+                     first_weight_after_release + 1 - release_edge, RESET_QUIET_EDGES + 2));
+    else
+      $display("[%s] first weight beat after rst_n taken at edge b + %0d", test_name, RESET_QUIET_EDGES + 2);
     wait_weights("restore block 3 after rst_n");
     wait_idle("restore block 3 after rst_n", 1000);
     memory_state = 3;
     run_frame(3);
 
-    // rst_n in mid-record with the DMA carrying on
-    cut = find_cut(0);
-    remaining = 2 * (int'(restore_beats[0][9:0]) + 1) + 1 - cut;
-    $display("[%s] rst_n after beat %0d of restore block 0, DMA carries on (%0d beats to drop)", test_name, cut, remaining);
+    // rst_n in mid-record, the DMA carrying on with complete header words among its data beats
+    record_end = 1 + 2 * (int'(restore_beats[0][9:0]) + 1);
+    cut = record_end - 150;
     base = weights_total;
-    push_block(0);
+    header_count = headers_total;
+    push_beats(0, cut + 40);
+    push_fake_record(4'd5, 10'd0, 16, 64'h807F_807F_807F_807F);
+    push_beats(cut + 40, 50);
+    push_fake_record(4'd4, 10'd0, 10, 64'h7FFF_07FF_F800_07FF);
+    push_beats(cut + 90, record_end - cut - 90);
+    push_fake_record(4'd0, 10'd0, 2, 64'h7F7F_7F7F_8181_8181);
+    $display("[%s] rst_n after beat %0d of restore block 0, then %0d more beats with three header words among them",
+             test_name, cut, weight_queue.size() - cut);
     for (int waited = 0; weights_total - base < cut; waited++) begin
       if (waited > 4000)
         abort("restore block 0 stalled before the cut");
       tick();
     end
     core_reset(2);
-    wait_weights("restore block 0 after rst_n");
-    wait_idle("restore block 0 after rst_n", 1000);
-    if (dropped_count != remaining)
-      fail($sformatf("loader model dropped %0d beats, expected %0d", dropped_count, remaining));
-    check_status(ring_held, 0, remaining > 255 ? 255 : remaining);
+    wait_weights("the rest of restore block 0 after rst_n");
+    wait_idle("the rest of restore block 0 after rst_n", 1000);
+    $display("[%s] %0d beats taken after rst_n rose, %0d lost at edges a to a + 2", test_name,
+             weights_total - weights_at_release, weights_at_release - base - cut);
+    if (headers_total != header_count + 1 || dropped_count != weights_total - weights_at_release)
+      fail("the loader model took a header after rst_n; the bench's stream is wrong");
+    check_status(ring_held, 0, dropped_count);
+    run_cleared_frame(1);
     restore(0);
     run_frame(0);
 
@@ -1121,7 +1267,7 @@ module illiniza_tb;
     ring_write(frame_config(1));
     core_reset(2);
     wait_idle("rst_n after one update", 1000);
-    run_frame(1);
+    run_cleared_frame(1);
 
     // rst_n after an even number of ring updates
     $display("[%s] rst_n after two ring updates", test_name);
@@ -1129,7 +1275,7 @@ module illiniza_tb;
     ring_write(frame_config(2));
     core_reset(2);
     wait_idle("rst_n after two updates", 1000);
-    run_frame(2);
+    run_cleared_frame(2);
     check_status(frame_config(2), 1, 0);
   endtask
 
@@ -1190,19 +1336,26 @@ module illiniza_tb;
     core_reset(2);
     wait_idle("rst_n", 1000);
     ring_write(frame_config(3));
-    run_frame(3);
+    run_cleared_frame(3);
   endtask
 
   task automatic run_status();
+    logic [31:0] junk;
     load_case("one_layer");
     power_on();
 
     // counters after power-on, then dropped beats up to the limit
     ring_write(frame_config(0));
     check_status(frame_config(0), 0, 0);
-    $display("[%s] 300 beats without a header code", test_name);
-    for (int beat = 0; beat < 300; beat++)
-      weight_queue.push_back(next_random() & 32'h5AFF_FFFF);
+    $display("[%s] 300 beats with no record open, a third of them with weight_first high and no header code", test_name);
+    for (int beat = 0; beat < 300; beat++) begin
+      junk = next_random();
+      case (beat % 3)
+        0:       weight_queue.push_back({1'b1, junk & 32'h5AFF_FFFF});
+        1:       weight_queue.push_back({1'b0, HEADER_CODE, junk[23:0]});
+        default: weight_queue.push_back({1'b0, junk});
+      endcase
+    end
     boot_load();
     check_status(frame_config(0), 0, 255);
 
@@ -1215,17 +1368,158 @@ module illiniza_tb;
     core_reset(2);
     wait_idle("rst_n", 1000);
     check_status(frame_config(0), 0, 0);
-    weight_queue.push_back(32'h0000_0001);
-    weight_queue.push_back({8'hA5, 4'd12, 10'd0, 10'd0});
-    weight_queue.push_back(32'hA5A5_A5A5);
-    weight_queue.push_back(32'hA5A5_A5A5);
-    weight_queue.push_back(32'hFFFF_FFFF);
+    weight_queue.push_back({1'b0, 32'h0000_0001});
+    weight_queue.push_back({1'b1, HEADER_CODE, 4'd12, 10'd0, 10'd0});
+    weight_queue.push_back({1'b0, 32'hA5A5_A5A5});
+    weight_queue.push_back({1'b0, 32'hA5A5_A5A5});
+    weight_queue.push_back({1'b0, 32'hFFFF_FFFF});
     wait_weights("junk beats");
     wait_idle("junk beats", 200);
     check_status(frame_config(0), 0, 2);
     restore(0);
     run_frame(0);
     check_status(frame_config(0), 1, 2);
+  endtask
+
+  task automatic run_weight_first();
+    int hidden_header;
+    int dropped;
+    load_case("two_layer");
+    power_on();
+    boot_load();
+    ring_write(frame_config(0));
+
+    // data beats with no record open, 33 of them a complete record for the hidden words of layer 0
+    $display("[%s] 40 beats with weight_first low and no record open, 33 of them a record for hidden words 0 to 15",
+             test_name);
+    weight_queue.push_back({1'b0, 32'h0000_0000});
+    weight_queue.push_back({1'b0, HEADER_CODE, 4'd4, 20'h0_0000});
+    push_fake_record(4'd5, 10'd0, 16, 64'h807F_807F_807F_807F);
+    for (int beat = 0; beat < 5; beat++)
+      weight_queue.push_back({1'b0, next_random()});
+    wait_weights("beats with no record open");
+    wait_idle("beats with no record open", 200);
+    dropped = 40;
+    check_status(frame_config(0), 0, dropped);
+    run_frame(0);
+
+    // a header beat in an open record abandons it, keeping its complete words and dropping a waiting low half
+    $display("[%s] restore block 0 with a header beat after 100.5 words of its unit-state record and 20.5 of its hidden record",
+             test_name);
+    hidden_header = 1 + 2 * (int'(restore_beats[0][9:0]) + 1);
+    push_beats(0, 1 + 201);
+    weight_queue.push_back({1'b1, HEADER_CODE, 4'd4, 10'd100, 10'd155});
+    push_beats(1 + 200, 312);
+    push_beats(hidden_header, 1 + 41);
+    weight_queue.push_back({1'b1, HEADER_CODE, 4'd5, 10'd20, 10'd43});
+    push_beats(hidden_header + 1 + 40, 88);
+    wait_weights("restore block 0 with abandoned records");
+    wait_idle("restore block 0 with abandoned records", 200);
+    memory_state = 0;
+    run_frame(0);
+
+    // weight_first high without the code drops the beat and abandons the open record
+    $display("[%s] a beat with weight_first high and code 5a after 10 words of a hidden record, then a record as data",
+             test_name);
+    hidden_header = block_beats + 1 + 2 * (int'(restore_beats[block_beats][9:0]) + 1);
+    push_beats(hidden_header, 1 + 20);
+    weight_queue.push_back({1'b1, 8'h5A, 4'd5, 10'd10, 10'd53});
+    push_fake_record(4'd5, 10'd10, 21, 64'h7F7F_8080_7F7F_8080);
+    wait_weights("an abandoned hidden record");
+    wait_idle("an abandoned hidden record", 200);
+    dropped += 1 + 43;
+    check_status(frame_config(0), 2, dropped);
+    run_frame(1);
+    run_frame(2);
+    check_status(frame_config(0), 4, dropped);
+  endtask
+
+  task automatic run_crossings();
+    int length;
+    int frame;
+    int next;
+    int offsets [6] = '{150, 180, 193, 200, 210, 235};
+    int delays [6] = '{0, 1, 2, 3, 5, 7};
+    load_case("config_change");
+    if (frame_count < 4)
+      abort("the crossings run needs four frames");
+    power_on();
+    boot_load();
+    run_frame(0);
+
+    // core resets of 2 to 20 cycles at walking phases against ring_clk, the status crossing running throughout
+    for (int round = 0; round < 18; round++) begin
+      length = 2 + (round * 7) % 19;
+      if (round % 6 == 3) begin
+        run_cleared_frame(round / 6);
+      end else begin
+        for (int beat = 0; beat <= round % 3; beat++)
+          weight_queue.push_back({1'b0, next_random()});
+        wait_weights("beats before a core reset");
+        wait_idle("beats before a core reset", 200);
+      end
+      tick(1 + (round * 5) % 11);
+      core_reset(length);
+      $display("[%s] core reset %0d: %0d cycles, from %0.1f ns after a ring_clk edge", test_name, round + 1, length,
+               reset_phase_ns);
+      if (round % 4 == 1) begin
+        tick(5 + (round * 13) % 60);
+        core_reset(2 + round % 3);
+        $display("[%s] core reset %0d again during the state clear, from %0.1f ns after a ring_clk edge", test_name,
+                 round + 1, reset_phase_ns);
+      end
+      wait_idle("a core reset", 2000);
+      check_status(ring_held, 0, 0);
+    end
+
+    // configuration updates that meet a core reset
+    for (int round = 0; round < 6; round++) begin
+      frame = (round + 1) % frame_count;
+      fork
+        ring_write(frame_config(frame), 1'b0);
+        begin
+          tick(offsets[round]);
+          core_reset(2 + 3 * round);
+        end
+      join
+      $display("[%s] ring update %h met a core reset of %0d cycles %0d cycles into its shift", test_name,
+               frame_config(frame), 2 + 3 * round, offsets[round]);
+      wait_idle("a core reset during a ring update", 2000);
+      ring_tick(HANDSHAKE_RING_CYCLES);
+      tick(3);
+      core_config = frame_config(frame);
+      run_cleared_frame(frame);
+    end
+
+    // ring_rst_n at several points of a configuration transfer during a frame, then the intended update
+    frame = 0;
+    for (int round = 0; round < 6; round++) begin
+      next = (frame + 1) % frame_count;
+      prepare(frame);
+      queue_features(frame);
+      start_queue.push_back(frame);
+      fork
+        wait_frames(frames_total + 1, $sformatf("%0d", frame));
+        begin
+          wait_starts(starts_total + 1, $sformatf("frame %0d", frame));
+          ring_write(decoy_of(frame_config(next)), 1'b0);
+          repeat (delays[round])
+            ring_step_quiet(1'b0, 1'b0, 1'b0, 1'b1);
+          ring_reset();
+          if (!frame_active)
+            fail($sformatf("frame %0d over before ring_rst_n; the test lost its purpose", frame));
+          ring_write(frame_config(next), 1'b0);
+        end
+      join
+      ring_tick(HANDSHAKE_RING_CYCLES);
+      tick(3);
+      memory_state = frame + 1;
+      core_config = frame_config(next);
+      $display("[%s] frame %0d checked, ring_rst_n %0d ring cycles after the update of a decoy", test_name, frame,
+               delays[round] + 1);
+      frame = next;
+    end
+    run_frame(frame);
   endtask
 
   initial begin : main
@@ -1248,6 +1542,8 @@ module illiniza_tb;
       "resets":        run_resets();
       "ring_resets":   run_ring_resets();
       "status":        run_status();
+      "weight_first":  run_weight_first();
+      "crossings":     run_crossings();
       default:         abort($sformatf("unknown test %s", test_name));
     endcase
 
