@@ -9,7 +9,7 @@ set core_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
 # Core reset
-# rst_n is asynchronous to clk. Its paths to the synchronizer, and in test mode past it, are bounded to
-# one clk period and have no hold check.
+# rst_n is asynchronous to clk. Its path to the synchronizer's first stage, and in test mode to every
+# register's synchronous reset, is bounded to one clk period and has no hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

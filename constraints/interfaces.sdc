@@ -8,7 +8,7 @@ set_output_delay {*}$core_edge -max 3.4 [get_ports feature_ready]
 set_output_delay {*}$core_edge -min 0.0 [get_ports feature_ready]
 
 # Weight load from the boot DMA
-set weight_in [get_ports {weight_valid weight_data[*]}]
+set weight_in [get_ports {weight_valid weight_first weight_data[*]}]
 set_input_delay {*}$core_edge -max 4.25 $weight_in
 set_input_delay {*}$core_edge -min 0.0 $weight_in
 set_output_delay {*}$core_edge -max 4.25 [get_ports weight_ready]

@@ -68,7 +68,7 @@ if {$x - $corner_x > $feature_pin_reach || $y - $corner_y > $feature_pin_reach} 
 # South edge between the small memories and the south stack
 # The test pins sit at the west end, then the weight load, the clock and frame pins, and the results.
 set south_pins [concat test_mode scan_en [bus scan_in 8] [bus scan_out 8] \
-    weight_valid weight_ready [bus weight_data 32] \
+    weight_valid weight_ready weight_first [bus weight_data 32] \
     clk rst_n frame_start frame_done \
     result_ready result_valid [bus result_data 32]]
 set window_left [expr {$small_east + $macro_halo}]

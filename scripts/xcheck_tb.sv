@@ -28,6 +28,7 @@ module xcheck_tb;
     .weight_valid  (1'b0),
     .weight_ready  (weight_ready),
     .weight_data   (32'd0),
+    .weight_first  (1'b0),
     .result_valid  (result_valid),
     .result_ready  (1'b0),
     .result_data   (result_data),
