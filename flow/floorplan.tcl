@@ -57,9 +57,13 @@ foreach inst [$block getInsts] {
 if {$macro_count != 10} {
     error "floorplan: found $macro_count macros, expected 10"
 }
+set synthesized_area $cell_area
 if {[info exists ::env(CELL_AREA)] && $::env(CELL_AREA) ne ""} {
     puts "flow: trial outline for $::env(CELL_AREA) um2 of cells in place of [format %.0f $cell_area]"
     set cell_area $::env(CELL_AREA)
+} else {
+    puts "flow: outline for the frozen $outline_cell_area um2 of cells, synthesis now gives [format %.0f $cell_area]"
+    set cell_area $outline_cell_area
 }
 set total_area [expr {$cell_area + $macro_area}]
 
@@ -104,7 +108,7 @@ if {$revision eq "a"} {
     set strip [snap_nearest [expr {($core_area_a - $total_area / $util_target(b)) / $core_height}] $site_width]
 
     set outline [open $::env(BUILD_DIR)/outline.tcl w]
-    foreach name {cell_area macro_area outline_width outline_height corner_x corner_y strip} {
+    foreach name {cell_area synthesized_area macro_area outline_width outline_height corner_x corner_y strip} {
         puts $outline [list set $name [format %.4f [set $name]]]
     }
     close $outline
@@ -124,8 +128,8 @@ set core_area [expr {($core_east - $core_west) * ($core_north - $core_south) \
     - ($outline_width - $corner_x) * ($outline_height - $corner_y)}]
 puts [format "flow: revision %s outline %.2f x %.2f um, notch corner (%.2f, %.2f), strip %.2f um" \
     $revision $outline_width $outline_height $corner_x $corner_y $strip]
-puts [format "flow: cells %.0f um2, macros %.0f um2, core %.0f um2, starting utilization %.1f%%" \
-    $cell_area $macro_area $core_area [expr {100.0 * $total_area / $core_area}]]
+puts [format "flow: cells %.0f um2, macros %.0f um2, core %.0f um2, starting utilization %.2f%%" \
+    $synthesized_area $macro_area $core_area [expr {100.0 * ($synthesized_area + $macro_area) / $core_area}]]
 
 # Make the L-shaped die, its core and its rows
 set die [list $west_edge 0 $outline_width 0 $outline_width $corner_y $corner_x $corner_y \

@@ -1,6 +1,9 @@
 # Flow settings
 
 # Floorplan
+# The outline was fixed at RTL freeze, so it is sized for the cell area synthesized then and later RTL
+# changes move only the utilization.
+set outline_cell_area   489854
 set util_target(a)      0.50
 set util_target(b)      0.55
 set notch_width_share   0.40
