@@ -28,7 +28,9 @@ close $report
 puts "access: [llength $markers] single-net markers"
 
 # Find the cell whose pin lies under each marker
+# A marker with no cell pin near it lies on the net's own wiring, so that net is routed again instead.
 set cells {}
+set reroute {}
 foreach marker $markers {
     lassign $marker net_name x y type layer
     set net [$block findNet $net_name]
@@ -46,7 +48,10 @@ foreach marker $markers {
         }
     }
     if {$nearest eq "" || [[$nearest getMaster] isBlock]} {
-        puts "access: no cell pin of $net_name within $access_reach um of ($x, $y)"
+        puts "access: no cell pin of $net_name within $access_reach um of ($x, $y), so the net is routed again"
+        if {$net ni $reroute} {
+            lappend reroute $net
+        }
         continue
     }
     if {$nearest ni $cells} {
@@ -100,20 +105,25 @@ if {$::env(ACCESS_MOVE) eq "shift"} {
     }
 }
 
-# Route the moved cells' nets again
+# Route the moved cells' nets and the marked nets again
 foreach inst $moved {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        if {$net ni $reroute} {
+            lappend reroute $net
         }
     }
 }
-puts "access: [llength $moved] cells moved by $::env(ACCESS_MOVE)"
+foreach net $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "access: [llength $moved] cells moved by $::env(ACCESS_MOVE), [llength $reroute] nets to route again"
 
-if {[llength $moved] > 0} {
+if {[llength $reroute] > 0} {
     check_placement
     detailed_route -output_drc $::env(BUILD_DIR)/reports/$::env(ACCESS_STAGE)_drc.rpt -verbose 1
     check_antennas -report_file $::env(BUILD_DIR)/reports/$::env(ACCESS_STAGE)_antennas.rpt
