@@ -18,14 +18,15 @@ vectors:
 vectors-check:
 	python3 model/check_model.py
 
-# Macro input registers take no asynchronous clear
+# No clk register, and so no macro input register, takes an asynchronous clear
 MACRO_RESET_CASE = -f /dev/null rtl/sram_64x64.sv tests/cases/macro_resets
 
 check-macro-resets:
 	python3 scripts/check_macro_resets.py
 	python3 scripts/check_macro_resets.py $(MACRO_RESET_CASE)/good.sv --top macro_reset_good
 	! python3 scripts/check_macro_resets.py $(MACRO_RESET_CASE)/bad.sv --top macro_reset_bad
-	@echo "check-macro-resets: the design and the good case pass, the bad case fails"
+	! python3 scripts/check_macro_resets.py $(MACRO_RESET_CASE)/bad_deep.sv --top macro_reset_bad_deep
+	@echo "check-macro-resets: the design and the good case pass, both bad cases fail"
 
 # Testbench and mutants through the sign-off command
 bench:

@@ -138,8 +138,11 @@ def classify(cell_type, cell):
 def main():
     parser = argparse.ArgumentParser(
         description="Fail if a register with an asynchronous clear or set drives a macro's A_MEN, A_WEN, A_REN, "
-        "A_ADDR, A_DIN or A_BM, where a reset edge inside the setup and hold window can corrupt the stored word.")
+        "A_ADDR, A_DIN or A_BM, where a reset edge inside the setup and hold window can corrupt the stored word, "
+        "or if any register clocked from the given clock has an asynchronous clear or set, which would move "
+        "those registers' inputs between clock edges.")
     parser.add_argument("--top", default="illiniza")
+    parser.add_argument("--clock", default="clk", help="clock input whose registers must all reset synchronously")
     parser.add_argument("-f", dest="file_list", help="file list, one path a line (default rtl/files.f)")
     parser.add_argument("-G", dest="parameters", action="append", default=[], help="top parameter, NAME=VALUE")
     parser.add_argument("--netlist", action="store_true", help="read the sources as a gate netlist")
@@ -233,13 +236,64 @@ def main():
         synchronous = sum(1 for kind in registers.values() if kind == "sync")
         log(f"{macro}: {len(registers)} register bits in the fan-in, {synchronous} with synchronous or no reset")
 
+    # Trace each register's clock back to a top input through clock gates and buffers
+    clock_pins = ("CLK", "CLK_B", "GATE_N")
+
+    def clock_sources(bits):
+        sources = set()
+        pending = [bit for bit in bits if not isinstance(bit, str)]
+        visited = set()
+        while pending:
+            bit = pending.pop()
+            if bit in visited:
+                continue
+            visited.add(bit)
+            if bit in top_inputs:
+                sources.add(names.get(bit, str(bit)))
+                continue
+            if bit not in drivers:
+                sources.add("undriven")
+                continue
+            driver = cells[drivers[bit][0]]
+            directions = driver.get("port_directions", {})
+            inputs = [pin for pin in driver["connections"] if directions.get(pin) == "input"]
+            followed = [pin for pin in inputs if pin in clock_pins] or inputs
+            for pin in followed:
+                pending.extend(b for b in driver["connections"][pin] if not isinstance(b, str))
+        return sources
+
+    # Require a synchronous reset on every register of the clock
+    clock_registers = 0
+    for cell_name, cell in cells.items():
+        kind = classify(cell["type"], cell)
+        if kind not in ("sync", "async", "latch"):
+            continue
+        connections = cell["connections"]
+        clock_bits = connections.get("CLK", connections.get("C", connections.get("EN", [])))
+        sources = clock_sources(clock_bits)
+        if arguments.clock not in sources:
+            continue
+        clock_registers += 1
+        if kind != "sync":
+            label = cell_name
+            for pin in ("Q", "Q_N"):
+                if pin in connections:
+                    label = names.get(connections[pin][0], cell_name)
+                    break
+            violations.append(f"{arguments.clock} register {label} ({cell['type']}, "
+                              f"{'asynchronous clear or set' if kind == 'async' else 'latch'})")
+    if clock_registers == 0:
+        problems.append(f"no register is clocked from {arguments.clock}")
+    log(f"{clock_registers} registers clocked from {arguments.clock}")
+
     for problem in problems:
         log(f"cannot judge {problem}")
     for violation in violations:
         log(f"violation {violation}")
     if problems or violations:
         fail(f"{len(violations)} violations, {len(problems)} unjudged pins")
-    log("PASS: no macro control, address or data pin is driven from an asynchronously reset register")
+    log(f"PASS: no macro control, address or data pin is driven from an asynchronously reset register, "
+        f"and every {arguments.clock} register resets synchronously")
 
 
 if __name__ == "__main__":
