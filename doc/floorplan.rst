@@ -41,7 +41,7 @@ with its halos. The west arm is 0.45 H tall, so the stack alone would need H of 
      - Rule
      - Value
    * - Cell area A\ :sub:`c`
-     - synthesized netlist
+     - synthesized netlist at RTL freeze, which fixed the outline
      - 489,854 um²
    * - Memory area A\ :sub:`m`
      - eight 784.48 x 191.34, one 784.48 x 118.78, one 784.48 x 64.36
@@ -154,14 +154,14 @@ vertical ones.
      - feature_data[31:16]
      - from 10.08 um north of the inside corner, pitch 3.78 um
    * - South
-     - test_mode, scan_en, scan_in, scan_out, weight_*, clk, rst_n, frame_start, frame_done, result_*
+     - test_mode, scan_en, scan_in, scan_out, weight_valid, weight_ready, weight_first, weight_data, clk, rst_n, frame_start, frame_done, result_*
      - in that order, centred between the halos of the small memories and of the south stack
    * - West
      - ring_clk, ring_rst_n, ring_shift, ring_update, ring_in, ring_out
      - in that order downwards, from 40 um below the west stack's halo, pitch 3.78 um
 
-The south window is 329.92 um wide, so its 90 pins take a pitch of 3.36 um (seven tracks) in place of the
-3.84 um that a wider box would allow. All south pins lie east of x = 999 um, far east of s + 20 um, so
+The south window is 329.92 um wide, so its 91 pins take a pitch of 3.36 um (seven tracks) in place of the
+3.84 um that a wider box would allow. All south pins lie east of x = 998 um, far east of s + 20 um, so
 revision B keeps each of them where it is, and the ring pins keep their order on B's west edge.
 
 Power grid

@@ -53,10 +53,13 @@ clk is the core clock at 117.6 MHz and ring_clk the ring clock at 20 MHz, unrela
 Drive both with a cell no stronger than sg13g2_buf_4, as the block's constraints assume.
 The block's port budgets count from the mean clock arrival at its registers, so balance the chip's clock tree to that arrival, which the timing views give.
 
-rst_n can be asserted at any time.
-It is released inside the block through a two-stage synchronizer, so the block is not ready until two clk edges after you release it.
-Reset the boot DMA together with rst_n.
-A DMA that carries on after rst_n in mid-record has its remaining beats dropped and counted, which is safe unless a data beat happens to carry the header code 0xA5 in its top byte.
+rst_n can be asserted at any time, but clk must run while it is low, also at power-on, and it must be low for at least two clk edges.
+The block synchronizes both of its edges and resets every clk register synchronously, so it takes effect two clk edges after it falls and ends two edges after it rises.
+The block then clears its cell and hidden state for 256 cycles, and weight_ready and frame_done rise only after that, so allow about 2.2 us after the release before the boot load starts.
+
+The boot DMA must drive weight_first high with each record's header beat and low with its data beats.
+The block takes a header only on a beat marked so, and drops unmarked beats where a header is due, so a DMA that carries on after rst_n in mid-record loses the rest of that record and writes nothing else.
+A DMA that restarts a record without finishing the previous one can simply send the new header, which abandons the open record.
 
 ring_rst_n must be driven by the ring host on ring_clk with the same timing as ring_shift, because it clears the ring registers directly and is timed for recovery and removal like ring data.
 

@@ -75,16 +75,16 @@ output_ns = [0.0, 1.7]
 
 # Crossings
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous core reset, released through the two-stage reset synchronizer"
+reason = "asynchronous core reset, synchronized on both edges by the two-stage reset synchronizer, whose output resets every clk register synchronously"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer, so the tester drives every clear directly"
+reason = "test_mode bypasses the reset synchronizer, so the tester drives every register's synchronous reset directly"
 
 [[crossing]]
 scheme = "synchroniser"
