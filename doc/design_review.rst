@@ -2,7 +2,9 @@ Illiniza-RNN design review
 ==========================
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it.
-Each finding below was fixed in the plan before the RTL was written.
+Findings 1 to 12 were fixed in the plan before the RTL was written.
+Findings 13 to 16 came from a second review of the plan after the first full layout, and their fixes changed the interface, the specification and the RTL.
+Findings 13 and 14 replace the fixes of findings 5 and 4, which did not close the hazards.
 The last column names the test or run that covers the finding in this repository.
 Testbench runs are named by their plusargs (``+test=NAME``) in the testbench description.
 
@@ -75,3 +77,23 @@ Testbench runs are named by their plusargs (``+test=NAME``) in the testbench des
      - minor
      - The state unit has at least two evaluators.
      - The ``workload`` run's step count.
+   * - 13
+     - After rst_n in mid-record the boot DMA carries on. The low beat of a weight word holds weight and offset bits that can take any value, so about one data beat in 256 carries the code 0xA5 in its top byte, and the rest of a 512-word record very likely holds one. The loader takes it as a header and writes the following beats to the target, address and count that the weight data gives.
+     - serious
+     - A new input, weight_first, marks each header beat. Only a marked beat with the code opens a record, a marked beat abandons an open record, and an unmarked beat where a header is due is dropped and counted.
+     - ``resets`` run (the DMA carries on after rst_n with complete records sent as data beats, every beat counted as dropped and a checked frame showing nothing written) and ``weight_first`` run. Both failed on the RTL before the fix.
+   * - 14
+     - rst_n cleared the flip-flops that feed the macro input registers asynchronously, so those registers' data and synchronous reset could change inside their setup and hold window just before a write edge, and a write could land on another unit's cell or on a loaded weight. Static timing does not time a reset's assertion, and a zero-delay simulation does not show the race. The stream ready outputs also fell between clk edges into running neighbours.
+     - serious
+     - rst_n is synchronized on both edges, and every clk register takes its reset synchronously from the synchronizer's output, so nothing in the clk domain changes between clk edges.
+     - The reset check script, which now fails on any clk register with an asynchronous clear or set (45 on the RTL before the fix, none after), and its case with the clear one stage before the macro register. A bench monitor in every run that fails on a clocked output changing away from a clk edge. Sign-off timing of the synchronizer's output to every register.
+   * - 15
+     - rst_n in mid-frame leaves the unit-state and hidden memories holding some units of the new step and some of the old, so the next frame runs from a state that belongs to no time step, with no error shown.
+     - serious
+     - For 256 cycles after every rst_n the sequencer writes zero into the cell field of every unit-state word, under the bit mask, and into every hidden word, before weight_ready or frame_done can rise. The reference model's reset does the same.
+     - ``resets`` run: rst_n in layer 0 of a one-layer frame and in layer 1 of a two-layer frame, each followed by a frame checked against the model's results from the cleared state.
+   * - 16
+     - A core reset could drop and raise the status acknowledge while the ring was still copying the status word that it had acknowledged before the reset, up to two ring_clk cycles after the ring's first stage saw that acknowledge, so the ring could copy a word in change. The same case for the configuration does not occur here, because the configuration word has no reset and the core captures it as soon as it sees the synchronized request.
+     - minor
+     - The core answers no status request until its state clear is done (2.2 us, far longer than two ring_clk cycles). RTL assertions check that each crossing word is unchanged over the receiver's cycles before its capture.
+     - ``crossings`` run: 18 core resets at phases that walk across ring_clk, and ring resets around updates during frames. The status assertion fired there on the RTL before the fix.
