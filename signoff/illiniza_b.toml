@@ -82,12 +82,6 @@ modes = ["func"]
 reason = "asynchronous core reset, synchronized on both edges by the two-stage reset synchronizer, whose output resets every clk register synchronously"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer, so the tester drives every register's synchronous reset directly"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_config_ring.config_request*", "u_config_ring.status_request*"]
 reason = "request levels of the ring's four-phase handshakes into the core"
