@@ -305,7 +305,7 @@ An open weight record is abandoned, and the loader drops beats until one with we
 The weights and biases keep their values, and the cell fields and hidden words are cleared as above.
 The status counters return to zero.
 The core's configuration returns to the reset values of the ring register and the core then asks the ring for its held configuration, and frame_done rises only once that has arrived.
-The core answers no status request until the clear is done, so the ring's status copy can be up to 64 ring_clk cycles old after rst_n.
+The core answers no status request from edge a + 2 until the clear is done, so until then the ring's status copy keeps the counts that the core last sent before rst_n. Where the counts did not change in the 16 ring_clk cycles before rst_n fell, a ring_update in that time loads exactly them, and the cleared counts arrive within 64 ring_clk cycles after rst_n rises.
 The ring domain carries on and keeps its held configuration, whatever number of updates it has seen.
 
 ring_rst_n alone

@@ -74,7 +74,7 @@ CASES = (
          weight_scales=(16, 32, 96), bias_range=900),
     Case("config_change", 128,
          [model.pack_config(True, 5, 4), model.pack_config(False, 6, 11),
-          model.pack_config(True, 4, 5), model.pack_config(False, 9, 2)],
+          model.pack_config(True, 4, 5), model.pack_config(False, 9, 2), model.pack_config(True, 5, 9)],
          parameter_seed=0x1111, feature_seed=0x2111, start="busy",
          weight_scales=(16, 48, 128), bias_range=1200),
     Case("two_layer_96", 96,
