@@ -198,3 +198,30 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - 0 (routing check)
      - A 659,915, B 664,903
      - ``s3_signoff.rst``
+   * - A5, revision A after the second review's RTL fixes, at 5dda0f6
+     - GDS after routed and pin access repair
+     - +1.002
+     - 0
+     - +0.143
+     - 19 edges over the adjusted capacity
+     - 34 (feature pins at the notch), 0 by OpenROAD's check after one net was routed again
+     - 670,813
+     - ``s4_signoff.rst``
+   * - B4, revision B after the second review's RTL fixes, at 5dda0f6
+     - GDS after routed and pin access repair
+     - +1.076
+     - 0
+     - +0.142
+     - 12 edges over the adjusted capacity
+     - 34 (feature pins at the notch), 0 by OpenROAD's check
+     - 671,206
+     - ``s4_signoff.rst``
+   * - S4, whole sign-off of A5 and B4, recorded
+     - sign-off, every check: SIGNOFF PASS on both
+     - A +0.632, B +1.053
+     - 0
+     - A +0.121, B +0.117
+     - not judged
+     - 0 (routing check)
+     - A 670,813, B 671,206
+     - ``s4_signoff.rst``

@@ -9,42 +9,41 @@ The block is flat, with ten SRAM macros in an L-shaped outline, and ships in two
 
 ## Targets and results
 
-Both revisions pass the sign-off command (SIGNOFF PASS on illiniza_a and illiniza_b, run S3 in runs/s3_signoff.rst), and every project check passes except one of the project's own clock-report limits in revision B, listed in signoff/pending.
+Both revisions pass the sign-off command (SIGNOFF PASS on illiniza_a and illiniza_b, run S4 in runs/s4_signoff.rst), and every project check passes.
 Figures are the sign-off command's, at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the fast corner (1.32 V, -40 C) for hold, in both modes, unless the row says otherwise.
 Each names the run in runs/ that made it.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
-| Core clock clk, setup slack | 8.5 ns period, 0.25 ns uncertainty | +0.554 ns (S3) | +0.704 ns (S3) |
-| Hold slack, every mode and corner | 0 ns or more, 0.05 ns uncertainty | +0.124 ns (S3) | +0.107 ns (S3) |
-| Ring clock ring_clk | 50 ns, asynchronous, 1 ns uncertainty | met (S3, slack check) | met (S3) |
-| Scan shift, setup slack | 25 MHz on both clocks | +10.96 ns (S3) | +11.00 ns (S3) |
-| Port budgets, at the mean clock arrival | as the limits give | met, port skew 0.100 ns (S3) | met, port skew 0.144 ns (S3) |
-| Clock insertion delay and skew | no limit in the specification | 1.98 ns mean, skew 0.227 ns (S3) | 1.85 ns mean, skew 0.337 ns (S3) |
+| Core clock clk, setup slack | 8.5 ns period, 0.25 ns uncertainty | +0.632 ns (S4) | +1.053 ns (S4) |
+| Hold slack, every mode and corner | 0 ns or more, 0.05 ns uncertainty | +0.121 ns (S4) | +0.117 ns (S4) |
+| Ring clock ring_clk | 50 ns, asynchronous, 1 ns uncertainty | met (S4, slack check) | met (S4) |
+| Scan shift, setup and recovery slack | 25 MHz on both clocks | +11.08 ns (S4) | +10.34 ns (S4) |
+| Port budgets, at the mean clock arrival | as the limits give | met, port skew 0.224 ns (S4) | met, port skew 0.127 ns (S4) |
+| Clock insertion delay and skew | no limit in the specification | 2.00 ns mean, skew 0.348 ns (S4) | 2.00 ns mean, skew 0.267 ns (S4) |
 | Step cycles, two layers | at most 1,080 | 1,057 (testbench workload run) | same netlist |
-| Cells | about 33,000 | 26,916 synthesized, 37,068 placed with scan, tree and repair (S3) | 37,348 placed (S3) |
-| Starting utilization over the L core | 50% (A), 55% (B) | 50.03% (floorplan check) | 54.99% (floorplan check) |
-| Static IR drop per rail | 3% | 0.05% (S3) | 0.08% (S3) |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | met (S3, routing check) | met (S3) |
-| DRC and LVS | clean | clean (S3) | clean (S3) |
-| Power on the workload run | not limited | 30.3 mW (S3) | 30.3 mW (S3) |
+| Cells | about 33,000 | 27,093 synthesized, 38,217 placed with scan, tree and repair (S4) | 37,905 placed (S4) |
+| Starting utilization over the L core | 50% (A), 55% (B) | 50.10% (floorplan stage) | 55.06% (floorplan stage) |
+| Static IR drop per rail | 3% | 0.05% (S4) | 0.08% (S4) |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | met (S4, routing check) | met (S4) |
+| DRC and LVS | clean | clean (S4) | clean (S4) |
+| Power on the workload run | not limited | 30.1 mW (S4) | 30.0 mW (S4) |
 
 The IR-drop figure is fed only where the chip's TopMetal2 straps, at the pitch in doc/integration.rst, cross the block's TopMetal1 supply straps.
-The sign-off command counts the bounding box, so the utilization over the L-shaped core comes from the project's floorplan check (make check-floorplan, make check-floorplan-b).
+The sign-off command counts the bounding box, so the utilization over the L-shaped core comes from the project's floorplan stage and check (make check-floorplan, make check-floorplan-b).
 The design has no hierarchy of hardened blocks, so the sign-off command's own timing is the flat timing of the block.
 Revision B's final netlist is proved equal to A's register by register (make equiv-revisions), and the sign-off frozen check holds B's logic, ports and pin order to A's final layout.
+The project's clock report holds the clk skew among registers to 0.300 ns at every corner, and both revisions keep within it (0.296 ns in A and 0.225 ns in B at the slow corner, on wires estimated from placement, so A has only 4 ps to spare).
 
-The project's clock report holds the clk skew among registers to 0.300 ns, a limit of the project's own.
-Revision B reads 0.401 ns there at the slow corner on wires estimated from placement, so B is signed off by the command but misses that own limit.
-
-The RTL is frozen at commit 85285ac (doc/specification.rst, section "RTL freeze").
+The RTL is frozen at commit 0b7021a (doc/specification.rst, section "RTL freeze").
+That freeze follows four findings of a second review of the plan (doc/design_review.rst, findings 13 to 16): header beats are now marked by the weight_first input, rst_n is synchronized on both edges and resets every clk register synchronously, the cell and hidden state is cleared after every reset, and the status handshake waits for that clear.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
 | `make vectors-check` | regenerates the reference model's vectors and compares them with tests/cases |
-| `make bench` | the testbench's nine runs through the sign-off command |
+| `make bench` | the testbench's eleven runs through the sign-off command |
 | `make front` | the lock check, the testbench, coverage and the mutants |
 | `make place` | synthesis, floorplan, pins, power grid, scan swap and stitching, and placement of revision A |
 | `make final`, `make final-b` | clock tree, routing, repair and GDS of revision A or B |
