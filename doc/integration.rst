@@ -46,6 +46,14 @@ Run horizontal TopMetal2 straps over the block, a VDD and VSS pair every 100 um 
 The block's static IR-drop figure is computed with those crossings as its only feed points, and it must stay within the 3% per rail that the specification gives the block.
 The drop in the chip grid above TopMetal2 adds to it, so the chip's own grid needs its own share of the chip-level budget.
 
+Fill
+----
+
+The block's GDS holds no fill shapes.
+The kit's density deck, run on revision A's GDS of run S4, reports only minimum-density rules: the global density of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (AFil.g, M1.j to M5.j, TM1.c, TM2.c), and 8 to 25 of its 800 um windows a layer under 25 % coverage (AFil.g2, M1Fil.h to M5Fil.h).
+No maximum-density rule fails.
+The chip's fill must bring these layers up over the block, notch included, and the sign-off command's DRC does not judge density.
+
 Clocks and resets
 -----------------
 
