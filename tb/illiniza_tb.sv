@@ -875,6 +875,71 @@ module illiniza_tb;
                      frames, dropped));
   endtask
 
+  // Read the status copy with an update during rst_n or the state clear, then read the cleared counts.
+  // The update comes straight after the reset with no shifts before it, because a full write takes 32 ring cycles and
+  // would miss the clear. It copies bits 15:0 of the ring register, so these must hold the held configuration first.
+  task automatic status_through_reset(int cycles, bit while_low, int delay, int phase_cycles);
+    logic [31:0] seen;
+    int frames;
+    int dropped;
+    bit in_window;
+    string window;
+    if (!(&ring_known[15:0]) || ring_model[15:0] !== ring_held)
+      ring_transfer({16'h0000, ring_held}, 1'b0, seen);
+    frames = frames_finished % 256;
+    dropped = dropped_count > 255 ? 255 : dropped_count;
+    if (frames == 0 || dropped == 0)
+      fail($sformatf("frames %0d and dropped %0d before rst_n, both must be nonzero; the test lost its purpose",
+                     frames, dropped));
+    ring_tick(STATUS_AGE_RING_CYCLES + 4);
+    tick(phase_cycles);
+    window = "the state clear";
+    if (while_low)
+      window = "rst_n";
+    $display("[%s] rst_n for %0d cycles with frames %0d and dropped %0d, ring_update from edge %s + %0d", test_name,
+             cycles, frames, dropped, while_low ? "a" : "b", delay);
+
+    fork
+      core_reset(cycles);
+      begin
+        while (!in_reset)
+          tick();
+        if (while_low) begin
+          while (edge_count < reset_edge + delay)
+            tick();
+        end else begin
+          while (in_reset || edge_count < release_edge + delay)
+            tick();
+        end
+
+        // update with ring_shift low, then shift out from the next ring cycle
+        readback_due = 1'b0;
+        ring_step_quiet(1'b0, 1'b0, 1'b1, 1'b1);
+        if (while_low)
+          in_window = in_reset && rst_n === 1'b0 && edge_count >= reset_edge + RESET_ENTRY_EDGES;
+        else
+          in_window = !in_reset && edge_count >= release_edge + 2 && edge_count < release_edge + RESET_QUIET_EDGES;
+        $display("[%s] ring_update taken after edge %s, rst_n fell %0.1f ns after a ring_clk edge", test_name,
+                 in_reset ? $sformatf("a + %0d", edge_count - reset_edge) : $sformatf("b + %0d", edge_count - release_edge),
+                 reset_phase_ns);
+        if (!in_window)
+          fail($sformatf("ring_update fell outside %s; the test lost its purpose", window));
+        ring_transfer({16'h0000, ring_held}, 1'b0, seen);
+      end
+    join
+
+    $display("[%s] status copy during %s: frames %0d, dropped %0d, configuration %h", test_name, window, seen[23:16],
+             seen[31:24], seen[15:0]);
+    if (seen[15:0] !== ring_held)
+      fail($sformatf("ring readback configuration %h after an update during %s, held %h", seen[15:0], window, ring_held));
+    if (seen[23:16] !== 8'(frames) || seen[31:24] !== 8'(dropped))
+      fail($sformatf("status copy during %s shows frames %0d dropped %0d, expected the counts before rst_n, frames %0d dropped %0d",
+                     window, seen[23:16], seen[31:24], frames, dropped));
+
+    wait_idle("rst_n", 1000);
+    check_status(ring_held, 0, 0);
+  endtask
+
   // Assert ring_rst_n for two ring cycles with ring_shift held high, then start a write in the first cycle after.
   task automatic ring_reset(int shifts_before = 0, logic [15:0] next_write = '0, bit write_after = 1'b0);
     for (int bit_index = 0; bit_index < shifts_before; bit_index++)
@@ -1003,8 +1068,8 @@ module illiniza_tb;
     int target;
     logic [31:0] seen;
     load_case("config_change");
-    if (frame_count < 4)
-      abort("config_change needs four frames");
+    if (frame_count < 5)
+      abort("config_change needs five frames");
     power_on();
     boot_load();
 
@@ -1046,6 +1111,10 @@ module illiniza_tb;
     ring_transfer({16'h0000, decoy_of(frame_config(0))}, 1'b0, seen, 1'b1);
     ring_tick(HANDSHAKE_RING_CYCLES);
     run_frame(0);
+
+    // two-layer frame with shift1 above 7
+    $display("[%s] frame 4 from restore block 4 with configuration %h", test_name, frame_config(4));
+    run_frame(4);
   endtask
 
   task automatic run_backpressure();
@@ -1364,10 +1433,8 @@ module illiniza_tb;
       run_frame(frame);
     check_status(frame_config(0), frame_count, 255);
 
-    // rst_n clears both
-    core_reset(2);
-    wait_idle("rst_n", 1000);
-    check_status(frame_config(0), 0, 0);
+    // rst_n clears both, the copy keeping the old counts through the state clear
+    status_through_reset(2, 1'b0, 60, 0);
     weight_queue.push_back({1'b0, 32'h0000_0001});
     weight_queue.push_back({1'b1, HEADER_CODE, 4'd12, 10'd0, 10'd0});
     weight_queue.push_back({1'b0, 32'hA5A5_A5A5});
@@ -1379,6 +1446,18 @@ module illiniza_tb;
     restore(0);
     run_frame(0);
     check_status(frame_config(0), 1, 2);
+
+    // copy read late in the clear, at another phase
+    status_through_reset(7, 1'b0, 200, 3);
+
+    // copy read while a long rst_n is still low
+    run_cleared_frame(1);
+    for (int beat = 0; beat < 3; beat++)
+      weight_queue.push_back({1'b0, next_random()});
+    wait_weights("junk beats");
+    wait_idle("junk beats", 200);
+    check_status(frame_config(0), 1, 3);
+    status_through_reset(40, 1'b1, 4, 1);
   endtask
 
   task automatic run_weight_first();
