@@ -225,3 +225,12 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - 0 (routing check)
      - A 670,813, B 671,206
      - ``s4_signoff.rst``
+   * - S5, whole sign-off of A5 and B4 with the bench that catches S4's two reachable mutants, recorded
+     - sign-off, every check: SIGNOFF PASS on both, figures equal to S4's
+     - A +0.632, B +1.053
+     - 0
+     - A +0.121, B +0.117
+     - not judged
+     - 0 (routing check)
+     - A 670,813, B 671,206
+     - ``s4_signoff.rst``

@@ -112,3 +112,16 @@ Not checked by these runs: density (the command says so), the inside of the memo
 closing notes ran on both GDS files (about 19 minutes each): B has no finding, and A has two gates at
 (32.3, 987.2) and (32.3, 989.1) um, next to the hold buffer input7104, each at a cumulative ratio of
 200 from Metal1 to Metal3, which is the limit and below the 220 that may stand.
+
+S5: the same layouts with the better bench
+------------------------------------------
+
+The sign-off command ran every check again, with ``--record``, at commit d8d183e, on the same layouts
+A5 and B4 and with the bench that catches both mutants. Every figure equals S4's, and only the two
+equivalent survivors stay::
+
+   PASS  mutants      2 of 2 items passed, 1224 s
+           note: survivor 96 (control): rtl/weight_loader.sv:108: u_weight_loader.word_beat inverted ...
+           note: survivor 108 (control): rtl/sram_512x64.sv:15: '~write' stuck at 1 in 'enable & ~write' ...
+   SIGNOFF PASS illiniza_a: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS illiniza_b: 30 passed; not applicable: rebuilt, levels, faults, record

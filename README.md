@@ -9,7 +9,7 @@ The block is flat, with ten SRAM macros in an L-shaped outline, and ships in two
 
 ## Targets and results
 
-Both revisions pass the sign-off command (SIGNOFF PASS on illiniza_a and illiniza_b, run S4 in runs/s4_signoff.rst), and every project check passes.
+Both revisions pass the sign-off command (SIGNOFF PASS on illiniza_a and illiniza_b in runs S4 and S5, runs/s4_signoff.rst, S5 with the final bench), and every project check passes.
 Figures are the sign-off command's, at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the fast corner (1.32 V, -40 C) for hold, in both modes, unless the row says otherwise.
 Each names the run in runs/ that made it.
 
