@@ -99,11 +99,14 @@ own-checks: final final-b
 	$(MAKE) -k check-floorplan check-floorplan-b check-chains power-sources-check \
 		scan-sim-layout xcheck clock-report compare-pins equiv-revisions
 
-# The sign-off runs go first, so that a failing own check never hides their verdicts
+# The sign-off runs go first, side by side, so that a failing own check never hides their verdicts.
+# Each run's output goes to its own log, printed when both have ended.
 signoff: final final-b
-	signoff run $(SIGNOFF_A) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_a; \
-	a=$$?; signoff run $(SIGNOFF_B) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_b; \
-	b=$$?; $(MAKE) own-checks; own=$$?; \
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_A) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_a > build/signoff/illiniza_a.log 2>&1 & \
+	pid=$$!; signoff run $(SIGNOFF_B) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_b > build/signoff/illiniza_b.log 2>&1; \
+	b=$$?; wait $$pid; a=$$?; cat build/signoff/illiniza_a.log build/signoff/illiniza_b.log; \
+	$(MAKE) own-checks; own=$$?; \
 	echo "signoff: illiniza_a exit $$a, illiniza_b exit $$b, own checks exit $$own"; \
 	test $$a -eq 0 -a $$b -eq 0 -a $$own -eq 0
 
