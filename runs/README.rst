@@ -234,3 +234,12 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - 0 (routing check)
      - A 670,813, B 671,206
      - ``s4_signoff.rst``
+   * - S6, make signoff from a clean checkout at 06742fc
+     - GDS of both revisions, both whole sign-off runs and the own checks: SIGNOFF PASS on both, own checks pass
+     - A +0.632, B +1.053
+     - 0
+     - A +0.121, B +0.117
+     - not judged
+     - 0 (routing check)
+     - A 670,813, B 671,206
+     - ``s4_signoff.rst``

@@ -125,3 +125,16 @@ equivalent survivors stay::
            note: survivor 108 (control): rtl/sram_512x64.sv:15: '~write' stuck at 1 in 'enable & ~write' ...
    SIGNOFF PASS illiniza_a: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS illiniza_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+S6: make signoff from a clean checkout
+--------------------------------------
+
+``make -j2 THREADS=4 signoff`` ran in a fresh clone at commit 06742fc, which runs both whole sign-off
+runs side by side and then the project's own checks. It rebuilt both layouts byte-identical to A5 and
+B4, and took about an hour::
+
+   SIGNOFF PASS illiniza_a: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS illiniza_b: 31 passed; not applicable: rebuilt, levels, faults
+   signoff: illiniza_a exit 0, illiniza_b exit 0, own checks exit 0
+
+The record check passed this time, with every figure within 2 % of S5's in runs/signoff.csv.

@@ -9,7 +9,7 @@ The block is flat, with ten SRAM macros in an L-shaped outline, and ships in two
 
 ## Targets and results
 
-Both revisions pass the sign-off command (SIGNOFF PASS on illiniza_a and illiniza_b in runs S4 and S5, runs/s4_signoff.rst, S5 with the final bench), and every project check passes.
+Both revisions pass the sign-off command, and every project check passes: `make signoff` from a clean checkout gave SIGNOFF PASS on illiniza_a and illiniza_b and passed the own checks (run S6 in runs/s4_signoff.rst, after runs S4 and S5 on the same layouts).
 Figures are the sign-off command's, at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the fast corner (1.32 V, -40 C) for hold, in both modes, unless the row says otherwise.
 Each names the run in runs/ that made it.
 
@@ -51,7 +51,7 @@ That freeze follows four findings of a second review of the plan (doc/design_rev
 | `make equiv-place`, `make equiv-revisions` | proves the placed netlist equal to the RTL, and B's final netlist equal to A's |
 | `make scan-sim`, `make xcheck`, `make clock-report`, `make compare-pins` | the project's own checks of scan chains, reset, clock tree and kept pins |
 | `make handoff`, `make handoff-b` | GDS, LEF, timing views, netlist, SPEF and constraints of each revision |
-| `make signoff` | both revisions from a clean checkout to GDS, the own checks, then the sign-off command on both |
+| `make signoff` | both revisions from a clean checkout to GDS, the sign-off command on both side by side, then the own checks |
 | `make ci` | what CI runs |
 
 The test command that CI calls is `bash .ci/run`.
