@@ -84,3 +84,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_step_cycles"
 max = 1080
+
+# outline at the RTL freeze, 50% starting utilization over the L core:
+# bounding box 2,123.04 x 2,124.36 um
+[[goal]]
+figure = "die_area_um2"
+min = 4510100
+max = 4510102

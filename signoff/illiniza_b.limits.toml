@@ -84,3 +84,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_step_cycles"
 max = 1080
+
+# outline at the RTL freeze, west edge moved in by the 156 um strip for 55% starting utilization:
+# bounding box 1,967.04 x 2,124.36 um
+[[goal]]
+figure = "die_area_um2"
+min = 4178700
+max = 4178702
