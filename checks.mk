@@ -108,11 +108,11 @@ xcheck-bad:
 	@echo "PASS xcheck-bad: the check finds result_valid unknown after reset"
 
 # Clock insertion delay and skew
-# Each revision is read at its latest stage from the clock tree on.
+# Each revision's routed database is timed on its extracted wires.
 FLOW_B = build/flow_b
 CLOCK_DIR = build/clock_report
-CLOCK_LAYOUT_A ?= $(lastword $(sort $(wildcard $(FLOW_A)/[3-6]_*.odb)))
-CLOCK_LAYOUT_B ?= $(lastword $(sort $(wildcard $(FLOW_B)/[3-6]_*.odb)))
+CLOCK_LAYOUT_A ?= $(FLOW_A)/final.odb
+CLOCK_LAYOUT_B ?= $(FLOW_B)/final.odb
 SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 comma = ,
 space = $(subst x, ,x)
@@ -122,21 +122,20 @@ CLOCK_CORNERS = --corner $(call clock_corner,slow,slow_1p08V_125C,slow_1p08V_125
 	--corner $(call clock_corner,typical,typ_1p20V_25C,typ_1p20V_25C) \
 	--corner $(call clock_corner,fast,fast_1p32V_m40C,fast_1p32V_m55C)
 CLOCK_RUN = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
-	python3 scripts/clock_report.py --run "$(CHECK_LAYOUT_RUN)" --sdc $(FLOW_SDC) --rc $(RC_TCL) --out-dir $(CLOCK_DIR) $(CLOCK_CORNERS)
+	python3 scripts/clock_report.py --run "$(CHECK_LAYOUT_RUN)" --sdc $(FLOW_SDC) --rc $(RC_TCL) --out-dir $(CLOCK_DIR) $(CLOCK_CORNERS) \
+		--parasitics extracted --rcx-rules $(RCX_RULES)
 
 .PHONY: clock-report clock-report-skewed
 
 clock-report:
-	@test -n "$(CLOCK_LAYOUT_A)" || { echo "FAIL clock-report: revision A has no database with a clock tree"; exit 1; }
-	$(CLOCK_RUN) --revision a --layout $(CLOCK_LAYOUT_A)
-	@if [ -n "$(CLOCK_LAYOUT_B)" ]; then $(CLOCK_RUN) --revision b --layout $(CLOCK_LAYOUT_B); \
-		else echo "clock-report: revision B has no database with a clock tree yet, not checked"; fi
+	$(CLOCK_RUN) --revision a --layout $(CLOCK_LAYOUT_A); a=$$?; \
+	$(CLOCK_RUN) --revision b --layout $(CLOCK_LAYOUT_B); b=$$?; test $$a -eq 0 -a $$b -eq 0
 
-# The report must fail where one register is clocked through eight more buffers
+# The report must fail where one leaf buffer of the routed tree is swapped for a delay cell
 clock-report-skewed:
-	@test -n "$(CLOCK_LAYOUT_A)" || { echo "FAIL clock-report-skewed: revision A has no database with a clock tree"; exit 1; }
+	@test -f $(CLOCK_LAYOUT_A) || { echo "FAIL clock-report-skewed: $(CLOCK_LAYOUT_A) is missing"; exit 1; }
 	mkdir -p $(CLOCK_DIR)
-	IN_DB=$(CLOCK_LAYOUT_A) OUT_DB=$(CLOCK_DIR)/skewed.odb STAGES=8 $(CHECK_LAYOUT_RUN) scripts/skew_clock_pin.tcl
+	IN_DB=$(CLOCK_LAYOUT_A) OUT_DB=$(CLOCK_DIR)/skewed.odb DELAY_CELL=sg13g2_dlygate4sd3_1 $(CHECK_LAYOUT_RUN) scripts/skew_clock_pin.tcl
 	$(CLOCK_RUN) --revision skewed --layout $(CLOCK_DIR)/skewed.odb > $(CLOCK_DIR)/skewed.log; status=$$?; \
 		cat $(CLOCK_DIR)/skewed.log; test $$status -eq 1 || { echo "FAIL clock-report-skewed: ended with $$status, expected 1"; exit 1; }
 	@grep -q '^clock-report: clk at slow: skew' $(CLOCK_DIR)/skewed.log || { echo "FAIL clock-report-skewed: no skew failure on clk"; exit 1; }
@@ -199,3 +198,41 @@ equiv-revisions-broken: equiv-revisions
 	$(EQUIV_REVISIONS) $(REVISIONS_DIR) "$(EQUIV_LIBS)"; status=$$?; mv $(REVISIONS_DIR)/in/b_good.v $(REVISIONS_DIR)/in/b.v; \
 		test $$status -eq 1 || { echo "FAIL equiv-revisions-broken: the broken netlist ended with $$status, expected 1"; exit 1; }
 	@echo "PASS equiv-revisions-broken: the proof finds the changed gate"
+
+# Hand-off views as the chip reads them
+# Each revision's abstract, netlist and SPEF are read in one layout session, and each corner's timing view in
+# a session of its own against the revision's port budgets. Every reading runs even when an earlier one
+# fails, and the target fails at the end if any did.
+READ_VIEWS_DIR = build/read_views
+READ_VIEWS_FROM = build/handoff
+READ_VIEWS_NOTCH = 1273.92 1168.02
+READ_VIEWS_DIE_a = 0 0 2123.04 2124.36
+READ_VIEWS_DIE_b = 156 0 2123.04 2124.36
+
+# $(1) revision
+read_views_layout = TOP=$(DESIGN_TOP) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	SLOW_LIB=$(SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" BLOCK_LEF=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1).lef \
+	NETLIST=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1).v SPEF=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1).spef \
+	DIE_BOX="$(READ_VIEWS_DIE_$(1))" NOTCH_CORNER="$(READ_VIEWS_NOTCH)" PORTS_OUT=$(READ_VIEWS_DIR)/illiniza_$(1).ports \
+	$(CHECK_LAYOUT_RUN) scripts/read_layout_views.tcl
+
+# $(1) revision, $(2) corner
+read_views_timing = TOP=$(DESIGN_TOP) CORNER=$(2) BLOCK_LIB=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1)_$(2).lib \
+	CELL_LIB=$(KIT_VIEWS)/lib/sg13g2_stdcell_$(CORNER_NAME_$(2)).lib LIMITS=signoff/illiniza_$(1).limits.toml \
+	PORTS=$(READ_VIEWS_DIR)/illiniza_$(1).ports WORK_DIR=$(READ_VIEWS_DIR) $(CHECK_LAYOUT_RUN) scripts/read_timing_views.tcl
+
+# $(1) log name, $(2) command
+read_views_step = $(2) > $(READ_VIEWS_DIR)/$(1).log 2>&1 || \
+	{ failed=$$((failed + 1)); echo "FAIL read-views: $(1) could not be read, log $(READ_VIEWS_DIR)/$(1).log"; }; \
+	grep -h '^read-views:\|^FAIL\|^Error\|^\[ERROR' $(READ_VIEWS_DIR)/$(1).log;
+
+.PHONY: read-views
+
+read-views:
+	@mkdir -p $(READ_VIEWS_DIR) && rm -f $(READ_VIEWS_DIR)/*.ports; failed=0; start=$$(date +%s); \
+	$(foreach revision,a b,echo "read-views: reading the views of illiniza_$(revision)"; \
+		$(call read_views_step,illiniza_$(revision)_layout,$(call read_views_layout,$(revision))) \
+		$(foreach corner,slow typ fast,$(call read_views_step,illiniza_$(revision)_$(corner),$(call read_views_timing,$(revision),$(corner))))) \
+	echo "read-views: $$(($$(date +%s) - start)) s, logs in $(READ_VIEWS_DIR)"; \
+	test $$failed -eq 0 || { echo "FAIL read-views: $$failed readings failed"; exit 1; }
+	@echo "PASS read-views: every view of A and B was read"

@@ -19,11 +19,38 @@ foreach lib $::env(CORNER_LIBS) {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $::env(RC_TCL)
-estimate_parasitics -placement
+
+# Annotate the wires
+# Extraction needs every connected net routed, since an unrouted net would be timed as if it had no wire.
+set block [ord::get_db_block]
+if {$::env(PARASITICS) eq "extracted"} {
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted] > 0} {
+        puts "clock_arrivals: [llength $unrouted] connected nets have no routed wire, first [lindex $unrouted 0]"
+        exit 1
+    }
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    set parasitics "extracted from the routed wires with [file tail $::env(RCX_RULES)]"
+} elseif {$::env(PARASITICS) eq "placement"} {
+    source $::env(RC_TCL)
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+} else {
+    puts "clock_arrivals: unknown parasitics $::env(PARASITICS)"
+    exit 1
+}
+puts "clock_arrivals: $::env(CORNER) parasitics $parasitics"
 
 set out [open $::env(OUT) w]
-puts $out "# kind clock name arrival_ns"
+puts $out "# parasitics $parasitics"
+puts $out "# kind clock name arrival_ns leaf_driver"
 
 # Record the registers' clock pins
 # Clock gates are not registers here, and memories are listed apart.
@@ -33,7 +60,9 @@ foreach clock [all_clocks] {
     foreach pin [all_registers -clock $clock -clock_pins] {
         set inst [get_cells -of_objects $pin]
         if {[string match RM_IHPSG13* [get_property $inst ref_name]]} continue
-        puts $out "register $clock_name [get_full_name $pin] [get_property $pin arrival_max_rise]"
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set driver_name [expr {[llength $driver] == 1 ? [get_full_name [get_cells -of_objects $driver]] : "port"}]
+        puts $out "register $clock_name [get_full_name $pin] [get_property $pin arrival_max_rise] $driver_name"
         incr count
     }
     puts "clock_arrivals: $::env(CORNER) $clock_name $count register clock pins"

@@ -23,6 +23,9 @@ parser.add_argument("--corner", action="append", required=True, metavar="NAME=LI
 parser.add_argument("--run", required=True, help="command that runs an OpenROAD Tcl script")
 parser.add_argument("--sdc", required=True)
 parser.add_argument("--rc", required=True)
+parser.add_argument("--parasitics", choices=["extracted", "placement"], required=True,
+                    help="extract the routed wires or estimate them from placement")
+parser.add_argument("--rcx-rules", help="extraction rules, needed for extracted parasitics")
 parser.add_argument("--out-dir", required=True)
 arguments = parser.parse_args()
 
@@ -35,16 +38,20 @@ def fail(message):
 
 if not os.path.exists(arguments.layout):
     fail(f"{arguments.layout} is missing")
+if arguments.parasitics == "extracted" and not (arguments.rcx_rules and os.path.exists(arguments.rcx_rules)):
+    fail(f"extraction rules {arguments.rcx_rules} are missing")
 os.makedirs(arguments.out_dir, exist_ok=True)
 
 # Collect arrivals at each corner
 corners = {}
+parasitics = set()
 for corner_spec in arguments.corner:
     corner, _, libs = corner_spec.partition("=")
     arrivals_file = os.path.join(arguments.out_dir, f"arrivals_{arguments.revision}_{corner}.txt")
     log_file = os.path.join(arguments.out_dir, f"arrivals_{arguments.revision}_{corner}.log")
     environment = dict(os.environ, LAYOUT=arguments.layout, CORNER=corner, CORNER_LIBS=" ".join(libs.split(",")),
-                       SDC=arguments.sdc, RC_TCL=arguments.rc, OUT=arrivals_file)
+                       SDC=arguments.sdc, RC_TCL=arguments.rc, OUT=arrivals_file,
+                       PARASITICS=arguments.parasitics, RCX_RULES=arguments.rcx_rules or "")
     if os.path.exists(arrivals_file):
         os.remove(arrivals_file)
     print(f"clock-report: timing {arguments.layout} at the {corner} corner")
@@ -54,33 +61,45 @@ for corner_spec in arguments.corner:
     if status != 0 or not os.path.exists(arrivals_file):
         fail(f"the timing run at {corner} ended with {status}; log {log_file}")
     registers = {}
+    drivers = {}
     memories = {}
+    corner_parasitics = None
     for number, line in enumerate(open(arrivals_file), 1):
+        if line.startswith("# parasitics "):
+            corner_parasitics = line[len("# parasitics "):].strip()
+            continue
         if line.startswith("#"):
             continue
         fields = line.split()
-        if len(fields) != 4:
+        if len(fields) not in (4, 5) or (fields[0] == "register") != (len(fields) == 5):
             fail(f"{arrivals_file}:{number}: cannot parse '{line.strip()}'")
         kind, clock, name, arrival = fields[0], fields[1], fields[2], float(fields[3])
         if kind == "register":
             registers.setdefault(clock, []).append(arrival)
+            drivers.setdefault(clock, []).append((arrival, name, fields[4]))
         elif kind in ("memory", "launch", "capture"):
             memories.setdefault(name, {}).setdefault(kind, []).append(arrival)
         else:
             fail(f"{arrivals_file}:{number}: unknown kind {kind}")
+    if corner_parasitics is None:
+        fail(f"{arrivals_file} does not say which parasitics it used")
+    if arguments.parasitics == "extracted" and not corner_parasitics.startswith("extracted"):
+        fail(f"{arrivals_file} was timed with parasitics {corner_parasitics}")
+    parasitics.add(corner_parasitics)
     for clock in SKEW_LIMITS:
         if not registers.get(clock):
             fail(f"no register clock pins of {clock} at {corner}")
-    corners[corner] = (registers, memories)
+    corners[corner] = (registers, memories, drivers)
 
 # Tabulate the registers of each clock
 lines = []
 failures = []
-lines.append(f"Clock arrivals of {arguments.layout} (ns), late, with the SDC's derates and wires estimated from placement")
+lines.append(f"Clock arrivals of {arguments.layout} (ns), late, with the SDC's derates")
+lines.append(f"Parasitics: {', '.join(sorted(parasitics))}, at every corner")
 lines.append("")
 lines.append(f"{'clock':<10}{'corner':<8}{'registers':>10}{'min':>8}{'mean':>8}{'max':>8}{'skew':>8}{'limit':>8}  result")
 for clock in SKEW_LIMITS:
-    for corner, (registers, _) in corners.items():
+    for corner, (registers, _, _) in corners.items():
         values = registers[clock]
         skew = max(values) - min(values)
         result = "ok" if skew <= SKEW_LIMITS[clock] else "OVER"
@@ -93,7 +112,7 @@ for clock in SKEW_LIMITS:
 # A positive lead means that the memory's clock pin fires before its registers' mean.
 lines.append("")
 lines.append(f"{'memory':<40}{'corner':<8}{'A_CLK':>8}{'launch':>8}{'lead':>8}{'capture':>8}{'lead':>8}")
-for corner, (_, memories) in corners.items():
+for corner, (_, memories, _) in corners.items():
     for name, arrivals in sorted(memories.items()):
         if "memory" not in arrivals or "launch" not in arrivals or "capture" not in arrivals:
             fail(f"{name} at {corner} lacks its clock pin, launch or capture registers")
@@ -102,6 +121,26 @@ for corner, (_, memories) in corners.items():
         capture = statistics.mean(arrivals["capture"])
         lines.append(f"{name:<40}{corner:<8}{clock_pin:>8.3f}{launch:>8.3f}{launch - clock_pin:>8.3f}"
                      f"{capture:>8.3f}{capture - clock_pin:>8.3f}")
+
+# List the earliest and latest registers of each clock at its widest corner, with their leaf drivers
+for clock in SKEW_LIMITS:
+    corner = max(corners, key=lambda name: max(corners[name][0][clock]) - min(corners[name][0][clock]))
+    ordered = sorted(corners[corner][2][clock])
+    lines.append("")
+    lines.append(f"{clock} at {corner}: earliest and latest registers")
+    lines.append(f"{'arrival':>8}  {'register clock pin':<56}leaf driver")
+    shown = ordered if len(ordered) <= 10 else ordered[:5] + ordered[-5:]
+    for arrival, name, driver in shown:
+        lines.append(f"{arrival:>8.3f}  {name:<56}{driver}")
+    leaves = {}
+    for arrival, _, driver in ordered:
+        leaves.setdefault(driver, []).append(arrival)
+    by_mean = sorted(leaves.items(), key=lambda item: statistics.mean(item[1]))
+    lines.append(f"{clock} at {corner}: {len(leaves)} leaf drivers, earliest and latest by mean arrival")
+    lines.append(f"{'mean':>8}{'min':>8}{'max':>8}{'sinks':>7}  leaf driver")
+    shown = by_mean if len(by_mean) <= 6 else by_mean[:3] + by_mean[-3:]
+    for driver, values in shown:
+        lines.append(f"{statistics.mean(values):>8.3f}{min(values):>8.3f}{max(values):>8.3f}{len(values):>7}  {driver}")
 
 report = "\n".join(lines) + "\n"
 report_file = os.path.join(arguments.out_dir, f"clock_{arguments.revision}.txt")

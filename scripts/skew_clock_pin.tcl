@@ -1,38 +1,31 @@
-# Tree with one register clocked late
+# Tree with one leaf clocked late
 
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Pick the first clk register with a scan flip-flop master
-set target ""
+# Find the leaf buffer of the first clk scan flip-flop
+# Only the master changes, so the routed wires stay in place and can be extracted.
+set leaf ""
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
-        set target $inst
-        break
+    if {![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set leaf [$iterm getInst]
+        }
     }
+    if {$leaf ne ""} break
 }
-if {$target eq ""} {
-    error "skew_clock_pin: no scan flip-flop in $::env(IN_DB)"
+if {$leaf eq ""} {
+    error "skew_clock_pin: no flip-flop with a leaf buffer in $::env(IN_DB)"
 }
 
-# Put a chain of buffers before its clock pin
-set clock_pin [$target findITerm CLK]
-set net [$clock_pin getNet]
-set location [$target getLocation]
-set master [$db findMaster sg13g2_buf_1]
-for {set stage 0} {$stage < $::env(STAGES)} {incr stage} {
-    set buffer [odb::dbInst_create $block $master "skew_delay_$stage"]
-    set next_net [odb::dbNet_create $block "skew_delay_net_$stage"]
-    $next_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $next_net
-    $buffer setLocation [lindex $location 0] [lindex $location 1]
-    $buffer setPlacementStatus PLACED
-    set net $next_net
+# Swap the leaf for the delay cell
+set old_master [[$leaf getMaster] getName]
+set delay_master [$db findMaster $::env(DELAY_CELL)]
+if {$delay_master eq "NULL" || ![$leaf swapMaster $delay_master]} {
+    error "skew_clock_pin: cannot swap [$leaf getName] to $::env(DELAY_CELL)"
 }
-$clock_pin disconnect
-$clock_pin connect $net
-global_connect
-puts "skew_clock_pin: [$target getName] clocked through $::env(STAGES) more buffers"
+puts "skew_clock_pin: leaf [$leaf getName] ($old_master, driving [$clock_net getName]) swapped to $::env(DELAY_CELL)"
 write_db $::env(OUT_DB)
