@@ -1,7 +1,11 @@
 # Port drive, load and reference clocks
 
 # Neighbour drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views are written without the driver, because the chip's own timing puts its real
+# driver in front of every arc of a view.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.02 [all_outputs]
 
 source /opt/signoff/sdc.tcl

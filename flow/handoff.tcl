@@ -3,8 +3,9 @@
 set skip_constraints 1
 source flow/open.tcl
 
-# Read the functional constraints as sign-off does, after the tree
+# Read the functional constraints as sign-off does, after the tree, without the neighbour's driver
 set ::clock_tree_built 1
+set ::timing_view 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
