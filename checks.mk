@@ -236,3 +236,23 @@ read-views:
 	echo "read-views: $$(($$(date +%s) - start)) s, logs in $(READ_VIEWS_DIR)"; \
 	test $$failed -eq 0 || { echo "FAIL read-views: $$failed readings failed"; exit 1; }
 	@echo "PASS read-views: every view of A and B was read"
+
+# Input transitions from the neighbours' drivers at each corner, on revision A's routed wires
+PORT_DIR = build/port_transitions
+port_libs = $(KIT_VIEWS)/lib/sg13g2_stdcell_$(1).lib $(foreach memory,$(MEMORIES),$(SRAM_LIBS)/$(memory)_$(2).lib)
+PORT_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C typical:typ_1p20V_25C:typ_1p20V_25C fast:fast_1p32V_m40C:fast_1p32V_m55C
+
+.PHONY: port-transitions
+port-transitions:
+	@test -f $(FLOW_A)/final.odb || { echo "FAIL port-transitions: $(FLOW_A)/final.odb is missing"; exit 1; }
+	mkdir -p $(PORT_DIR)
+	$(foreach corner,$(PORT_CORNERS),LAYOUT=$(FLOW_A)/final.odb CORNER=$(word 1,$(subst :, ,$(corner))) \
+		CORNER_LIBS="$(call port_libs,$(word 2,$(subst :, ,$(corner))),$(word 3,$(subst :, ,$(corner))))" \
+		SDC=constraints/func.sdc RCX_RULES=$(RCX_RULES) OUT=$(PORT_DIR)/$(word 1,$(subst :, ,$(corner))).txt \
+		$(CHECK_LAYOUT_RUN) scripts/port_transitions.tcl > $(PORT_DIR)/$(word 1,$(subst :, ,$(corner))).log 2>&1 &&) true
+	@for corner in slow typical fast; do \
+		awk -v corner=$$corner '!/^#/ { if (NF != 3) { print "FAIL port-transitions: cannot parse " $$0; exit 1 } \
+			count++; if (min == "" || $$2 < min) min = $$2; if ($$3 > max) max = $$3; if ($$1 ~ /clk$$/) clocks = clocks " " $$1 " " $$2 "-" $$3 } \
+			END { if (count == 0) { print "FAIL port-transitions: no inputs at " corner; exit 1 } \
+			printf "port-transitions: %s corner, %d inputs from %s to %s ns;%s ns\n", corner, count, min, max, clocks }' \
+			$(PORT_DIR)/$$corner.txt || exit 1; done
