@@ -36,8 +36,15 @@ if {$::env(PARASITICS) eq "extracted"} {
         puts "clock_arrivals: [llength $unrouted] connected nets have no routed wire, first [lindex $unrouted 0]"
         exit 1
     }
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-    set parasitics "extracted from the routed wires with [file tail $::env(RCX_RULES)]"
+    # Scale the nominal extraction to the corner, as the sign-off reads it
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set nominal_spef $::env(OUT).nominal.spef
+    set corner_spef $::env(OUT).spef
+    write_spef $nominal_spef
+    puts [exec python3 scripts/scale_spef.py $nominal_spef $::env(CAPACITANCE_SCALE) --output $corner_spef]
+    read_spef $corner_spef
+    file delete $nominal_spef $corner_spef
+    set parasitics "extracted from the routed wires with [file tail $::env(RCX_RULES)], capacitance times $::env(CAPACITANCE_SCALE)"
 } elseif {$::env(PARASITICS) eq "placement"} {
     source $::env(RC_TCL)
     estimate_parasitics -placement

@@ -15,6 +15,10 @@ import sys
 # 1.0 ns uncertainty.
 SKEW_LIMITS = {"clk": 0.300, "ring_clk": 1.000}
 
+# The kit's extraction rules are nominal. The sign-off times the slow corner with 1.12 times their
+# capacitance and the fast corner with 0.88 times it.
+CAPACITANCE_SCALE = {"slow": 1.12, "typical": 1.0, "fast": 0.88}
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--layout", required=True, help="database or DEF with a built clock tree")
 parser.add_argument("--revision", required=True)
@@ -47,11 +51,14 @@ corners = {}
 parasitics = set()
 for corner_spec in arguments.corner:
     corner, _, libs = corner_spec.partition("=")
+    if corner not in CAPACITANCE_SCALE:
+        fail(f"corner {corner} has no capacitance scale")
     arrivals_file = os.path.join(arguments.out_dir, f"arrivals_{arguments.revision}_{corner}.txt")
     log_file = os.path.join(arguments.out_dir, f"arrivals_{arguments.revision}_{corner}.log")
     environment = dict(os.environ, LAYOUT=arguments.layout, CORNER=corner, CORNER_LIBS=" ".join(libs.split(",")),
                        SDC=arguments.sdc, RC_TCL=arguments.rc, OUT=arrivals_file,
-                       PARASITICS=arguments.parasitics, RCX_RULES=arguments.rcx_rules or "")
+                       PARASITICS=arguments.parasitics, RCX_RULES=arguments.rcx_rules or "",
+                       CAPACITANCE_SCALE=str(CAPACITANCE_SCALE.get(corner, "")))
     if os.path.exists(arrivals_file):
         os.remove(arrivals_file)
     print(f"clock-report: timing {arguments.layout} at the {corner} corner")
@@ -85,7 +92,7 @@ for corner_spec in arguments.corner:
         fail(f"{arrivals_file} does not say which parasitics it used")
     if arguments.parasitics == "extracted" and not corner_parasitics.startswith("extracted"):
         fail(f"{arrivals_file} was timed with parasitics {corner_parasitics}")
-    parasitics.add(corner_parasitics)
+    parasitics.add(f"{corner}: {corner_parasitics}")
     for clock in SKEW_LIMITS:
         if not registers.get(clock):
             fail(f"no register clock pins of {clock} at {corner}")
@@ -95,7 +102,7 @@ for corner_spec in arguments.corner:
 lines = []
 failures = []
 lines.append(f"Clock arrivals of {arguments.layout} (ns), late, with the SDC's derates")
-lines.append(f"Parasitics: {', '.join(sorted(parasitics))}, at every corner")
+lines.append("Parasitics: " + "; ".join(sorted(parasitics)))
 lines.append("")
 lines.append(f"{'clock':<10}{'corner':<8}{'registers':>10}{'min':>8}{'mean':>8}{'max':>8}{'skew':>8}{'limit':>8}  result")
 for clock in SKEW_LIMITS:
