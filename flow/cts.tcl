@@ -10,7 +10,7 @@ estimate_parasitics -placement
 # A leaf drives at most eight sinks, the fanout limit of the kit's Liberty, which binds clock nets too.
 # A distance between buffers of 160 um gave 41 levels and 3.5 ns of latency, so the builder spaces them itself.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -root_buf $cts_root_buffer {*}$::env(CTS_OPTIONS)
+    -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$::env(CTS_OPTIONS)
 
 # Buffer a clock that got no tree
 foreach clock_port {clk ring_clk} {
@@ -54,6 +54,7 @@ proc memory_registers {inst} {
 # net whose arrival lies about macro_clock_lead before its registers' mean, through one buffer placed by its
 # clock pin. The lead gives the read path its slack and the memory's input hold its margin.
 set lead_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set old_leaf_nets {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
@@ -102,6 +103,7 @@ foreach inst [$block getInsts] {
     set lead [odb::dbInst_create $block $lead_buffer_master "${safe_name}_clock_lead_buffer"]
     set lead_net [odb::dbNet_create $block "${safe_name}_clock_lead"]
     $lead_net setSigType CLOCK
+    set leaf_net [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $lead_net
     [$lead findITerm X] connect $lead_net
@@ -128,6 +130,18 @@ foreach inst [$block getInsts] {
     }
     puts [format "cts: %s has %d registers at a mean of %.3f ns, taps %s, lead %.3f ns" \
         $name [llength $registers] $register_mean [[$lead_input getNet] getName] $achieved]
+    lappend old_leaf_nets [$leaf_net getName]
+}
+
+# Remove each old leaf that drove memories alone
+foreach net_name [lsort -unique $old_leaf_nets] {
+    set leaf_net [$block findNet $net_name]
+    if {[llength [$leaf_net getITerms]] == 1 && [llength [$leaf_net getBTerms]] == 0} {
+        set leaf [[lindex [$leaf_net getITerms] 0] getInst]
+        puts "cts: removing [$leaf getName], which drove only memories"
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+    }
 }
 global_connect
 detailed_placement

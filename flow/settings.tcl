@@ -46,6 +46,9 @@ set macro_grid_halo     5.0
 set cts_cluster_size         8
 set cts_cluster_diameter     150
 set cts_root_buffer          sg13g2_buf_16
+# sg13g2_buf_1 is left out of the tree. Chains of it in A's dense east branches came out 0.37 ns later
+# than the gated branches once the routed wires were extracted, over the 0.30 ns skew limit.
+set cts_buffers              {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set macro_clock_buffer       sg13g2_buf_4
 set macro_clock_buffer_delay 0.15
 set macro_clock_lead         0.5
