@@ -205,15 +205,17 @@ equiv-revisions-broken: equiv-revisions
 # fails, and the target fails at the end if any did.
 READ_VIEWS_DIR = build/read_views
 READ_VIEWS_FROM = build/handoff
-READ_VIEWS_NOTCH = 1273.92 1168.02
+# Revision B's abstract has its origin at its own west edge, 156 um east of A's.
+READ_VIEWS_NOTCH_a = 1273.92 1168.02
+READ_VIEWS_NOTCH_b = 1117.92 1168.02
 READ_VIEWS_DIE_a = 0 0 2123.04 2124.36
-READ_VIEWS_DIE_b = 156 0 2123.04 2124.36
+READ_VIEWS_DIE_b = 0 0 1967.04 2124.36
 
 # $(1) revision
 read_views_layout = TOP=$(DESIGN_TOP) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
 	SLOW_LIB=$(SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" BLOCK_LEF=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1).lef \
 	NETLIST=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1).v SPEF=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1).spef \
-	DIE_BOX="$(READ_VIEWS_DIE_$(1))" NOTCH_CORNER="$(READ_VIEWS_NOTCH)" PORTS_OUT=$(READ_VIEWS_DIR)/illiniza_$(1).ports \
+	DIE_BOX="$(READ_VIEWS_DIE_$(1))" NOTCH_CORNER="$(READ_VIEWS_NOTCH_$(1))" PORTS_OUT=$(READ_VIEWS_DIR)/illiniza_$(1).ports \
 	$(CHECK_LAYOUT_RUN) scripts/read_layout_views.tcl
 
 # $(1) revision, $(2) corner

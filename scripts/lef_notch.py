@@ -57,6 +57,13 @@ def main():
     notch = (nx0, ny0, width, height)
     log(f"notch from ({nx0}, {ny0}) to ({width}, {height})")
 
+    # Put the macro's origin at the die's west edge
+    # Revision B's die starts east of the shared origin. Its shapes are moved west by that much, and FOREIGN
+    # gives the layout's origin as lying that far west of the macro's.
+    west = min(x for x, _ in points)
+    if west:
+        log(f"die starts at x = {west}, shapes moved west by it")
+
     # Clip every obstruction to the L and add its outline on the overlap layer
     lines = open(arguments.lef).read().splitlines()
     output = []
@@ -67,22 +74,36 @@ def main():
         if re.match(r"\s*OBS\b", line):
             in_obs = True
             output.append(line)
-            outline = " ".join(f"{x:.3f} {y:.3f}" for x, y in points)
+            outline = " ".join(f"{x - west:.3f} {y:.3f}" for x, y in points)
             output.append("    LAYER OVERLAP ;")
             output.append(f"      POLYGON {outline} ;")
             continue
         if in_obs and re.match(r"\s*END\b", line):
             in_obs = False
         match = re.match(r"(\s*)RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;", line)
-        if in_obs and match:
+        if match:
             rect = tuple(float(value) for value in match.groups()[1:])
-            parts = subtract(rect, notch)
+            parts = subtract(rect, notch) if in_obs else [rect]
             if parts != [rect]:
                 clipped += 1
                 removed += not parts
             for part in parts:
-                output.append(f"{match.group(1)}RECT {part[0]:.3f} {part[1]:.3f} {part[2]:.3f} {part[3]:.3f} ;")
+                output.append(f"{match.group(1)}RECT {part[0] - west:.3f} {part[1]:.3f} {part[2] - west:.3f} {part[3]:.3f} ;")
             continue
+        if re.match(r"\s*(RECT|POLYGON|PATH)\b", line):
+            sys.exit(f"lef_notch: FAIL: cannot move the shape '{line.strip()}'")
+        size = re.match(r"(\s*)SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", line)
+        if size:
+            if abs(float(size.group(2)) - width) > 0.001 or abs(float(size.group(3)) - height) > 0.001:
+                sys.exit(f"lef_notch: FAIL: SIZE {size.group(2)} BY {size.group(3)} is not the die's box from the origin")
+            output.append(f"{size.group(1)}SIZE {width - west:.3f} BY {height:.3f} ;")
+            continue
+        foreign = re.match(r"(\s*)FOREIGN\s+(\S+)\s+0\s+0\s*;", line)
+        if foreign:
+            output.append(f"{foreign.group(1)}FOREIGN {foreign.group(2)} {0.0 - west + 0.0:.3f} 0 ;")
+            continue
+        if re.match(r"\s*(FOREIGN|ORIGIN)\b", line) and not re.match(r"\s*ORIGIN\s+0\s+0\s*;", line):
+            sys.exit(f"lef_notch: FAIL: unexpected '{line.strip()}'")
         output.append(line)
     if not any("OVERLAP" in line for line in output):
         sys.exit("lef_notch: FAIL: the abstract has no OBS section")
