@@ -239,22 +239,27 @@ read-views:
 	test $$failed -eq 0 || { echo "FAIL read-views: $$failed readings failed"; exit 1; }
 	@echo "PASS read-views: every view of A and B was read"
 
-# Input transitions from the neighbours' drivers at each corner, on revision A's routed wires
+# Input transitions from the neighbours' drivers at each corner, on each revision's routed wires
 PORT_DIR = build/port_transitions
 port_libs = $(KIT_VIEWS)/lib/sg13g2_stdcell_$(1).lib $(foreach memory,$(MEMORIES),$(SRAM_LIBS)/$(memory)_$(2).lib)
 PORT_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C typical:typ_1p20V_25C:typ_1p20V_25C fast:fast_1p32V_m40C:fast_1p32V_m55C
+port_field = $(word $(2),$(subst :, ,$(1)))
+
+# $(1) revision, $(2) its build folder
+port_transitions_run = $(foreach corner,$(PORT_CORNERS),LAYOUT=$(2)/final.odb CORNER=$(call port_field,$(corner),1) \
+	CORNER_LIBS="$(call port_libs,$(call port_field,$(corner),2),$(call port_field,$(corner),3))" \
+	SDC=constraints/func.sdc RCX_RULES=$(RCX_RULES) OUT=$(PORT_DIR)/$(1)_$(call port_field,$(corner),1).txt \
+	$(CHECK_LAYOUT_RUN) scripts/port_transitions.tcl > $(PORT_DIR)/$(1)_$(call port_field,$(corner),1).log 2>&1 &&) true
 
 .PHONY: port-transitions
 port-transitions:
-	@test -f $(FLOW_A)/final.odb || { echo "FAIL port-transitions: $(FLOW_A)/final.odb is missing"; exit 1; }
+	@test -f $(FLOW_A)/final.odb -a -f $(FLOW_B)/final.odb || { echo "FAIL port-transitions: a final database is missing"; exit 1; }
 	mkdir -p $(PORT_DIR)
-	$(foreach corner,$(PORT_CORNERS),LAYOUT=$(FLOW_A)/final.odb CORNER=$(word 1,$(subst :, ,$(corner))) \
-		CORNER_LIBS="$(call port_libs,$(word 2,$(subst :, ,$(corner))),$(word 3,$(subst :, ,$(corner))))" \
-		SDC=constraints/func.sdc RCX_RULES=$(RCX_RULES) OUT=$(PORT_DIR)/$(word 1,$(subst :, ,$(corner))).txt \
-		$(CHECK_LAYOUT_RUN) scripts/port_transitions.tcl > $(PORT_DIR)/$(word 1,$(subst :, ,$(corner))).log 2>&1 &&) true
-	@for corner in slow typical fast; do \
-		awk -v corner=$$corner '!/^#/ { if (NF != 3) { print "FAIL port-transitions: cannot parse " $$0; exit 1 } \
+	$(call port_transitions_run,a,$(FLOW_A))
+	$(call port_transitions_run,b,$(FLOW_B))
+	@for file in a_slow a_typical a_fast b_slow b_typical b_fast; do \
+		awk -v name=$$file '!/^#/ { if (NF != 3) { print "FAIL port-transitions: cannot parse " $$0; exit 1 } \
 			count++; if (min == "" || $$2 < min) min = $$2; if ($$3 > max) max = $$3; if ($$1 ~ /clk$$/) clocks = clocks " " $$1 " " $$2 "-" $$3 } \
-			END { if (count == 0) { print "FAIL port-transitions: no inputs at " corner; exit 1 } \
-			printf "port-transitions: %s corner, %d inputs from %s to %s ns;%s ns\n", corner, count, min, max, clocks }' \
-			$(PORT_DIR)/$$corner.txt || exit 1; done
+			END { if (count == 0) { print "FAIL port-transitions: no inputs in " name; exit 1 } \
+			printf "port-transitions: %s, %d inputs from %s to %s ns;%s ns\n", name, count, min, max, clocks }' \
+			$(PORT_DIR)/$$file.txt || exit 1; done

@@ -9,7 +9,10 @@ foreach lib $::env(CORNER_LIBS) {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OUT).spef
+read_spef $::env(OUT).spef
+file delete $::env(OUT).spef
 
 # Report each input's edge as the neighbour's driver gives it
 set out [open $::env(OUT) w]
