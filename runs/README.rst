@@ -243,3 +243,12 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - 0 (routing check)
      - A 670,813, B 671,206
      - ``s4_signoff.rst``
+   * - S7, partial sign-off of the layouts with the tree built without sg13g2_buf_1 (d4fa8b0), recorded
+     - sign-off, the layout's checks with DRC: every check run passed on both
+     - A +0.809, B +0.563
+     - 0
+     - A +0.110, B +0.127
+     - not judged
+     - 1 marker in A (routing check), DRC clean
+     - A 667,481, B 671,894
+     - ``s7_closure.rst``
