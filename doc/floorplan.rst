@@ -191,12 +191,105 @@ The stitched netlist is ``build/flow_a/scan.v`` and the chain list ``build/flow_
 line per flip-flop with its chain, its place from scan_in (0 first) and its instance name. Revision B lays
 out the same netlist, so its chains are A's.
 
+Constraints
+-----------
+
+The sign-off modes are func (``constraints/func.sdc``) and shift (``constraints/shift.sdc``). The layout
+times ``constraints/flow.sdc``, which leaves test_mode and scan_en free so that shift paths are repaired
+too. Every timing exception is listed below with the endpoints that it covers on the routed layout of run
+S7, as the sign-off command's timing audit counts them at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Modes
+     - Endpoints
+     - Reason
+   * - ``set_case_analysis 0`` on test_mode and scan_en (func.sdc)
+     - func
+     - not applicable
+     - Functional mode holds the test controls off.
+   * - ``set_case_analysis 1`` on test_mode and scan_en (shift.sdc)
+     - shift
+     - not applicable
+     - Shift mode holds both test controls on.
+   * - ``set_max_delay`` clk period ``-ignore_clock_latency -from rst_n`` (boundary.sdc)
+     - func, shift
+     - func 2, shift 579
+     - rst_n is asynchronous to clk. In func it reaches the first synchronizer stage and the test bypass gate,
+       whose output case analysis holds. In shift the bypass passes it to the synchronous reset of every clk
+       register that has one.
+   * - ``set_false_path -hold -from rst_n`` (boundary.sdc)
+     - func, shift
+     - func 2, shift 579
+     - Same endpoints. An asynchronous input has no hold relation to clk.
+   * - ``set_max_delay`` clk period ``-ignore_clock_latency -from ring_clk`` to the core's receiving
+       registers (crossings.sdc)
+     - func, shift
+     - 11 in each
+     - The first stages of the configuration and status request synchronizers, and the nine bits of the
+       configuration word, which the ring holds while its request is high.
+   * - ``set_false_path -hold -from ring_clk`` to the same registers (crossings.sdc)
+     - func, shift
+     - 11 in each
+     - The clocks are unrelated, so no hold check applies.
+   * - ``set_max_delay`` clk period ``-ignore_clock_latency -from clk`` to the ring's receiving registers
+       (crossings.sdc)
+     - func, shift
+     - 19 in each
+     - The first stages of three synchronizers in the ring, and the 16 bits of the status copy, which the
+       core holds while its acknowledge is high.
+   * - ``set_false_path -hold -from clk`` to the same registers (crossings.sdc)
+     - func, shift
+     - 19 in each
+     - The clocks are unrelated, so no hold check applies.
+   * - ``set_max_delay`` clk period ``-ignore_clock_latency -from {scan_en test_mode}`` (flow.sdc)
+     - layout only
+     - 5,851 from scan_en and 578 from test_mode in the layout's timing
+     - Both reach registers of both clocks, so each path gets one clk period. No sign-off mode uses it,
+       because both modes hold the two ports by case analysis.
+
+No exception bounds or cuts a path inside one clock. The bounded crossings rest on the stability of the words
+that they carry, which RTL assertions check in every testbench run: in config_receiver, that the ring's
+configuration word held over the two clk cycles before its capture, and in config_ring, that the status word
+held since the previous ring_clk edge when it is copied and that the configuration word holds while the ring
+requests a transfer. The crossings run drives core and ring resets across these transfers (tb/README.rst).
+The sign-off command counts 10 exceptions (the case analyses once per mode) covering 1,282 endpoints over both
+modes.
+
 Clock tree
 ----------
 
 clk and ring_clk each get a buffered tree whose leaves drive at most eight sinks, the kit's fanout limit,
-from clusters up to 150 um across. In the final layouts the clk tree has about 1,200 buffers, a latency of
-1.6 to 2.0 ns at the slow corner and 0.24 to 0.28 ns of skew (``runs/a2_routed.rst``).
+from clusters up to 150 um across. The tree is built from sg13g2_buf_2 to sg13g2_buf_16 only. With
+sg13g2_buf_1 allowed, dense branches of A got up to six of them in series, and on extracted wires they put the
+latest registers 0.37 ns after the earliest (``runs/s7_closure.rst``). A memory whose leaf drives nothing
+once the memory has moved to its lead buffer (below) has that leaf removed.
+
+Two skew figures are reported, and they count different things. The project's clock report
+(``make clock-report``) times each routed database on its extracted wires, with the kit's nominal
+extraction scaled by 1.12 at the slow corner and 0.88 at the fast one as the sign-off does, and takes the
+spread of clock arrivals over the registers of one clock. Clock gates are not counted as registers, and the
+memories, which are clocked early on purpose, are listed apart. Its limit is 0.300 ns for clk. The sign-off
+command's clock skew is its own figure over the registers of the level, and it has no limit in the
+specification. Run S7 gives these figures at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - What it counts
+     - Revision A
+     - Revision B
+   * - clk skew, project clock report
+     - 5,600 clk registers, memories apart
+     - 0.232 ns
+     - 0.274 ns
+   * - clock skew, sign-off command
+     - the registers of the level
+     - 0.264 ns
+     - 0.267 ns
 
 Each memory is clocked about 0.5 ns at the slow corner ahead of the registers wired to its pins. After the
 tree is built, the memory's clock pin is moved to a net further up its own branch, through one buffer placed

@@ -19,7 +19,7 @@ Views
    * - abstract
      - ``illiniza_a.lef``, with pins, obstructions clipped to the L and the L-shaped outline on the OVERLAP layer, so the notch is free
    * - timing
-     - ``illiniza_a_slow.lib``, ``illiniza_a_typ.lib``, ``illiniza_a_fast.lib``, each written in a session with its corner alone
+     - ``illiniza_a_slow.lib``, ``illiniza_a_typ.lib``, ``illiniza_a_fast.lib``, each written in a session with its corner alone and without the neighbour's driver
    * - netlist
      - ``illiniza_a.v``, the final netlist with scan stitched
    * - parasitics
@@ -28,6 +28,19 @@ Views
      - ``func.sdc`` and ``shift.sdc`` with the files that they source
    * - pin comparison
      - ``pins_a_b.txt``, the output of ``make compare-pins``
+
+The timing views hold the block's own arcs from its ports, with the clock tree's latency inside them. They
+carry no on-chip variation derate and no clock uncertainty, so apply your own. Time the block with propagated
+clocks, because with ideal clocks a timer moves the block's clock pin back by the view's tree latency and sees
+the block about 2 ns early. rst_n has a setup arc only, since it is bounded to one clk period and has no hold
+check. test_mode and scan_en have no arcs, because the views are written in functional mode.
+
+Revision B's abstract is 1,967.04 um wide, with its origin at its own west edge. Its GDS draws the same cell
+from x = 156 um, and the abstract's FOREIGN statement places that layout 156 um west of the macro's origin,
+so check that your stream-out honours the offset. Placed 156 um east of where A would stand, B puts every kept
+pin exactly where A's is.
+
+``make read-views`` reads the views back as a chip flow does (``runs/release_1_0.rst`` lists what it read).
 
 Outline and neighbours
 ----------------------
@@ -58,8 +71,35 @@ Clocks and resets
 -----------------
 
 clk is the core clock at 117.6 MHz and ring_clk the ring clock at 20 MHz, unrelated in phase.
-Drive both with a cell no stronger than sg13g2_buf_4, as the block's constraints assume.
 The block's port budgets count from the mean clock arrival at its registers, so balance the chip's clock tree to that arrival, which the timing views give.
+
+The block was signed off with every input driven by sg13g2_buf_4 and every output loaded with 20 fF.
+On the routed wires of run S7 that driver gives these transitions at the input pins of A and B together (``make port-transitions``, nominal extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Every input
+     - clk
+     - ring_clk
+   * - slow
+     - 0.027 to 0.083 ns
+     - 0.062 to 0.079 ns
+     - 0.043 to 0.058 ns
+   * - typical
+     - 0.017 to 0.054 ns
+     - 0.039 to 0.052 ns
+     - 0.027 to 0.038 ns
+   * - fast
+     - 0.011 to 0.035 ns
+     - 0.027 to 0.035 ns
+     - 0.019 to 0.026 ns
+
+The timing views take the transition from your timing, over tables that reach 2.5 ns, so time every port with the views and your own drivers.
+The port budgets of the interface description hold only for edges within the ranges above.
+The block's internal paths were signed off with these clock edges, so keep the transition at clk and ring_clk within the table's range at each corner.
+A slower clock edge adds insertion delay and so eats setup at the ports, and a faster one takes hold margin from the memories' inputs, whose lead over their registers was set with these edges.
 
 rst_n can be asserted at any time, but clk must run while it is low, also at power-on, and it must be low for at least two clk edges.
 The block synchronizes both of its edges and resets every clk register synchronously, so it takes effect two clk edges after it falls and ends two edges after it rises.
@@ -77,3 +117,51 @@ Test
 In shift mode drive test_mode and scan_en high and run both clocks at 25 MHz.
 Chains 0 to 6 are on clk and chain 7 on ring_clk, from scan_in[c] to scan_out[c].
 Assert rst_n after a shift sequence and before functional use.
+
+What was not analysed
+---------------------
+
+The sign-off covers the timing, power, IR drop, DRC and LVS of the block alone. These effects were not analysed, and the chip team must check them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Effect
+     - Why it was not analysed
+     - What you must check
+   * - Crosstalk delay and noise
+     - The sign-off timing is static. It counts coupling capacitance as if it went to ground and makes no analysis of aggressor alignment or glitches.
+     - Run signal-integrity timing and noise over the block with its SPEF, which keeps the coupling capacitors, together with the chip's wires over it. Crosstalk can take at most the hold figures below.
+   * - Electromigration of signal wires
+     - No tool in the flow checks signal current density.
+     - Check the clock nets and the long nets of the memories, which switch most, against the kit's AC current limits.
+   * - Electromigration of supply wires
+     - The sign-off writes each supply segment's current but does not judge it against the kit's limits.
+     - Check the block's straps and vias at the chip's worst-case power, and the vias where your TopMetal2 straps join the block's TopMetal1 straps.
+   * - Timing with the chip's metal fill
+     - The block is signed off without fill (section Fill), and fill adds capacitance to every wire that it neighbours.
+     - Time the block again on an extraction with your fill, against the slack that remains without it (below).
+   * - Scan capture and fault coverage
+     - Shift is the only test mode that is signed off. Capture at speed was not timed, and no fault coverage was computed.
+     - Time capture mode (test_mode high, scan_en low) at your tester's clock, and run automatic test pattern generation over the final netlist.
+
+Slack that remains without fill, in run S7 (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision A
+     - Revision B
+   * - setup, func, slow / typical / fast
+     - 0.809 / 1.972 / 2.569
+     - 0.563 / 2.121 / 2.686
+   * - hold, func, slow / typical / fast
+     - 0.363 / 0.221 / 0.110
+     - 0.353 / 0.217 / 0.127
+   * - setup, shift, slow
+     - 11.09
+     - 10.89
+
+Fill over the block adds capacitance to every wire that it neighbours, so it slows the late paths and helps hold. The fast-corner hold figures are therefore the margin that crosstalk, not fill, may take.
+
