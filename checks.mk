@@ -263,3 +263,18 @@ port-transitions:
 			END { if (count == 0) { print "FAIL port-transitions: no inputs in " name; exit 1 } \
 			printf "port-transitions: %s, %d inputs from %s to %s ns;%s ns\n", name, count, min, max, clocks }' \
 			$(PORT_DIR)/$$file.txt || exit 1; done
+
+# Supply currents of the sign-off's IR-drop analysis against the kit's average current limits
+# The rails are 0.44 um wide on Metal1, and the straps are given in flow/settings.tcl.
+SUPPLY_WIDTHS = --width Metal1=0.44 --width Metal5=2.0 --width TopMetal1=4.92
+SUPPLY_CURRENTS = python3 scripts/supply_currents.py --tech-lef $(TECH_LEF) $(SUPPLY_WIDTHS)
+
+.PHONY: supply-currents supply-currents-cases
+supply-currents:
+	$(SUPPLY_CURRENTS) --net VDD --net VSS build/signoff/illiniza_a/ir; a=$$?; \
+	$(SUPPLY_CURRENTS) --net VDD --net VSS build/signoff/illiniza_b/ir; b=$$?; test $$a -eq 0 -a $$b -eq 0
+
+# A Metal1 rail segment of 0.61 mA, over its 0.44 mA limit, must fail
+supply-currents-cases:
+	! $(SUPPLY_CURRENTS) --net VDD tests/cases/supply_currents
+	@echo "PASS supply-currents-cases: the rail over its limit fails"
