@@ -7,7 +7,10 @@ The block is flat, has one core clock and one ring clock, and is delivered in tw
 Views
 -----
 
-``make handoff`` and ``make handoff-b`` build the views of each revision into ``build/handoff_a`` and ``build/handoff_b``.
+``make handoff`` and ``make handoff-b`` build the views of each revision into ``build/handoff_a`` and ``build/handoff_b``, from the routed layouts that ``make final`` and ``make final-b`` write.
+Release 1.0 names the commit to build them from (doc/release.rst).
+The timing views are written at the kit's three corners: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the memories' -55 C views).
+The SPEF holds the kit's nominal extraction, and the sign-off timed the slow corner with 1.12 times its capacitance and the fast corner with 0.88 times it.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +44,9 @@ so check that your stream-out honours the offset. Placed 156 um east of where A 
 pin exactly where A's is.
 
 ``make read-views`` reads the views back as a chip flow does (``runs/release_1_0.rst`` lists what it read).
+
+The constraints count every port delay from the mean clock arrival at the block's registers. boundary.sdc takes that arrival from the helper at_mean_arrival of the sign-off command (``/opt/signoff/sdc.tcl``), which adds a ``-reference_pin`` to each delay once the tree is built.
+That helper is not delivered with the views, so a chip flow that reads func.sdc or shift.sdc needs it installed, or must give each delay ``-clock clk`` (``-clock ring_clk`` for the ring ports) with the block's mean latency added, which the timing views hold.
 
 Outline and neighbours
 ----------------------
@@ -136,8 +142,8 @@ The sign-off covers the timing, power, IR drop, DRC and LVS of the block alone. 
      - No tool in the flow checks signal current density.
      - Check the clock nets and the long nets of the memories, which switch most, against the kit's AC current limits.
    * - Electromigration of supply wires
-     - The sign-off writes each supply segment's current but does not judge it against the kit's limits.
-     - Check the block's straps and vias at the chip's worst-case power, and the vias where your TopMetal2 straps join the block's TopMetal1 straps.
+     - Only in part. The sign-off writes each supply segment's current and does not judge it. ``make supply-currents`` holds the worst segment of each layer and via level to the kit's average limit: in run R1 the worst is a Metal1 rail at 13.1 % of its limit in A and 12.5 % in B, at the workload's average power, with each via level judged as a single cut.
+     - Check the block's grid at the chip's worst-case power and temperature, against peak and RMS limits too, and the vias where your TopMetal2 straps join the block's TopMetal1 straps.
    * - Timing with the chip's metal fill
      - The block is signed off without fill (section Fill), and fill adds capacitance to every wire that it neighbours.
      - Time the block again on an extraction with your fill, against the slack that remains without it (below).
@@ -145,7 +151,7 @@ The sign-off covers the timing, power, IR drop, DRC and LVS of the block alone. 
      - Shift is the only test mode that is signed off. Capture at speed was not timed, and no fault coverage was computed.
      - Time capture mode (test_mode high, scan_en low) at your tester's clock, and run automatic test pattern generation over the final netlist.
 
-Slack that remains without fill, in run S7 (ns):
+Slack that remains without fill, in runs S7 and R1 (ns):
 
 .. list-table::
    :header-rows: 1

@@ -252,3 +252,12 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - 1 marker in A (routing check), DRC clean
      - A 667,481, B 671,894
      - ``s7_closure.rst``
+   * - R1, release 1.0: make signoff and signoff run --release from a fresh clone of 03b9c75
+     - GDS of both revisions, both whole sign-off runs, the own checks and both release runs: SIGNOFF PASS on both in all four runs, own checks pass, views built and read back
+     - A +0.809, B +0.563
+     - 0
+     - A +0.110, B +0.127
+     - not judged
+     - 1 marker in A (routing check), DRC clean
+     - A 667,481, B 671,894
+     - ``release_1_0.rst``

@@ -7,29 +7,38 @@ The block is flat, with ten SRAM macros in an L-shaped outline, and ships in two
 
 <img src="runs/a_routed.png" alt="Revision A, routed" width="420">
 
+## Release 1.0
+
+Release 1.0 is commit 03b9c75, for both revisions.
+Run R1 (runs/release_1_0.rst) built it from a fresh clone of that commit: `make signoff` gave SIGNOFF PASS on illiniza_a and illiniza_b with every own check passing, `signoff run --release` gave SIGNOFF PASS on both, and the hand-off views of both revisions were built and read back.
+What 1.0 contains, its known limits and how to rebuild it are in doc/release.rst, and what the chip must provide is in doc/integration.rst.
+
+Closed: every target in the table below, for A and B, in run R1 at 03b9c75 (the layouts are those of run S7, rebuilt byte-identical).
+Open or not checked, in plain words: two surviving mutants are equivalent at the ports; 350 of 19,894 compare points of the RTL-to-netlist check rest on random cycles; two gates in A reach the antenna limit of 200 exactly in the kit's stricter antenna deck; the GDS has no metal fill and density is not checked; crosstalk, signal electromigration, the timing effect of fill, scan capture and fault coverage were not analysed; and the interface leaves open whether a configuration transfer cut by ring_rst_n reaches the core.
+
 ## Targets and results
 
 Both revisions pass the sign-off command on the layouts of run S7 (runs/s7_closure.rst), whose clock tree is built without the weakest buffer so that the routed skew stays within the project's limit.
+Run R1 at 03b9c75 gave every figure of the table again, equal to S7's, so each row names R1.
 Figures are the sign-off command's, at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the fast corner (1.32 V, -40 C) for hold, in both modes, unless the row says otherwise.
-Each names the run in runs/ that made it.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
-| Core clock clk, setup slack | 8.5 ns period, 0.25 ns uncertainty | +0.809 ns (S7) | +0.563 ns (S7) |
-| Hold slack, every mode and corner | 0 ns or more, 0.05 ns uncertainty | +0.110 ns (S7) | +0.127 ns (S7) |
-| Ring clock ring_clk | 50 ns, asynchronous, 1 ns uncertainty | met (S7, slack check) | met (S7) |
-| Scan shift, setup and recovery slack | 25 MHz on both clocks | +11.09 ns (S7) | +10.89 ns (S7) |
-| Port budgets, at the mean clock arrival | as the limits give | met, port skew 0.114 ns (S7) | met, port skew 0.147 ns (S7) |
-| Clock insertion delay and skew (sign-off command) | no limit in the specification | 1.78 ns mean, skew 0.264 ns (S7) | 1.87 ns mean, skew 0.267 ns (S7) |
-| clk skew among registers (project clock report, extracted) | 0.300 ns, the project's own | 0.232 ns (S7) | 0.274 ns (S7) |
-| Outline (die area goal of the limits) | 4,510,101 um2 (A), 4,178,701 um2 (B), within 1 um2 | met (S7) | met (S7) |
-| Step cycles, two layers | at most 1,080 | 1,057 (testbench workload run) | same netlist |
-| Cells | about 33,000 | 27,093 synthesized, 37,849 placed with scan, tree and repair (S7) | 37,960 placed (S7) |
-| Starting utilization over the L core | 50% (A), 55% (B) | 50.10% (floorplan stage) | 55.06% (floorplan stage) |
-| Static IR drop per rail | 3% | 0.05% (S7) | 0.06% (S7) |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | met (S7, routing check) | met (S7) |
-| DRC and LVS | clean | DRC clean (S7), LVS clean (S4, same netlist) | DRC clean (S7), LVS clean (S4) |
-| Power on the workload run | not limited | 29.5 mW (S7) | 30.0 mW (S7) |
+| Core clock clk, setup slack | 8.5 ns period, 0.25 ns uncertainty | +0.809 ns (R1) | +0.563 ns (R1) |
+| Hold slack, every mode and corner | 0 ns or more, 0.05 ns uncertainty | +0.110 ns (R1) | +0.127 ns (R1) |
+| Ring clock ring_clk | 50 ns, asynchronous, 1 ns uncertainty | met (R1, slack check) | met (R1) |
+| Scan shift, setup and recovery slack | 25 MHz on both clocks | +11.09 ns (R1) | +10.89 ns (R1) |
+| Port budgets, at the mean clock arrival | as the limits give | met, port skew 0.114 ns (R1) | met, port skew 0.147 ns (R1) |
+| Clock insertion delay and skew (sign-off command) | no limit in the specification | 1.78 ns mean, skew 0.264 ns (R1) | 1.87 ns mean, skew 0.267 ns (R1) |
+| clk skew among registers (project clock report, extracted) | 0.300 ns, the project's own | 0.232 ns (R1) | 0.274 ns (R1) |
+| Outline (die area goal of the limits) | 4,510,101 um2 (A), 4,178,701 um2 (B), within 1 um2 | met (R1) | met (R1) |
+| Step cycles, two layers | at most 1,080 | 1,057 (R1, bench) | same netlist |
+| Cells | about 33,000 | 27,057 synthesized, 37,849 placed with scan, tree and repair (R1) | 37,960 placed (R1) |
+| Starting utilization over the L core | 50% (A), 55% (B) | 50.09% (R1, make check-floorplan) | 55.05% (R1, make check-floorplan-b) |
+| Static IR drop per rail | 3% | 0.05% (R1) | 0.06% (R1) |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | met (R1, routing check) | met (R1) |
+| DRC and LVS | clean | clean (R1) | clean (R1) |
+| Power on the workload run | not limited | 29.5 mW (R1) | 30.0 mW (R1) |
 
 The IR-drop figure is fed only where the chip's TopMetal2 straps, at the pitch in doc/integration.rst, cross the block's TopMetal1 supply straps.
 The sign-off command counts the bounding box, so the utilization over the L-shaped core comes from the project's floorplan stage and check (make check-floorplan, make check-floorplan-b).
@@ -54,6 +63,7 @@ That freeze follows four findings of a second review of the plan (doc/design_rev
 | `make equiv-place`, `make equiv-revisions` | proves the placed netlist equal to the RTL, and B's final netlist equal to A's |
 | `make scan-sim`, `make xcheck`, `make clock-report`, `make compare-pins` | the project's own checks of scan chains, reset, clock tree on extracted wires and kept pins |
 | `make read-views`, `make port-transitions` | reads the hand-off views back as a chip flow does, and reports the input transitions at every corner |
+| `make supply-currents` | holds the supply segment currents of the sign-off's IR-drop analysis to the kit's average limits |
 | `make handoff`, `make handoff-b` | GDS, LEF, timing views, netlist, SPEF and constraints of each revision |
 | `make signoff` | both revisions from a clean checkout to GDS, the sign-off command on both side by side, then the own checks |
 | `make ci` | what CI runs |
