@@ -8,7 +8,7 @@ set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
 # Time the routed layout as extracted
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing $::env(RCX_RULES)
 report_stage eco_before
 
 # Repair limits, setup and hold on the extracted wires
@@ -29,5 +29,5 @@ check_antennas -report_file $reports/eco_antennas.rpt
 global_connect
 save_stage 6_1_eco
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing $::env(RCX_RULES)
 report_stage eco

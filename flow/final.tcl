@@ -36,7 +36,7 @@ write_spef $::env(BUILD_DIR)/final.spef
 puts "flow: wrote $::env(BUILD_DIR)/final.v and final.spef"
 
 # Time the final layout
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing $::env(RCX_RULES)
 source flow/report.tcl
 report_stage final
 

@@ -17,7 +17,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 if {$corner eq "slow"} {
     write_spef ${out}.spef
 }
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing $::env(RCX_RULES)
 
 # Write the timing view of this corner alone
 # Each corner gets its own session, because with several corners loaded the fast view takes the slow

@@ -50,6 +50,16 @@ if {[info exists ::env(LAYOUT_SETUP)] && $::env(LAYOUT_SETUP) ne ""} {
     source $::env(LAYOUT_SETUP)
 }
 
+# Extract for the timer through a SPEF file, unless the tool setup gives a quicker way
+if {[info procs extract_for_timing] eq ""} {
+    proc extract_for_timing {rules} {
+        extract_parasitics -ext_model_file $rules
+        set spef $::env(BUILD_DIR)/timing.spef
+        write_spef $spef
+        read_spef $spef
+    }
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -18,5 +18,5 @@ global_connect
 save_stage 5_1_route
 
 # Time the extracted layout
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing $::env(RCX_RULES)
 report_stage route
