@@ -216,3 +216,11 @@ Not checked
 Density (the sign-off command does not check it, and the GDS has no fill), the inside of the memories
 (black boxes in LVS), crosstalk, signal electromigration, the timing effect of fill, and scan capture and
 fault coverage (doc/integration.rst, section "What was not analysed").
+
+After the release
+-----------------
+
+Commits 516c0fd and 6b91527 moved the layout tool's extraction option out of the flow scripts into the
+tool setup. Both layouts rebuilt from 6b91527 in the working tree gave final DEF files and netlists
+byte-identical to R1's, and ``make handoff handoff-b`` gave the same abstract, timing views, netlist and
+SPEF of both revisions, so R1's sign-off results hold for that commit too.
