@@ -105,7 +105,7 @@ On the routed wires of run S7 that driver gives these transitions at the input p
 The timing views take the transition from your timing, over tables that reach 2.5 ns, so time every port with the views and your own drivers.
 The port budgets of the interface description hold only for edges within the ranges above.
 The block's internal paths were signed off with these clock edges, so keep the transition at clk and ring_clk within the table's range at each corner.
-A slower clock edge adds insertion delay and so eats setup at the ports, and a faster one takes hold margin from the memories' inputs, whose lead over their registers was set with these edges.
+A slower clock edge moves the block's registers later against the chip's, which takes setup margin from the outputs and hold margin from the inputs, and a faster one does the reverse. The views count that shift when they are read with your drivers.
 
 rst_n can be asserted at any time, but clk must run while it is low, also at power-on, and it must be low for at least two clk edges.
 The block synchronizes both of its edges and resets every clk register synchronously, so it takes effect two clk edges after it falls and ends two edges after it rises.
