@@ -29,11 +29,9 @@ tree that reaches all 5,843 scan and clock-gate enables with no net above a fano
 Clock tree
 ----------
 
-The first tree was built with a buffer spacing of 160 um. It came out 37 to 41 levels deep with 2,694
-buffers::
-
-   [INFO CTS-0102]  Path depth 37 - 41
-   [INFO CTS-0901]  Latency 3530.9 - 3796.3 ps, skew 265.4 ps, largest slew at a register 85.8 ps, wire 164192 um
+The first tree was built with a buffer spacing of 160 um. By the tree builder's own report it came out 37 to
+41 levels deep with 2,694 buffers, a latency of 3.53 to 3.80 ns, 265 ps of skew and 164,192 um of clock
+wire (the builder's messages are quoted in tools/README.rst).
 
 With that latency, the path from test_mode to weight_ready, which the layout constraints bound to one
 period because they leave test_mode free, missed by 2.05 ns. Three trees were then built from the same
@@ -123,9 +121,8 @@ again. For A3::
    flow: eco setup 0.101 ns at the slow corner, tns max 0.000, hold 0.141 ns at the fast corner and 0.329 ns at the slow one
    flow: final has 36901 standard cells of 661360 um2 and 106743 fill cells, utilization 54.7% of the 3665747 um2 core
 
-The router's own check leaves 34 markers, one for each feature pin::
-
-   [WARNING DRT-9950] 34 violations lie between ports or fixed metal and a notch of the die, which counts as an obstruction (first: feature_data[0]). No wire mends them.
+The router's own check leaves 34 markers, one for each feature pin, between the pins and the notch edge
+(its message is quoted in tools/README.rst).
 
 The pins touch the notch edges, as the floorplan requires. OpenROAD's ``drt::check_drc`` on the final DEF
 reports none of them.

@@ -88,7 +88,7 @@ B2 is B1 with antenna diodes at the memories' pins (``a2_routed.rst``), at 4635a
      - 2,784,256
      - 2,758,498
 
-As in A, the 34 router markers are the feature pins against the notch (DRT-9950).
+As in A, the 34 router markers are the feature pins against the notch.
 
 The first run of B chose the hidden memory's tap by its arrival alone, and the wire from that tap added more
 than the 0.15 ns allowed for the lead buffer, so the memory led its registers by only 0.34 ns. The tree stage
