@@ -394,6 +394,108 @@ Clocks
 The two clocks are asynchronous.
 Clock gates are the kit's integrated gate with a test enable (sg13g2_slgcp_1) behind a wrapper, with the test enable driven by scan_en.
 
+Clock gating
+------------
+
+The engine runs one step in a burst once per frame and idles between frames, so almost all of its time is idle time.
+Each unit that idles therefore has a clock gate at the root of its branch of the clk tree, and the tree below the gate stops with it.
+The gates add no cycle, so a step still takes 1,057 cycles.
+
+Most gates share one enable from the sequencer:
+
+.. code-block:: text
+
+   engine_enable = ~rst_sync_n | (phase != IDLE) | frame_taken
+
+It is high through the synchronized reset, through the state clear (phase CLEAR) and from the cycle in which a frame is taken until the frame's last result word is accepted.
+A frame's registers all settle before the sequencer returns to IDLE, because the last result word needs the last hidden value.
+The loader and the memory ports add their own terms for the weight load, which runs while the engine idles.
+write_window is high in the cycle of each weight write and the cycle after it, which takes the consumer's memory enable low again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers behind it
+     - Enable
+     - Low when
+   * - u_sequencer/u_clock_gate
+     - 61, every sequencer register but phase and frame_done
+     - engine_enable
+     - idle, no frame_start taken
+   * - u_laneN/u_datapath_gate (four)
+     - 291 each: read capture, transport, weights, products, accumulator
+     - engine_enable
+     - idle, no frame_start taken
+   * - u_laneN/u_port_gate (four)
+     - 76 each: memory address, enables, write and data
+     - engine_enable, or write_window with write_target = N
+     - idle, and no write to the lane's memories in this cycle or the one before
+   * - u_gather_crossbar/u_clock_gate
+     - 128, the operand registers
+     - engine_enable
+     - idle, no frame_start taken
+   * - u_state_unit/u_clock_gate
+     - 396
+     - engine_enable, or write_window with write_target = 4
+     - idle, and no unit-state write in this cycle or the one before
+   * - u_hidden_transfer/u_clock_gate
+     - 227
+     - engine_enable, or write_window with write_target = 5
+     - idle, and no hidden-word write in this cycle or the one before
+   * - u_result_output/u_clock_gate
+     - 45
+     - engine_enable
+     - idle, no frame_start taken
+   * - u_weight_loader/u_clock_gate
+     - 147, every loader register but weight_ready's
+     - ~rst_sync_n, a beat offered while weight_ready is high, or a word completed in either of the two cycles before
+     - no beat offered and no word closing
+   * - u_vector_file/u_clock_gate
+     - the 176 bank gates and their 3,072 registers
+     - engine_enable
+     - idle, no frame_start taken
+
+The bank gates of the vector file keep their own enables (a feature word, a reload word or one shadow entry), now below the file's root gate.
+An open weight record with no beat offered changes no loader register, so the loader needs no edge then.
+
+Every gate is open while rst_sync_n is low and through the state clear, so every register behind it takes its reset and the clear reaches the unit-state and hidden memories.
+No enable is unknown once rst_sync_n has been low for one cycle.
+A register that must follow the frame state in every cycle stays on the free-running clock.
+These are the 56 clk registers that run while the engine idles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Why they run
+   * - sequencer phase and frame_done
+     - 4
+     - detect frame_start and hold frame_done low while a header arrives or a record is open
+   * - weight_ready
+     - 1
+     - follows the next cycle's phase, so it falls and rises with frame_done
+   * - feature input
+     - 6
+     - feature_ready rises with the frame taken
+   * - reset synchronizer
+     - 2
+     - rst_n can be asserted at any time
+   * - configuration receiver
+     - 43
+     - the ring's configuration and status handshakes can cross at any time
+
+The ring_clk registers of the configuration ring have no gate.
+
+The ten memories have no clock gate.
+Their enables are held low in every cycle in which they neither read nor write, and the macro's Liberty charges no energy for a clock edge while it is disabled, so a gate would save nothing.
+
+An enable has less time than a register's data, because it must settle before the clock edge reaches its gate, which sits early in the tree.
+Every enable is timed as the gate's clock-gating check at every corner.
+Two enables come from ports within the cycle: frame_start through frame_taken, and weight_valid through the loader's beat.
+In shift mode scan_en drives every gate's test enable, so every gate is open and the scan chains keep their count and their clock domains.
+
 Resets
 ------
 
