@@ -4,6 +4,8 @@ module gather_crossbar #(
   parameter int VLEN = 128
 ) (
   input  logic                    clk,
+  input  logic                    scan_en,
+  input  logic                    clock_enable,
   input  logic [VLEN * 8 - 1 : 0] input_entries,
   input  logic [VLEN * 8 - 1 : 0] hidden_entries,
   input  logic [16 * 6 - 1 : 0]   offsets,
@@ -11,6 +13,16 @@ module gather_crossbar #(
 );
 
   localparam int HALF = VLEN / 2;
+
+  logic unit_clk;
+
+  // Clock the read ports for a frame only
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
 
   // Read one entry for each lane and bank (port 4 x lane + bank)
   for (genvar port = 0; port < 16; port++) begin : read_port
@@ -30,10 +42,10 @@ module gather_crossbar #(
 
     // Read zero for an offset beyond a short bank
     if (HALF < 64) begin : short_bank
-      always_ff @(posedge clk)
+      always_ff @(posedge unit_clk)
         operand <= (offset < 6'(HALF)) ? bank_entries[offset * 8 +: 8] : 8'd0;
     end else begin : full_bank
-      always_ff @(posedge clk)
+      always_ff @(posedge unit_clk)
         operand <= bank_entries[offset * 8 +: 8];
     end
 

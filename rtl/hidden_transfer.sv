@@ -5,6 +5,8 @@ module hidden_transfer #(
 ) (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        scan_en,
+  input  logic        clock_enable,
   input  logic        reload_start,
   input  logic        reload_layer,
   output logic        reload_last,
@@ -29,6 +31,16 @@ module hidden_transfer #(
 
   localparam int WORDS = VLEN / 8;
 
+  logic unit_clk;
+
+  // Clock the transfer for a frame or for its own hidden-word writes
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   logic       reload_active;
   logic [3:0] reload_count;
   logic       reload_upper;
@@ -36,7 +48,7 @@ module hidden_transfer #(
   // Count the reload reads
   assign reload_last = reload_active & (reload_count == 4'(WORDS - 1));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_sync_n) begin
       reload_active <= 1'b0;
       reload_count <= '0;
@@ -60,7 +72,7 @@ module hidden_transfer #(
   assign save_complete = hidden_valid & (hidden_address[2:0] == 3'd7);
   assign save_ready = save_pending | save_complete;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_sync_n) begin
       save_pending <= 1'b0;
     end else begin
@@ -68,7 +80,7 @@ module hidden_transfer #(
     end
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge unit_clk)
     if (save_complete)
       pending_target <= hidden_address[7:3];
 
@@ -76,7 +88,7 @@ module hidden_transfer #(
 
   // Drive the macro from the loader, the reload or a save, in that order. The write
   // data collects the eight hidden values of a save word as they arrive.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_sync_n) begin
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
@@ -98,7 +110,7 @@ module hidden_transfer #(
   assign reload_write = read_stage[2];
   assign reload_word = word_stage[2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_sync_n) begin
       read_stage <= '0;
     end else begin
@@ -106,7 +118,7 @@ module hidden_transfer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     word_stage[0] <= memory_address[3:0];
     word_stage[1] <= word_stage[0];
     word_stage[2] <= word_stage[1];

@@ -101,6 +101,7 @@ module illiniza #(
   logic [9:0]  write_address;
   logic [63:0] write_data;
   logic        record_open;
+  logic        write_window;
   logic        header_arriving;
 
   // The loader's ready register follows the next cycle's phase, so weight_ready
@@ -109,6 +110,7 @@ module illiniza #(
   weight_loader u_weight_loader (
     .clk           (clk),
     .rst_n         (rst_sync_n),
+    .scan_en       (scan_en),
     .weight_valid  (weight_valid),
     .weight_data   (weight_data),
     .weight_first  (weight_first),
@@ -119,6 +121,7 @@ module illiniza #(
     .write_address (write_address),
     .write_data    (write_data),
     .record_open   (record_open),
+    .write_window  (write_window),
     .dropped_count (dropped_count)
   );
 
@@ -127,6 +130,7 @@ module illiniza #(
   assign header_arriving = weight_valid & weight_ready & weight_first & (weight_data[31:24] == 8'ha5);
 
   // Frame and layer control
+  logic       engine_enable;
   logic       frame_taken;
   logic       features_pending;
   logic       reload_start;
@@ -147,6 +151,8 @@ module illiniza #(
   sequencer #(.VLEN(VLEN)) u_sequencer (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
+    .scan_en            (scan_en),
+    .engine_enable      (engine_enable),
     .frame_start        (frame_start),
     .frame_done         (frame_done),
     .frame_taken        (frame_taken),
@@ -204,6 +210,7 @@ module illiniza #(
   vector_file #(.VLEN(VLEN)) u_vector_file (
     .clk            (clk),
     .scan_en        (scan_en),
+    .clock_enable   (engine_enable),
     .feature_write  (feature_write),
     .feature_word   (feature_word),
     .feature_data   (feature_data),
@@ -221,6 +228,8 @@ module illiniza #(
 
   gather_crossbar #(.VLEN(VLEN)) u_gather_crossbar (
     .clk            (clk),
+    .scan_en        (scan_en),
+    .clock_enable   (engine_enable),
     .input_entries  (input_entries),
     .hidden_entries (hidden_entries),
     .offsets        (offsets),
@@ -229,6 +238,7 @@ module illiniza #(
 
   // Lanes, one per gate: i, f, g, o
   logic [3:0]  load_lane;
+  logic [3:0]  lane_load_enable;
   logic [23:0] accumulator [4];
 
   assign load_lane[0] = write_valid & (write_target == 4'd0);
@@ -236,9 +246,18 @@ module illiniza #(
   assign load_lane[2] = write_valid & (write_target == 4'd2);
   assign load_lane[3] = write_valid & (write_target == 4'd3);
 
+  // Open a lane's memory port around its own weight writes
+  assign lane_load_enable[0] = write_window & (write_target == 4'd0);
+  assign lane_load_enable[1] = write_window & (write_target == 4'd1);
+  assign lane_load_enable[2] = write_window & (write_target == 4'd2);
+  assign lane_load_enable[3] = write_window & (write_target == 4'd3);
+
   lane u_lane0 (
     .clk              (clk),
     .rst_sync_n       (rst_sync_n),
+    .scan_en          (scan_en),
+    .engine_enable    (engine_enable),
+    .load_enable      (lane_load_enable[0]),
     .read_request     (read_request),
     .read_layer       (read_layer),
     .read_address     (read_address),
@@ -254,6 +273,9 @@ module illiniza #(
   lane u_lane1 (
     .clk              (clk),
     .rst_sync_n       (rst_sync_n),
+    .scan_en          (scan_en),
+    .engine_enable    (engine_enable),
+    .load_enable      (lane_load_enable[1]),
     .read_request     (read_request),
     .read_layer       (read_layer),
     .read_address     (read_address),
@@ -269,6 +291,9 @@ module illiniza #(
   lane u_lane2 (
     .clk              (clk),
     .rst_sync_n       (rst_sync_n),
+    .scan_en          (scan_en),
+    .engine_enable    (engine_enable),
+    .load_enable      (lane_load_enable[2]),
     .read_request     (read_request),
     .read_layer       (read_layer),
     .read_address     (read_address),
@@ -284,6 +309,9 @@ module illiniza #(
   lane u_lane3 (
     .clk              (clk),
     .rst_sync_n       (rst_sync_n),
+    .scan_en          (scan_en),
+    .engine_enable    (engine_enable),
+    .load_enable      (lane_load_enable[3]),
     .read_request     (read_request),
     .read_layer       (read_layer),
     .read_address     (read_address),
@@ -300,6 +328,8 @@ module illiniza #(
   state_unit u_state_unit (
     .clk                   (clk),
     .rst_sync_n            (rst_sync_n),
+    .scan_en               (scan_en),
+    .clock_enable          (engine_enable | (write_window & (write_target == 4'd4))),
     .unit_request          (unit_request),
     .unit_address          (unit_address),
     .accumulator_input     (accumulator[0]),
@@ -329,6 +359,8 @@ module illiniza #(
   hidden_transfer #(.VLEN(VLEN)) u_hidden_transfer (
     .clk              (clk),
     .rst_sync_n       (rst_sync_n),
+    .scan_en          (scan_en),
+    .clock_enable     (engine_enable | (write_window & (write_target == 4'd5))),
     .reload_start     (reload_start),
     .reload_layer     (reload_layer),
     .reload_last      (reload_last),
@@ -365,6 +397,8 @@ module illiniza #(
   result_output #(.VLEN(VLEN)) u_result_output (
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
+    .scan_en        (scan_en),
+    .clock_enable   (engine_enable),
     .frame_taken    (frame_taken),
     .two_layers     (two_layers),
     .hidden_valid   (hidden_valid),

@@ -3,6 +3,9 @@
 module lane (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        scan_en,
+  input  logic        engine_enable,
+  input  logic        load_enable,
   input  logic        read_request,
   input  logic        read_layer,
   input  logic [8:0]  read_address,
@@ -22,9 +25,26 @@ module lane (
   logic [63:0] memory_data;
   logic [63:0] read_data_layer0;
   logic [63:0] read_data_layer1;
+  logic        port_clk;
+  logic        datapath_clk;
+
+  // Clock the memory port for a frame or for this lane's weight writes, and the datapath for a frame only
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (engine_enable | load_enable),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (engine_enable),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
 
   // Drive the macros from the engine or the loader
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (!rst_sync_n) begin
       memory_address <= '0;
       memory_enable_layer0 <= 1'b0;
@@ -67,7 +87,7 @@ module lane (
   logic [55:0] transport;
 
   // Capture at the pins, then carry to the multipliers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     capture_layer0 <= read_data_layer0[55:0];
     capture_layer1 <= read_data_layer1[55:0];
     capture_select <= memory_enable_layer1;
@@ -83,10 +103,10 @@ module lane (
     assign offsets[bank * 6 +: 6] = transport[bank * 14 +: 6];
 
     // Hold the weight beside its gathered operand
-    always_ff @(posedge clk)
+    always_ff @(posedge datapath_clk)
       weight[bank] <= transport[bank * 14 + 6 +: 8];
 
-    always_ff @(posedge clk)
+    always_ff @(posedge datapath_clk)
       product[bank] <= weight[bank] * $signed(operands[bank * 8 +: 8]);
   end
 
@@ -96,13 +116,13 @@ module lane (
 
   // Accumulate, restarting on the first word of a unit. The restart flag is
   // registered here so that its wire from the sequencer is a full cycle.
-  always_ff @(posedge clk)
+  always_ff @(posedge datapath_clk)
     restart <= first_word;
 
   assign product_sum = 24'(product[0]) + 24'(product[1]) + 24'(product[2]) + 24'(product[3]);
   assign accumulator_base = restart ? 24'sd0 : accumulator;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge datapath_clk)
     accumulator <= accumulator_base + product_sum;
 
   // Check that the loader never meets an engine read

@@ -5,6 +5,8 @@ module sequencer #(
 ) (
   input  logic       clk,
   input  logic       rst_sync_n,
+  input  logic       scan_en,
+  output logic       engine_enable,
   input  logic       frame_start,
   output logic       frame_done,
   output logic       frame_taken,
@@ -54,6 +56,7 @@ module sequencer #(
   logic       reload_finished;
   logic       reload_complete;
   logic       copy_done;
+  logic       datapath_clk;
 
   assign frame_taken = frame_start & frame_done;
   assign frame_running = (phase != IDLE) & (phase != CLEAR);
@@ -65,6 +68,18 @@ module sequencer #(
   assign last_word = word == 2'(K - 1);
   assign last_request = read_request & last_word & (unit == 7'(VLEN - 1));
   assign reload_complete = reload_last | reload_finished;
+
+  // Stop the engine's clocks while idle
+  // The enable also covers the reset, the state clear and the cycle in which a frame is taken, because
+  // every register behind the gates must take its reset and the clear, and some respond to frame_taken.
+  assign engine_enable = ~rst_sync_n | (phase != IDLE) | frame_taken;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (engine_enable),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
 
   // Reload layer 0's old hidden vector at frame start and layer 1's at the end of
   // the layer-0 pass
@@ -117,7 +132,7 @@ module sequencer #(
   end
 
   // Step through every unit-state word after a reset, and the hidden words with it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_sync_n) begin
       clear_address <= '0;
     end else if (clearing) begin
@@ -135,7 +150,7 @@ module sequencer #(
   end
 
   // Count finished frames for the status
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_sync_n) begin
       frame_count <= '0;
     end else if (phase == DRAIN && results_done) begin
@@ -144,7 +159,7 @@ module sequencer #(
   end
 
   // Count words and units, wrapping to zero at the end of every pass
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_sync_n) begin
       word <= '0;
       unit <= '0;
@@ -157,7 +172,7 @@ module sequencer #(
   end
 
   // Track the layer of the pass
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_sync_n) begin
       layer <= 1'b0;
     end else if (frame_taken) begin
@@ -169,7 +184,7 @@ module sequencer #(
 
   // Copy the shadow bank to the input bank once it holds every new hidden value of
   // layer 0
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_sync_n) begin
       copy_shadow <= 1'b0;
       copy_done <= 1'b0;
@@ -190,7 +205,7 @@ module sequencer #(
   assign unit_address = address_stage[2];
   assign first_word = first_stage[4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_sync_n) begin
       unit_end <= '0;
     end else begin
@@ -198,7 +213,7 @@ module sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     address_stage[0] <= {layer, unit};
     address_stage[1] <= address_stage[0];
     address_stage[2] <= address_stage[1];
@@ -209,7 +224,7 @@ module sequencer #(
 
   // Check the recurrent loop. The next pass's first weight read must come at most
   // 24 cycles after this pass's last, one more than the cycles spent at the boundary.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_sync_n) begin
       boundary_cycles <= '0;
     end else begin

@@ -3,6 +3,8 @@
 module state_unit (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        scan_en,
+  input  logic        clock_enable,
   input  logic        unit_request,
   input  logic [7:0]  unit_address,
   input  logic [23:0] accumulator_input,
@@ -21,13 +23,23 @@ module state_unit (
   output logic [7:0]  hidden_value
 );
 
+  logic unit_clk;
+
+  // Clock the unit for a frame or for its own bias writes
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // Pipeline registers are indexed by the cycle in which they hold their value,
   // counted from the unit's last weight read
   logic [11:3] stage_valid;
   logic [7:0]  stage_address [3:11];
 
   // Track the unit in flight
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_sync_n) begin
       stage_valid <= '0;
     end else begin
@@ -35,7 +47,7 @@ module state_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     stage_address[3] <= unit_address;
     for (int stage = 4; stage <= 11; stage++) begin
       stage_address[stage] <= stage_address[stage - 1];
@@ -55,7 +67,7 @@ module state_unit (
   // of the write data also serves as the c_new register.
   assign writeback = stage_valid[9];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_sync_n) begin
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
@@ -85,7 +97,7 @@ module state_unit (
   logic [63:0] state_word;
 
   // Capture at the pins
-  always_ff @(posedge clk)
+  always_ff @(posedge unit_clk)
     state_word <= read_data;
 
   logic [23:0] accumulator [4];
@@ -108,7 +120,7 @@ module state_unit (
     assign shifted = biased >>> shift;
     assign overflow = shifted[24:11] != {14{shifted[24]}};
 
-    always_ff @(posedge clk)
+    always_ff @(posedge unit_clk)
       preactivation[gate] <= overflow ? {shifted[24], {11{~shifted[24]}}} : shifted[11:0];
   end
 
@@ -144,7 +156,7 @@ module state_unit (
   logic signed [15:0] cell_state;
   logic        [7:0]  output_gate [8:11];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     input_gate <= input_next;
     forget_gate <= forget_next;
     candidate <= candidate_next;
@@ -156,7 +168,7 @@ module state_unit (
   logic signed [16:0] input_product;
 
   // Multiply f x c and i x g (cycle 8)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     forget_product <= $signed({1'b0, forget_gate}) * cell_state;
     input_product <= $signed({1'b0, input_gate}) * candidate;
     output_gate[9] <= output_gate[8];
@@ -168,7 +180,7 @@ module state_unit (
   assign cell_sum = 18'(forget_product >>> 8) + 18'(input_product >>> 3);
   assign cell_next = (cell_sum[17:15] == {3{cell_sum[17]}}) ? cell_sum[15:0] : {cell_sum[17], {15{~cell_sum[17]}}};
 
-  always_ff @(posedge clk)
+  always_ff @(posedge unit_clk)
     output_gate[10] <= output_gate[9];
 
   logic [7:0] cell_tanh_next;
@@ -180,7 +192,7 @@ module state_unit (
     .result (cell_tanh_next)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     cell_tanh <= cell_tanh_next;
     output_gate[11] <= output_gate[10];
   end
@@ -190,7 +202,7 @@ module state_unit (
   // Scale by the output gate (cycle 11)
   assign hidden_product = $signed({1'b0, output_gate[11]}) * $signed(cell_tanh);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_sync_n) begin
       hidden_valid <= 1'b0;
     end else begin
@@ -198,7 +210,7 @@ module state_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     hidden_address <= stage_address[11];
     hidden_value <= 8'(hidden_product >>> 8);
   end

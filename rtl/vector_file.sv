@@ -5,6 +5,7 @@ module vector_file #(
 ) (
   input  logic                    clk,
   input  logic                    scan_en,
+  input  logic                    clock_enable,
   input  logic                    feature_write,
   input  logic [4:0]              feature_word,
   input  logic [31:0]             feature_data,
@@ -20,6 +21,16 @@ module vector_file #(
   output logic [VLEN * 8 - 1 : 0] shadow_entries
 );
 
+  logic file_clk;
+
+  // Stop every bank's gates while the engine idles
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (file_clk)
+  );
+
   // Gate the input bank by feature word
   for (genvar group = 0; group < VLEN / 4; group++) begin : input_group
     logic        enable;
@@ -29,7 +40,7 @@ module vector_file #(
     assign enable = copy_shadow | (feature_write & (feature_word == 5'(group)));
 
     clock_gate u_clock_gate (
-      .clk         (clk),
+      .clk         (file_clk),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
@@ -51,7 +62,7 @@ module vector_file #(
     assign enable = reload_write & (reload_word == 4'(group));
 
     clock_gate u_clock_gate (
-      .clk         (clk),
+      .clk         (file_clk),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
@@ -72,7 +83,7 @@ module vector_file #(
     assign enable = shadow_write & (shadow_unit == 7'(unit));
 
     clock_gate u_clock_gate (
-      .clk         (clk),
+      .clk         (file_clk),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)

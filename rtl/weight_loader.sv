@@ -3,6 +3,7 @@
 module weight_loader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        weight_valid,
   input  logic [31:0] weight_data,
   input  logic        weight_first,
@@ -13,6 +14,7 @@ module weight_loader (
   output logic [9:0]  write_address,
   output logic [63:0] write_data,
   output logic        record_open,
+  output logic        write_window,
   output logic [7:0]  dropped_count
 );
 
@@ -33,6 +35,8 @@ module weight_loader (
   logic [9:0]  words_left;
   logic [31:0] low_half;
   logic [1:0]  closing;
+  logic        loader_enable;
+  logic        loader_clk;
 
   // Wrap each target's address at its memory size
   function automatic logic [9:0] address_mask(input logic [3:0] memory);
@@ -65,7 +69,7 @@ module weight_loader (
   assign last_beat = word_beat & (words_left == 10'd0);
 
   // Track the open record
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loader_clk) begin
     if (!rst_n) begin
       in_record <= 1'b0;
       high_half <= 1'b0;
@@ -89,14 +93,14 @@ module weight_loader (
   end
 
   // Keep the low half until its word completes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loader_clk) begin
     if (data_beat & ~high_half) begin
       low_half <= weight_data;
     end
   end
 
   // Register each word toward the memories
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loader_clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
@@ -104,7 +108,7 @@ module weight_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loader_clk) begin
     if (word_beat) begin
       write_target <= target;
       write_address <= address;
@@ -116,7 +120,7 @@ module weight_loader (
   // consumer's register has reached the macro before frame_done can rise, also
   // where a record is abandoned. The header's own cycle counts too, because
   // frame_done is registered.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loader_clk) begin
     if (!rst_n) begin
       closing <= 2'b00;
     end else begin
@@ -126,8 +130,22 @@ module weight_loader (
 
   assign record_open = header_beat | in_record | closing[0] | closing[1];
 
+  // Open the consumer's port for the cycle of each write and the one after, which takes its enable low
+  assign write_window = closing[0] | closing[1];
+
+  // Clock the decoder only for an offered beat and the two cycles that close a word
+  // Nothing else changes its registers, so an open record with no beat offered needs no edge.
+  assign loader_enable = ~rst_n | beat | closing[0] | closing[1];
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (loader_enable),
+    .test_enable (scan_en),
+    .gated_clk   (loader_clk)
+  );
+
   // Count headerless beats, saturating
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loader_clk) begin
     if (!rst_n) begin
       dropped_count <= 8'd0;
     end else if (dropped_beat && dropped_count != 8'hFF) begin
