@@ -45,9 +45,10 @@ early-b: synth
 ci:
 	bash .ci/run
 
-# Hand-off views, each corner's timing view written in a session of its own
+# Hand-off views, each corner's timing view and constraints written in a session of its own
 HANDOFF_A = build/handoff_a
 HANDOFF_B = build/handoff_b
+HANDOFF_MODES = func shift
 CORNER_NAME_slow = slow_1p08V_125C
 CORNER_NAME_typ = typ_1p20V_25C
 CORNER_NAME_fast = fast_1p32V_m40C
@@ -59,14 +60,13 @@ define handoff_views
 $(2)/$(3).lef: $(1)/final.gds flow/handoff.tcl $(SDC_FILES)
 	mkdir -p $(2)
 	$$(foreach corner,slow typ fast,$(FLOW_ENV) BUILD_DIR=$(2) SDC=constraints/func.sdc RCX_RULES=$(RCX_RULES) IN_DB=$(1)/final.odb \
-		HANDOFF_DIR=$(2) HANDOFF_NAME=$(3) HANDOFF_CORNER=$$(corner) \
+		HANDOFF_DIR=$(2) HANDOFF_NAME=$(3) HANDOFF_CORNER=$$(corner) HANDOFF_MODES="$(HANDOFF_MODES)" \
 		SLOW_LIB=$(KIT_VIEWS)/lib/sg13g2_stdcell_$$(CORNER_NAME_$$(corner)).lib \
 		MACRO_SLOW_LIBS="$$(foreach memory,$(MEMORIES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$$(memory)_$$(MACRO_CORNER_$$(corner)).lib)" \
 		$(LAYOUT_RUN) $(LAYOUT_LOG) $(2)/handoff_$$(corner).log flow/handoff.tcl &&) true
 	mv $(2)/$(3).lef $(2)/$(3)_unclipped.lef
 	python3 scripts/lef_notch.py $(2)/$(3)_unclipped.lef --def $(1)/final.def --output $(2)/$(3).lef
 	cp $(1)/final.gds $(2)/$(3).gds
-	cp constraints/*.sdc $(2)/
 endef
 
 $(eval $(call handoff_views,$(FLOW_A),$(HANDOFF_A),illiniza_a))

@@ -200,9 +200,10 @@ equiv-revisions-broken: equiv-revisions
 	@echo "PASS equiv-revisions-broken: the proof finds the changed gate"
 
 # Hand-off views as the chip reads them
-# Each revision's abstract, netlist and SPEF are read in one layout session, and each corner's timing view in
-# a session of its own against the revision's port budgets. Every reading runs even when an earlier one
-# fails, and the target fails at the end if any did.
+# Each revision's abstract, netlist and SPEF are read in one layout session, each corner's timing view in
+# a session of its own against the revision's port budgets, and each corner's constraints of each mode in
+# a session of their own on the netlist and SPEF. Every reading runs even when an earlier one fails, and the
+# target fails at the end if any did.
 READ_VIEWS_DIR = build/read_views
 READ_VIEWS_FROM = build/handoff
 # Revision B's abstract has its origin at its own west edge, 156 um east of A's.
@@ -223,6 +224,14 @@ read_views_timing = TOP=$(DESIGN_TOP) CORNER=$(2) BLOCK_LIB=$(READ_VIEWS_FROM)_$
 	CELL_LIB=$(KIT_VIEWS)/lib/sg13g2_stdcell_$(CORNER_NAME_$(2)).lib LIMITS=signoff/illiniza_$(1).limits.toml \
 	PORTS=$(READ_VIEWS_DIR)/illiniza_$(1).ports WORK_DIR=$(READ_VIEWS_DIR) $(CHECK_LAYOUT_RUN) scripts/read_timing_views.tcl
 
+# $(1) revision, $(2) corner, $(3) mode, $(4) constraints file
+read_views_constraints = TOP=$(DESIGN_TOP) CORNER=$(2) MODE=$(3) CONSTRAINTS=$(4) \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	CELL_LIB=$(KIT_VIEWS)/lib/sg13g2_stdcell_$(CORNER_NAME_$(2)).lib \
+	MACRO_LIBS="$(foreach memory,$(MEMORIES),$(SRAM_LIBS)/$(memory)_$(MACRO_CORNER_$(2)).lib)" \
+	NETLIST=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1).v SPEF=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1).spef \
+	$(CHECK_LAYOUT_RUN) scripts/read_constraints.tcl
+
 # $(1) log name, $(2) command
 read_views_step = $(2) > $(READ_VIEWS_DIR)/$(1).log 2>&1 || \
 	{ failed=$$((failed + 1)); echo "FAIL read-views: $(1) could not be read, log $(READ_VIEWS_DIR)/$(1).log"; }; \
@@ -234,10 +243,32 @@ read-views:
 	@mkdir -p $(READ_VIEWS_DIR) && rm -f $(READ_VIEWS_DIR)/*.ports; failed=0; start=$$(date +%s); \
 	$(foreach revision,a b,echo "read-views: reading the views of illiniza_$(revision)"; \
 		$(call read_views_step,illiniza_$(revision)_layout,$(call read_views_layout,$(revision))) \
-		$(foreach corner,slow typ fast,$(call read_views_step,illiniza_$(revision)_$(corner),$(call read_views_timing,$(revision),$(corner))))) \
+		$(foreach corner,slow typ fast,$(call read_views_step,illiniza_$(revision)_$(corner),$(call read_views_timing,$(revision),$(corner))) \
+			$(foreach mode,$(HANDOFF_MODES),$(call read_views_step,illiniza_$(revision)_$(corner)_$(mode),\
+				$(call read_views_constraints,$(revision),$(corner),$(mode),$(READ_VIEWS_FROM)_$(revision)/illiniza_$(revision)_$(corner)_$(mode).sdc))))) \
 	echo "read-views: $$(($$(date +%s) - start)) s, logs in $(READ_VIEWS_DIR)"; \
 	test $$failed -eq 0 || { echo "FAIL read-views: $$failed readings failed"; exit 1; }
-	@echo "PASS read-views: every view of A and B was read"
+	@echo "PASS read-views: every view and constraints file of A and B was read"
+
+# The constraints reading must fail on a slow corner file that holds the fast corner's arrival, and on one
+# that still sources the sign-off command's SDC procedures
+READ_VIEWS_CASES = tests/cases/read_views
+
+# $(1) case, $(2) expected failure
+read_views_case = $(call read_views_constraints,a,slow,func,$(READ_VIEWS_CASES)/$(1).sdc) > $(READ_VIEWS_DIR)/case_$(1).log 2>&1; \
+	status=$$?; grep '^read-views:\|^FAIL' $(READ_VIEWS_DIR)/case_$(1).log; \
+	test $$status -eq 1 || { echo "FAIL read-views-cases: $(1) ended with $$status, expected 1"; exit 1; }; \
+	grep -q '^FAIL read-views: illiniza_a slow func: $(2)' $(READ_VIEWS_DIR)/case_$(1).log || \
+		{ echo "FAIL read-views-cases: $(1) did not fail on $(2)"; exit 1; }
+
+.PHONY: read-views-cases
+read-views-cases:
+	@mkdir -p $(READ_VIEWS_DIR)
+	@echo "read-views-cases: reading $(READ_VIEWS_CASES)/fast_arrival.sdc at the slow corner"
+	@$(call read_views_case,fast_arrival,input hold slack -)
+	@echo "read-views-cases: reading $(READ_VIEWS_CASES)/signoff_source.sdc at the slow corner"
+	@$(call read_views_case,signoff_source,signoff_source.sdc cannot be read alone)
+	@echo "PASS read-views-cases: the file with the fast corner's arrival misses hold and the one that sources the sign-off's procedures is refused"
 
 # Input transitions from the neighbours' drivers at each corner, on each revision's routed wires
 PORT_DIR = build/port_transitions

@@ -18,7 +18,7 @@ Contents
      - 2,123.04 x 2,124.36 um, notch at the north-east corner
      - 1,967.04 x 2,124.36 um, the same notch
    * - views (``make handoff``, ``make handoff-b``)
-     - GDS, LEF abstract, timing views at the slow, typical and fast corners, netlist with scan, SPEF, func and shift SDC
+     - GDS, LEF abstract, timing views at the slow, typical and fast corners, netlist with scan, SPEF, and func and shift SDC for each of those corners, each read alone
      - the same, with the pin comparison of A and B
    * - sign-off
      - SIGNOFF PASS in ``make signoff`` and in ``signoff run --release``
