@@ -28,7 +28,7 @@ The SPEF holds the kit's nominal extraction, and the sign-off timed the slow cor
    * - parasitics
      - ``illiniza_a.spef``, extracted with the kit's nominal rules, which serve every corner
    * - constraints
-     - ``func.sdc`` and ``shift.sdc`` with the files that they source
+     - ``illiniza_a_slow_func.sdc`` and so on, one file for each corner and mode, each read alone (below)
    * - pin comparison
      - ``pins_a_b.txt``, the output of ``make compare-pins``
 
@@ -43,10 +43,47 @@ from x = 156 um, and the abstract's FOREIGN statement places that layout 156 um 
 so check that your stream-out honours the offset. Placed 156 um east of where A would stand, B puts every kept
 pin exactly where A's is.
 
-``make read-views`` reads the views back as a chip flow does (``runs/release_1_0.rst`` lists what it read).
+The constraints come as one file for each corner (slow, typ, fast) and mode (func, and shift for scan shift), written beside that corner's timing view as ``illiniza_a_CORNER_MODE.sdc``.
+Each file holds the project's constraints of its mode with every value resolved, and it reads no other file.
+The port budgets count from the mean clock arrival at the block's registers, so each port delay in a file is its budget with the corner's mean arrival added to an input delay or taken from an output delay, against the clock at the port.
+A file ends by propagating the clocks, which the delays assume.
+Read the file of the corner that you time, with the revision's netlist and SPEF.
+A file of another corner moves every port delay by the difference in arrival, about 0.9 to 1.0 ns between the slow and fast corners, which is far more than the inputs' hold margin.
 
-The constraints count every port delay from the mean clock arrival at the block's registers. boundary.sdc takes that arrival from the helper at_mean_arrival of the sign-off command (``/opt/signoff/sdc.tcl``), which adds a ``-reference_pin`` to each delay once the tree is built.
-That helper is not delivered with the views, so a chip flow that reads func.sdc or shift.sdc needs it installed, or must give each delay ``-clock clk`` (``-clock ring_clk`` for the ring ports) with the block's mean latency added, which the timing views hold.
+The hand-off measures each mean arrival in the corner's own session, on the delivered SPEF and with the neighbour's driver at the clock ports, as the sign-off counts it, so memories and clock gates are not among the registers.
+Port delays against one register of the tree (``-reference_pin``) would follow the corner by themselves, but they name an inner pin, which a timer that reads the block through its timing view does not have and which changes whenever the tree or the clock gating is rebuilt.
+Plain delays at each corner are read by every timer, so the delivered constraints use them.
+The arrivals below were measured by ``make handoff`` on the release 1.0 layouts of run R1 (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - A, clk
+     - A, ring_clk
+     - B, clk
+     - B, ring_clk
+   * - slow
+     - 1.657
+     - 0.501
+     - 1.756
+     - 0.586
+   * - typical
+     - 1.070
+     - 0.322
+     - 1.129
+     - 0.384
+   * - fast
+     - 0.729
+     - 0.223
+     - 0.766
+     - 0.271
+
+In these layouts the arrival is the same in both modes. It moves with the extraction, so if you time the block on your own extraction rather than the delivered SPEF, derive the port delays again from the budgets in the interface description. The sign-off, with 1.12 times the nominal capacitance, counts 1.78 ns for A at the slow corner.
+
+``make read-views`` reads the views back as a chip flow does (``runs/release_1_0.rst`` lists what it read).
+It reads each constraints file in a session of its own with the revision's netlist and SPEF and the corner's Liberty, memories included, where any attempt to read another file is refused.
+It fails if a command in a file errors or warns, or if any path has negative slack, and it reports the worst setup and hold slack of each file over all paths and over the port paths.
 
 Outline and neighbours
 ----------------------
@@ -77,7 +114,7 @@ Clocks and resets
 -----------------
 
 clk is the core clock at 117.6 MHz and ring_clk the ring clock at 20 MHz, unrelated in phase.
-The block's port budgets count from the mean clock arrival at its registers, so balance the chip's clock tree to that arrival, which the timing views give.
+The block's port budgets count from the mean clock arrival at its registers, so balance the chip's clock tree to that arrival, which the constraints files give for each corner (section Views).
 
 The block was signed off with every input driven by sg13g2_buf_4 and every output loaded with 20 fF.
 On the routed wires of run S7 that driver gives these transitions at the input pins of A and B together (``make port-transitions``, nominal extraction):
