@@ -120,3 +120,40 @@ check-chains-cases:
 	! python3 scripts/check_chains.py --chains $(CHAIN_CASES)/bad_chains.txt --netlist $(CHAIN_CASES)/bad.v
 	@echo "check-chains-cases: the good case passes and the bad one fails"
 .PHONY: check-chains check-chains-cases
+
+# Idle and frame windows of the workload run, and memory accesses in each phase
+IDLE_WINDOW_DIR = build/idle_window
+
+.PHONY: idle-window
+idle-window:
+	mkdir -p $(IDLE_WINDOW_DIR)
+	$(SIM_RUN) --top illiniza_tb -nospecify $(SCAN_MODELS) $(RTL_SOURCES) tb/illiniza_tb.sv scripts/idle_window_probe.sv \
+		+verilator+seed+1 +test=workload +period_ns=8.5 > $(IDLE_WINDOW_DIR)/workload.log 2>&1; status=$$?; \
+		grep '^idle-window:\|^FAIL\|^BENCH\|^\[workload\]' $(IDLE_WINDOW_DIR)/workload.log; \
+		test $$status -eq 0 && grep -q '^BENCH PASS' $(IDLE_WINDOW_DIR)/workload.log && ! grep -q '^FAIL' $(IDLE_WINDOW_DIR)/workload.log || \
+		{ echo "FAIL idle-window: the workload run ended with $$status, log $(IDLE_WINDOW_DIR)/workload.log"; exit 1; }
+
+# Power of the sign-off runs by unit and kind
+# POWER_WINDOWS_A and POWER_WINDOWS_B name more runs of each revision, as folders of signoff run --out.
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
+POWER_CASES = tests/cases/power_breakdown
+POWER_WINDOWS_A ?=
+POWER_WINDOWS_B ?=
+
+.PHONY: power-breakdown power-breakdown-cases
+power-breakdown:
+	$(POWER_BREAKDOWN) --def $(FLOW_A)/final.def build/signoff/illiniza_a/power/instances.tsv \
+		$(foreach run,$(POWER_WINDOWS_A),$(run)/power/instances.tsv); a=$$?; \
+	$(POWER_BREAKDOWN) --def $(FLOW_B)/final.def build/signoff/illiniza_b/power/instances.tsv \
+		$(foreach run,$(POWER_WINDOWS_B),$(run)/power/instances.tsv); b=$$?; test $$a -eq 0 -a $$b -eq 0
+
+# A table with a cut line must fail
+power-breakdown-cases:
+	$(POWER_BREAKDOWN) --def $(POWER_CASES)/layout.def $(POWER_CASES)/good/power/instances.tsv
+	mkdir -p build
+	$(POWER_BREAKDOWN) --def $(POWER_CASES)/layout.def $(POWER_CASES)/bad/power/instances.tsv > build/power_breakdown_bad.log; \
+		status=$$?; cat build/power_breakdown_bad.log; \
+		test $$status -eq 1 || { echo "FAIL power-breakdown-cases: the bad table ended with $$status, expected 1"; exit 1; }
+	@grep -q '^FAIL power-breakdown: .*bad/power/instances.tsv:8: cannot parse line' build/power_breakdown_bad.log || \
+		{ echo "FAIL power-breakdown-cases: the cut line 8 was not the failure"; exit 1; }
+	@echo "PASS power-breakdown-cases: the good table adds up and the one with a cut line fails"

@@ -102,6 +102,83 @@ Run horizontal TopMetal2 straps over the block, a VDD and VSS pair every 100 um 
 The block's static IR-drop figure is computed with those crossings as its only feed points, and it must stay within the 3% per rail that the specification gives the block.
 The drop in the chip grid above TopMetal2 adds to it, so the chip's own grid needs its own share of the chip-level budget.
 
+Memory accesses and energy
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By their access energies the memories draw about half of the block's power during a frame, but the sign-off's power figure counts them low, so budget the supply from the access counts below.
+Each count is the number of clk edges at which the memory's enable is high, split by its write input, in the testbench's workload run (two layers at VLEN 128), as ``make idle-window`` counted them from the RTL's memory enables in run P1.
+They agree with the schedule in the specification.
+The energy is the kit's Liberty figure at the typical corner (1.20 V, 25 C) for a rising edge of A_CLK with A_MEN high and A_REN (read) or A_WEN (write) high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Reads per frame
+     - Writes per frame
+     - Writes per boot load
+     - Writes per state clear
+     - Read energy (pJ)
+     - Write energy (pJ)
+   * - weight memory, each of eight
+     - 512
+     - 0
+     - 512
+     - 0
+     - 68.9
+     - 80.0
+   * - unit-state memory
+     - 256
+     - 256
+     - 256
+     - 256
+     - 49.6
+     - 63.4
+   * - hidden memory
+     - 32
+     - 32
+     - 64
+     - 64
+     - 39.1
+     - 50.5
+
+A frame therefore takes 314 nJ in the memories, 282 nJ of it in the weight memories, and a boot load takes 347 nJ.
+The table below sets these energies, over the time of each measurement, against each memory's figure in the sign-off's power/instances.tsv for revision A in run P1: the whole workload run (117,014 ns) and the four back-to-back frames (37,026 ns). Revision B's memory figures are within 0.1 % of A's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Workload, from the accesses (mW)
+     - Workload, report (mW)
+     - Frames, from the accesses (mW)
+     - Frames, report (mW)
+   * - weight memory, each
+     - 1.556
+     - 0.531
+     - 3.811
+     - 1.816
+   * - unit-state memory
+     - 1.267
+     - 0.470
+     - 3.127
+     - 1.499
+   * - hidden memory
+     - 0.153
+     - 0.058
+     - 0.310
+     - 0.171
+   * - all ten
+     - 13.87
+     - 4.78
+     - 33.92
+     - 16.20
+
+The report's figure is lower for every memory, by 62 % to 66 % over the workload and by 45 % to 52 % over the frames.
+Over the frames the ten memories are 17.7 mW low, so the block's frame power of 49.6 mW would be about 67 mW with every access at its Liberty energy, and the workload's 29.5 mW would be about 38.6 mW.
+The report's figure is close to the Liberty energies weighted by the separate probabilities of A_MEN, A_REN and A_WEN, as if those pins were independent.
+For a weight memory over the frames, A_MEN and A_REN are each high in 47.0 % of the cycles, and 0.470 x 0.470 x 68.9 pJ at 117.6 MHz gives 1.79 mW, against 1.82 mW in the report. Because a read raises both pins together, this weighting counts fewer than half of the reads.
+
 Fill
 ----
 

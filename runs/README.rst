@@ -261,3 +261,12 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - 1 marker in A (routing check), DRC clean
      - A 667,481, B 671,894
      - ``release_1_0.rst``
+   * - P1, power of release 1.0 over the workload, an idle window and the four frames, on the layouts of R1
+     - sign-off power and IR drop of both revisions over each window: every check run passed
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - ``p1_power_1_0.rst``

@@ -1,0 +1,8 @@
+# Revision B, power over the four frames of the workload run
+include = ["signoff/illiniza_b.toml"]
+
+# Clock edges 9401 to 13756, from the edge that takes the first frame_start to the edge that takes the
+# last result word, each end at the bench's sample point 0.85 ns before an edge.
+[power]
+from_ns = 79903.4
+to_ns = 116929.4
