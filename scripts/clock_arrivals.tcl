@@ -75,6 +75,19 @@ foreach clock [all_clocks] {
     puts "clock_arrivals: $::env(CORNER) $clock_name $count register clock pins"
 }
 
+# Record the clock gates apart, with the mean arrival of the registers below each
+foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
+    set name [get_full_name $gate]
+    set below {}
+    foreach pin [get_fanout -from [get_pins $name/GCLK] -endpoints_only -flat] {
+        if {[get_property $pin is_register_clock] && ![string match sg13g2_slgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend below [get_property $pin arrival_max_rise]
+        }
+    }
+    set below_mean [expr {[llength $below] ? [tcl::mathop::+ {*}$below] / [llength $below] : "none"}]
+    puts $out "gate clk $name [get_property [get_pins $name/CLK] arrival_max_rise] [llength $below] $below_mean"
+}
+
 # Record each memory with its launch and capture registers
 proc register_clock_arrivals {cells} {
     set arrivals {}

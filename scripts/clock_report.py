@@ -70,6 +70,7 @@ for corner_spec in arguments.corner:
     registers = {}
     drivers = {}
     memories = {}
+    gates = []
     corner_parasitics = None
     for number, line in enumerate(open(arrivals_file), 1):
         if line.startswith("# parasitics "):
@@ -78,12 +79,16 @@ for corner_spec in arguments.corner:
         if line.startswith("#"):
             continue
         fields = line.split()
-        if len(fields) not in (4, 5) or (fields[0] == "register") != (len(fields) == 5):
+        expected = {"register": 5, "gate": 6}.get(fields[0] if fields else "", 4)
+        if len(fields) != expected:
             fail(f"{arrivals_file}:{number}: cannot parse '{line.strip()}'")
         kind, clock, name, arrival = fields[0], fields[1], fields[2], float(fields[3])
         if kind == "register":
             registers.setdefault(clock, []).append(arrival)
             drivers.setdefault(clock, []).append((arrival, name, fields[4]))
+        elif kind == "gate":
+            below = None if fields[5] == "none" else float(fields[5])
+            gates.append((arrival, name, int(fields[4]), below))
         elif kind in ("memory", "launch", "capture"):
             memories.setdefault(name, {}).setdefault(kind, []).append(arrival)
         else:
@@ -96,7 +101,7 @@ for corner_spec in arguments.corner:
     for clock in SKEW_LIMITS:
         if not registers.get(clock):
             fail(f"no register clock pins of {clock} at {corner}")
-    corners[corner] = (registers, memories, drivers)
+    corners[corner] = (registers, memories, drivers, gates)
 
 # Tabulate the registers of each clock
 lines = []
@@ -106,7 +111,7 @@ lines.append("Parasitics: " + "; ".join(sorted(parasitics)))
 lines.append("")
 lines.append(f"{'clock':<10}{'corner':<8}{'registers':>10}{'min':>8}{'mean':>8}{'max':>8}{'skew':>8}{'limit':>8}  result")
 for clock in SKEW_LIMITS:
-    for corner, (registers, _, _) in corners.items():
+    for corner, (registers, *_) in corners.items():
         values = registers[clock]
         skew = max(values) - min(values)
         result = "ok" if skew <= SKEW_LIMITS[clock] else "OVER"
@@ -119,7 +124,7 @@ for clock in SKEW_LIMITS:
 # A positive lead means that the memory's clock pin fires before its registers' mean.
 lines.append("")
 lines.append(f"{'memory':<40}{'corner':<8}{'A_CLK':>8}{'launch':>8}{'lead':>8}{'capture':>8}{'lead':>8}")
-for corner, (_, memories, _) in corners.items():
+for corner, (_, memories, *_) in corners.items():
     for name, arrivals in sorted(memories.items()):
         if "memory" not in arrivals or "launch" not in arrivals or "capture" not in arrivals:
             fail(f"{name} at {corner} lacks its clock pin, launch or capture registers")
@@ -128,6 +133,26 @@ for corner, (_, memories, _) in corners.items():
         capture = statistics.mean(arrivals["capture"])
         lines.append(f"{name:<40}{corner:<8}{clock_pin:>8.3f}{launch:>8.3f}{launch - clock_pin:>8.3f}"
                      f"{capture:>8.3f}{capture - clock_pin:>8.3f}")
+
+# Tabulate the clock gates apart from the registers
+# A root gate drives registers or buffers to them; a bank gate of the vector file hangs below a root gate.
+lines.append("")
+lines.append(f"{'clock gates':<14}{'corner':<8}{'gates':>6}{'min':>8}{'mean':>8}{'max':>8}")
+for corner, (_, _, _, gates) in corners.items():
+    if gates:
+        arrivals = [gate[0] for gate in gates]
+        lines.append(f"{'clk':<14}{corner:<8}{len(gates):>6}{min(arrivals):>8.3f}{statistics.mean(arrivals):>8.3f}"
+                     f"{max(arrivals):>8.3f}")
+for corner, (_, _, _, gates) in corners.items():
+    roots = [gate for gate in gates if "_group[" not in gate[1]]
+    if not roots:
+        continue
+    lines.append("")
+    lines.append(f"root clock gates at {corner}: the gate's clock pin and the registers below it")
+    lines.append(f"{'CLK':>8}{'registers':>10}{'mean':>8}  gate")
+    for arrival, name, count, below in sorted(roots, key=lambda gate: gate[1]):
+        mean = f"{below:>8.3f}" if below is not None else f"{'-':>8}"
+        lines.append(f"{arrival:>8.3f}{count:>10}{mean}  {name}")
 
 # List the earliest and latest registers of each clock at its widest corner, with their leaf drivers
 for clock in SKEW_LIMITS:
