@@ -267,6 +267,25 @@ sg13g2_buf_1 allowed, dense branches of A got up to six of them in series, and o
 latest registers 0.37 ns after the earliest (``runs/s7_closure.rst``). A memory whose leaf drives nothing
 once the memory has moved to its lead buffer (below) has that leaf removed.
 
+Fifteen clock gates stand at the roots of the units' branches (see "Clock gating" in the specification).
+Placement puts each gate among the registers that it clocks, because it drives only them, and the tree
+builder takes each gate's clock pin as a sink of the free-running tree and builds a tree of its own below
+its output. The gates are therefore reached early, 0.3 to 1.4 ns after the clock port at the slow corner,
+and their registers about 1 ns later. The 176 bank gates of the vector file hang below the file's root gate
+in the same way. The free-running tree is small: it reaches the fifteen gates, the memories and the 56
+registers that run while the engine idles.
+
+The builder balances a gated branch against the free-running registers only roughly, so the tree is
+trimmed after it is built, at the slow corner with wires estimated from placement. A gate whose registers
+lie more than 0.035 ns late as a whole moves its clock pin up its branch to the net that brings them
+nearest the mean. Then every leaf whose registers lie more than 0.07 ns from the mean is trimmed. A late
+leaf moves up its branch in the same way, past buffers only and skipping nets that already drive eight
+pins, and an early one gets one sg13g2_buf_2 in front of it. Each move is timed and kept only if it brings
+the registers nearer the mean, and a buffer left driving nothing is removed. A move never crosses a gate,
+so no register changes its gate. Because a move loads the net above it and delays the leaves that stay
+below, the trim runs in up to three rounds. Extraction of the routed wires adds up to about 0.07 ns to the
+skew seen at placement.
+
 Two skew figures are reported, and they count different things. The project's clock report
 (``make clock-report``) times each routed database on its extracted wires, with the kit's nominal
 extraction scaled by 1.12 at the slow corner and 0.88 at the fast one as the sign-off does, and takes the

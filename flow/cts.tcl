@@ -143,6 +143,151 @@ foreach net_name [lsort -unique $old_leaf_nets] {
         odb::dbNet_destroy $leaf_net
     }
 }
+# Mean arrival of the clk registers on each leaf of the tree
+proc leaf_arrivals {} {
+    set leaves [dict create]
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        if {[string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        dict lappend leaves [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+    }
+    return $leaves
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Move a clock pin up its branch to the net that brings its registers nearest the mean
+# The walk passes buffers only, so a register never leaves its gate, and skips nets that are full. The
+# parent left driving nothing is removed.
+proc move_up {iterm pins} {
+    set home [$iterm getNet]
+    set before [expr {[mean_arrival $pins] - $::register_mean}]
+    set best $before
+    set best_net $home
+    set net $home
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        if {[llength [$net getITerms]] > $::clock_fanout_limit} continue
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        set offset [expr {[mean_arrival $pins] - $::register_mean}]
+        if {abs($offset) < abs($best)} {
+            set best $offset
+            set best_net $net
+        }
+        if {$offset < 0} break
+    }
+    $iterm disconnect
+    $iterm connect $best_net
+    estimate_parasitics -placement
+    if {$best_net ne $home && [llength [$home getITerms]] == 1} {
+        odb::dbInst_destroy [net_driver $home]
+        odb::dbNet_destroy $home
+    }
+    list $before $best
+}
+
+# Trim the gates and leaves that lie far from the registers' mean
+# The tree builder balances the gated branches against the free ones only roughly, and a few leaves came
+# out 0.15 ns from the mean, over the skew limit once the wires were extracted. A gate whose registers lie
+# late as a whole moves up its branch, then a late leaf moves up, and an early leaf gets one more buffer
+# in front. Each move is timed and kept only if it brings the registers nearer the mean. The rounds repeat,
+# because a move loads the net above it and delays the leaves that stay below.
+set trim_master [[ord::get_db] findMaster $cts_trim_buffer]
+set leaves [leaf_arrivals]
+set all_pins [concat {*}[dict values $leaves]]
+set register_mean [mean_arrival $all_pins]
+puts [format "cts: %d clk registers on %d leaves, mean arrival %.3f ns" [llength $all_pins] [dict size $leaves] $register_mean]
+
+for {set round 1} {$round <= $cts_trim_rounds} {incr round} {
+    set trimmed 0
+    set register_mean [mean_arrival $all_pins]
+
+    # Move late gates
+    foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
+        set gate_name [get_full_name $gate]
+        set pins {}
+        foreach pin [get_fanout -from [get_pins $gate_name/GCLK] -endpoints_only -flat] {
+            if {[get_property $pin is_register_clock] && ![string match sg13g2_slgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+        if {[llength $pins] == 0} continue
+        if {[mean_arrival $pins] - $register_mean <= $cts_trim_window / 2.0} continue
+        unset_dont_touch $gate
+        lassign [move_up [[$block findInst $gate_name] findITerm CLK] $pins] before after
+        set_dont_touch $gate
+        puts [format "cts: gate %s with %d registers from %+.3f to %+.3f ns of the mean" $gate_name [llength $pins] $before $after]
+        if {$after != $before} {
+            incr trimmed
+        }
+    }
+
+    # Move late leaves and delay early ones
+    set register_mean [mean_arrival $all_pins]
+    dict for {leaf_name pins} $leaves {
+        set before [expr {[mean_arrival $pins] - $register_mean}]
+        if {abs($before) <= $cts_trim_window} continue
+        set leaf [$block findInst $leaf_name]
+        if {$leaf eq "NULL" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+        set leaf_input [$leaf findITerm A]
+        set parent_net [$leaf_input getNet]
+        if {$before > 0} {
+            lassign [move_up $leaf_input $pins] before after
+        } else {
+            set safe_name [string map {. _ \\ {} [ _ ] _} $leaf_name]
+            set buffer [odb::dbInst_create $block $trim_master "${safe_name}_trim_buffer_$round"]
+            set trim_net [odb::dbNet_create $block "${safe_name}_trim_$round"]
+            $trim_net setSigType CLOCK
+            lassign [$leaf getLocation] leaf_x leaf_y
+            $buffer setLocation $leaf_x $leaf_y
+            $buffer setPlacementStatus PLACED
+            $leaf_input disconnect
+            $leaf_input connect $trim_net
+            [$buffer findITerm X] connect $trim_net
+            [$buffer findITerm A] connect $parent_net
+            estimate_parasitics -placement
+            set after [expr {[mean_arrival $pins] - $register_mean}]
+            if {abs($after) >= abs($before)} {
+                $leaf_input disconnect
+                $leaf_input connect $parent_net
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $trim_net
+                estimate_parasitics -placement
+                set after $before
+            }
+        }
+        puts [format "cts: leaf %s with %d registers from %+.3f to %+.3f ns of the mean" $leaf_name [llength $pins] $before $after]
+        if {$after != $before} {
+            incr trimmed
+        }
+    }
+
+    set arrivals [lmap pin $all_pins {get_property [get_pins $pin] arrival_max_rise}]
+    puts [format "cts: round %d, %d gates and leaves trimmed, registers from %.3f to %.3f ns" $round $trimmed \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    if {$trimmed == 0} break
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement

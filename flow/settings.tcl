@@ -54,6 +54,11 @@ set macro_clock_buffer_delay 0.15
 set macro_clock_lead         0.5
 set macro_clock_lead_tolerance 0.1
 set clock_fanout_limit       8
+# Leaves further than this from the registers' mean arrival at placement are trimmed. Extraction adds
+# about 0.07 ns of skew to the placement estimate.
+set cts_trim_window          0.07
+set cts_trim_buffer          sg13g2_buf_2
+set cts_trim_rounds          3
 
 # Timing repair
 set setup_margin        0.05
