@@ -1,5 +1,5 @@
 # Revision A, power over the four frames of the workload run
-include = ["signoff/illiniza_a.toml"]
+include = ["signoff/illiniza_a.limits.toml", "signoff/illiniza_a.sources.toml", "signoff/illiniza_a.design.toml"]
 
 # Clock edges 9401 to 13756, from the edge that takes the first frame_start to the edge that takes the
 # last result word, each end at the bench's sample point 0.85 ns before an edge.

@@ -1,5 +1,5 @@
 # Revision B, power over an idle stretch of the workload run
-include = ["signoff/illiniza_b.toml"]
+include = ["signoff/illiniza_b.limits.toml", "signoff/illiniza_b.sources.toml", "signoff/illiniza_b.design.toml"]
 
 # Clock edges 9154 to 9336, each end at the bench's sample point 0.85 ns before an edge.
 # The core is idle there: the boot load's last beat was taken at edge 9146 and written by edge 9149,
@@ -10,3 +10,8 @@ include = ["signoff/illiniza_b.toml"]
 [power]
 from_ns = 77803.9
 to_ns = 79359.4
+
+# Idle power with the units' clock gates
+[[goal]]
+figure = "power_mw"
+max = 2.0
