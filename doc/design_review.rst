@@ -5,6 +5,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 Findings 1 to 12 were fixed in the plan before the RTL was written.
 Findings 13 to 16 came from a second review of the plan after the first full layout, and their fixes changed the interface, the specification and the RTL.
 Findings 13 and 14 replace the fixes of findings 5 and 4, which did not close the hazards.
+Findings 17 to 20 came from the review of the clock-gating plan of release 1.1, before its RTL was written.
 The last column names the test or run that covers the finding in this repository.
 Testbench runs are named by their plusargs (``+test=NAME``) in the testbench description.
 
@@ -97,3 +98,23 @@ Testbench runs are named by their plusargs (``+test=NAME``) in the testbench des
      - minor
      - The core answers no status request until its state clear is done (2.2 us, far longer than two ring_clk cycles). RTL assertions check that each crossing word is unchanged over the receiver's cycles before its capture.
      - ``crossings`` run: 18 core resets at phases that walk across ring_clk, and ring resets around updates during frames. The status assertion fired there on the RTL before the fix.
+   * - 17
+     - A loader gate enabled only while a beat is offered gives no edge during rst_n or at the end of the state clear, so weight_ready never rises 257 edges after the reset's release and the dropped count survives rst_n. Every locked run fails, and gate-level runs from random states leave the enable unknown.
+     - serious
+     - Every gate is open while rst_sync_n is low and through the state clear. weight_ready's register, frame_done and the sequencer's phase stay on the free-running clock, and every other enable covers each cycle in which its registers' next value can change (specification, "Clock gating").
+     - Every run of the locked testbench (``resets``, ``status`` and ``crossings`` check weight_ready and both status counters right after the clear), and the sign-off's gate-level runs from three random states and from all ones, on the synthesized and on the final netlist of each revision.
+   * - 18
+     - A clock gate on the memories saves nothing. Their enables are already held low in every cycle without a read or write, and their Liberty charges nothing for a clock edge while disabled. The power report's 0.53 mW for each weight memory is also below its accesses times 68.9 pJ a read.
+     - serious
+     - The memories get no clock gate. The integration notes give each memory's accesses per frame and Liberty energy per access, and compare them with the report.
+     - Run P1 and the integration notes, section "Memory accesses and energy", at release 1.1.
+   * - 19
+     - After gating, 64% of the workload run (the boot load) is nearly idle, so the workload's power, IR drop and supply currents fall while the current that a frame draws does not.
+     - serious
+     - The frame's power is measured over its own window of the workload run, with the IR drop and the supply currents at that power.
+     - The frame-window configurations of both revisions (sign-off power and IR drop over the four frames), and the supply-current check on their IR results, in runs P1 and R2.
+   * - 20
+     - One resolved clock latency in the hand-off constraints is wrong at the other corners. The mean clk latency is 1.78 ns at the slow corner and far less at the fast one, so one number misplaces the port delays by more than the fast corner's input hold margin of 0.137 ns.
+     - serious
+     - One constraints file for each corner and mode, with that corner's mean arrival, that reads no other file.
+     - ``make read-views`` at release 1.1 reads every file alone at its corner and times both modes, and ``make read-views-cases`` fails on a slow file that carries the fast arrival.
