@@ -157,3 +157,31 @@ power-breakdown-cases:
 	@grep -q '^FAIL power-breakdown: .*bad/power/instances.tsv:8: cannot parse line' build/power_breakdown_bad.log || \
 		{ echo "FAIL power-breakdown-cases: the cut line 8 was not the failure"; exit 1; }
 	@echo "PASS power-breakdown-cases: the good table adds up and the one with a cut line fails"
+
+# Power over the idle window and over the four frames of the workload run, each in a sign-off run of its own
+# The power goals are judged with the step count and the die area, so the bench and the placement checks
+# run too. Both revisions run side by side, and the supply currents are then held to their limits at each
+# window's power.
+POWER_WINDOW_CHECKS = lock,design,bench,size,placement,power,ir,goals
+POWER_WINDOW_JOBS ?= 2
+
+# $(1) window
+power_window_runs = for revision in a b; do \
+		signoff run signoff/illiniza_$${revision}_$(1).toml --only $(POWER_WINDOW_CHECKS) -j $(POWER_WINDOW_JOBS) \
+			--out build/signoff/illiniza_$${revision}_$(1) > build/signoff/illiniza_$${revision}_$(1).log 2>&1 & \
+	done; wait
+
+.PHONY: power-windows
+power-windows:
+	mkdir -p build/signoff
+	$(call power_window_runs,idle)
+	$(call power_window_runs,frame)
+	@status=0; for run in a_idle b_idle a_frame b_frame; do \
+		echo "power-windows: illiniza_$$run: $$(tail -1 build/signoff/illiniza_$$run.log)"; \
+		grep -q '^SIGNOFF PARTIAL' build/signoff/illiniza_$$run.log || status=1; \
+		grep -q '^\(FAIL\|ERROR\) ' build/signoff/illiniza_$$run.log && status=1; \
+	done; \
+	$(SUPPLY_CURRENTS) --net VDD --net VSS build/signoff/illiniza_a_frame/ir || status=1; \
+	$(SUPPLY_CURRENTS) --net VDD --net VSS build/signoff/illiniza_b_frame/ir || status=1; \
+	test $$status -eq 0 || { echo "FAIL power-windows: a window run or its supply currents failed"; exit 1; }
+	@echo "PASS power-windows: idle and frame power of A and B, with their IR drop and supply currents"
