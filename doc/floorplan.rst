@@ -256,7 +256,10 @@ configuration word held over the two clk cycles before its capture, and in confi
 held since the previous ring_clk edge when it is copied and that the configuration word holds while the ring
 requests a transfer. The crossings run drives core and ring resets across these transfers (tb/README.rst).
 The sign-off command counts 10 exceptions (the case analyses once per mode) covering 1,282 endpoints over both
-modes.
+modes in run S7. With the units' clock gates of release 1.1 the same exceptions cover 1,312 endpoints (run R2).
+The split of the 30 new endpoints over the exceptions above was not traced. The gates' enables need no
+exception: each is timed as its gate's clock-gating check, at every corner, and A's worst setup path in run
+R2 is such a check, from frame_start to the vector file's root gate.
 
 Clock tree
 ----------

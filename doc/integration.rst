@@ -102,6 +102,56 @@ Run horizontal TopMetal2 straps over the block, a VDD and VSS pair every 100 um 
 The block's static IR-drop figure is computed with those crossings as its only feed points, and it must stay within the 3% per rail that the specification gives the block.
 The drop in the chip grid above TopMetal2 adds to it, so the chip's own grid needs its own share of the chip-level budget.
 
+Power
+~~~~~
+
+The engine runs one step in a burst once per audio frame and idles between frames, and each unit's clock stops while it idles (specification, section "Clock gating").
+The sign-off's power check gives these figures at the typical corner (1.20 V, 25 C) over three windows of the testbench's workload run, in release run R2.
+The workload run is 13,766 cycles: the boot load takes 8,853 of them, and four back-to-back two-layer frames take 4,356.
+The idle window is 183 cycles between the boot load and the first frame, with no weight beat or frame_start offered, while the ring writes the next configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - A, power
+     - B, power
+     - A, IR drop VDD / VSS
+     - B, IR drop VDD / VSS
+   * - idle
+     - 1.13 mW
+     - 1.13 mW
+     - 0.034 % / 0.079 %
+     - 0.027 % / 0.038 %
+   * - four frames
+     - 50.6 mW
+     - 50.9 mW
+     - 0.064 % / 0.081 %
+     - 0.063 % / 0.061 %
+   * - whole workload run
+     - 18.5 mW
+     - 18.7 mW
+     - 0.034 % / 0.080 %
+     - 0.042 % / 0.040 %
+
+Release 1.0 drew 29.5 mW (A) on the whole run, 19.3 mW in the idle window and 49.6 mW over the frames (run P1).
+The clock gates cut the idle power to a seventeenth and the workload's to less than two thirds, but a frame draws as much current as before, because every unit works during a frame.
+Size the supply for a frame, not for the workload's average.
+The sign-off counts the memories low (next section), so a frame draws about 68 mW with every memory access at its Liberty energy, and the whole run about 29 mW.
+
+In the idle window nearly all of the power is the free-running clock tree down to the gates (0.73 mW in A) and the 56 registers that stay clocked (specification, section "Clock gating").
+The block reaches this figure only while its inputs are quiet between frames:
+
+* Keep frame_start low until the next frame. A frame_start taken starts a frame.
+* Keep weight_valid low while no record is sent. Each beat offered while weight_ready is high clocks the weight loader for that cycle.
+* Keep clk running. The reset synchronizer, the frame control and the configuration crossings need it.
+
+The figure includes the ring shifting a configuration in on ring_clk.
+
+The IR drop is static and counts only the block's own grid from the crossings with the chip's TopMetal2 straps.
+``make power-windows`` holds each supply segment's current at the frame power to the kit's average limits, and ``make supply-currents`` does the same at the workload's power.
+At the frame power the worst segment carries 17.2 % of its limit in A and 16.6 % in B (run R2).
+
 Memory accesses and energy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -176,6 +226,7 @@ The table below sets these energies, over the time of each measurement, against 
 
 The report's figure is lower for every memory, by 62 % to 66 % over the workload and by 45 % to 52 % over the frames.
 Over the frames the ten memories are 17.7 mW low, so the block's frame power of 49.6 mW would be about 67 mW with every access at its Liberty energy, and the workload's 29.5 mW would be about 38.6 mW.
+The clock gates of release 1.1 change no memory access. In run R2 the report's workload figure fell to 0.397 mW for a weight memory and 3.56 mW for all ten, and its frame figures stayed as above, so with the gates the report counts the memories even lower against their accesses.
 The report's figure is close to the Liberty energies weighted by the separate probabilities of A_MEN, A_REN and A_WEN, as if those pins were independent.
 For a weight memory over the frames, A_MEN and A_REN are each high in 47.0 % of the cycles, and 0.470 x 0.470 x 68.9 pJ at 117.6 MHz gives 1.79 mW, against 1.82 mW in the report. Because a read raises both pins together, this weighting counts fewer than half of the reads.
 
@@ -194,7 +245,7 @@ clk is the core clock at 117.6 MHz and ring_clk the ring clock at 20 MHz, unrela
 The block's port budgets count from the mean clock arrival at its registers, so balance the chip's clock tree to that arrival, which the constraints files give for each corner (section Views).
 
 The block was signed off with every input driven by sg13g2_buf_4 and every output loaded with 20 fF.
-On the routed wires of run S7 that driver gives these transitions at the input pins of A and B together (``make port-transitions``, nominal extraction):
+On the routed wires of release 1.1 (the layouts of run R2) that driver gives these transitions at the input pins of A and B together (``make port-transitions``, nominal extraction):
 
 .. list-table::
    :header-rows: 1
@@ -204,17 +255,19 @@ On the routed wires of run S7 that driver gives these transitions at the input p
      - clk
      - ring_clk
    * - slow
-     - 0.027 to 0.083 ns
-     - 0.062 to 0.079 ns
-     - 0.043 to 0.058 ns
+     - 0.027 to 0.147 ns
+     - 0.050 to 0.147 ns
+     - 0.045 to 0.058 ns
    * - typical
-     - 0.017 to 0.054 ns
-     - 0.039 to 0.052 ns
-     - 0.027 to 0.038 ns
+     - 0.017 to 0.096 ns
+     - 0.032 to 0.096 ns
+     - 0.028 to 0.038 ns
    * - fast
-     - 0.011 to 0.035 ns
-     - 0.027 to 0.035 ns
-     - 0.019 to 0.026 ns
+     - 0.011 to 0.065 ns
+     - 0.022 to 0.065 ns
+     - 0.020 to 0.026 ns
+
+The upper end at each corner is A's clk pin. B's clk pin sees 0.050 to 0.061 ns at the slow corner.
 
 The timing views take the transition from your timing, over tables that reach 2.5 ns, so time every port with the views and your own drivers.
 The port budgets of the interface description hold only for edges within the ranges above.
@@ -256,7 +309,7 @@ The sign-off covers the timing, power, IR drop, DRC and LVS of the block alone. 
      - No tool in the flow checks signal current density.
      - Check the clock nets and the long nets of the memories, which switch most, against the kit's AC current limits.
    * - Electromigration of supply wires
-     - Only in part. The sign-off writes each supply segment's current and does not judge it. ``make supply-currents`` holds the worst segment of each layer and via level to the kit's average limit: in run R1 the worst is a Metal1 rail at 13.1 % of its limit in A and 12.5 % in B, at the workload's average power, with each via level judged as a single cut.
+     - Only in part. The sign-off writes each supply segment's current and does not judge it. ``make supply-currents`` and ``make power-windows`` hold the worst segment of each layer and via level to the kit's average limit, at the workload's average power and at the frame power, with each via level judged as a single cut. In run R2 the worst at the frame power carries 17.2 % of its limit in A and 16.6 % in B.
      - Check the block's grid at the chip's worst-case power and temperature, against peak and RMS limits too, and the vias where your TopMetal2 straps join the block's TopMetal1 straps.
    * - Timing with the chip's metal fill
      - The block is signed off without fill (section Fill), and fill adds capacitance to every wire that it neighbours.
@@ -265,7 +318,7 @@ The sign-off covers the timing, power, IR drop, DRC and LVS of the block alone. 
      - Shift is the only test mode that is signed off. Capture at speed was not timed, and no fault coverage was computed.
      - Time capture mode (test_mode high, scan_en low) at your tester's clock, and run automatic test pattern generation over the final netlist.
 
-Slack that remains without fill, in runs S7 and R1 (ns):
+Slack that remains without fill, in release run R2 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -274,14 +327,14 @@ Slack that remains without fill, in runs S7 and R1 (ns):
      - Revision A
      - Revision B
    * - setup, func, slow / typical / fast
-     - 0.809 / 1.972 / 2.569
-     - 0.563 / 2.121 / 2.686
+     - 0.893 / 1.896 / 2.478
+     - 0.762 / 1.940 / 2.506
    * - hold, func, slow / typical / fast
-     - 0.363 / 0.221 / 0.110
-     - 0.353 / 0.217 / 0.127
+     - 0.342 / 0.232 / 0.114
+     - 0.353 / 0.195 / 0.100
    * - setup, shift, slow
-     - 11.09
-     - 10.89
+     - 10.55
+     - 11.18
 
 Fill over the block adds capacitance to every wire that it neighbours, so it slows the late paths and helps hold. The fast-corner hold figures are therefore the margin that crosstalk, not fill, may take.
 

@@ -577,12 +577,12 @@ The outline of both revisions is final, and the figures below are the ones that 
      - 3,665,747 um2
      - 3,335,526 um2
    * - starting utilization (cells and memories over the L core)
-     - 50.10 %
-     - 55.06 %
+     - 50.13 %
+     - 55.10 %
 
 The core is the die less one row (3.78 um) at the south and north edges and eight sites (3.84 um) at the west and east edges.
 The outline was sized at the first RTL freeze for the synthesized cell area then (489,854 um2), which gave 50.04 % and 54.99 %.
-The starting utilization above counts the synthesized cell area of the RTL as it is frozen now (491,980 um2) and the memories (1,344,489 um2).
+The starting utilization above counts the synthesized cell area of release 1.1 (493,259 um2, 1,279 um2 more than release 1.0), and the memories (1,344,489 um2).
 
 RTL freeze
 ----------
@@ -590,4 +590,5 @@ RTL freeze
 The RTL is frozen at commit 0b7021a.
 It was first frozen at commit 85285ac, after the first full pass of both revisions to GDS and sign-off.
 Findings 13 to 16 of "Illiniza-RNN design review" then changed the weight port (weight_first), the reset scheme, the state clear after reset and the status handshake, and the outline stayed as it was.
+Release 1.1 changed it once, to add the units' clock gates (section "Clock gating"), for the idle power that release 1.0's power report showed, and the outline stayed as it was.
 A later change to rtl/ needs a reason from a sign-off report, a review finding or a failing test, named in its commit.
