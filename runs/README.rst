@@ -270,3 +270,39 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - not judged
      - not judged
      - ``p1_power_1_0.rst``
+   * - G1, both revisions with the units' clock gates (dfee99c), the tree as built
+     - routed, clock report: A over its skew limit (0.333 ns), B 0.259 ns
+     - A +0.933
+     - 0
+     - A +0.139
+     - not read
+     - not read
+     - not read
+     - ``g1_gated_tree.rst``
+   * - G2, leaves trimmed at 0.10 ns
+     - routed, clock report: A 0.224 ns, B over its limit (0.361 ns)
+     - A +0.946, B +1.076
+     - 0
+     - A +0.140, B +0.135
+     - not read
+     - not read
+     - not read
+     - ``g1_gated_tree.rst``
+   * - G3, gates and leaves trimmed at 0.07 ns in rounds (0a6a0a9)
+     - routed, clock report: A 0.278 ns, B 0.283 ns, both within the limit
+     - A +0.988, B +1.056
+     - 0
+     - A +0.134, B +0.141
+     - not read
+     - not read
+     - not read
+     - ``g1_gated_tree.rst``
+   * - S8, partial sign-off of G3, then recorded
+     - sign-off without the decks: every check passed on both but the record of 1.0's figures, which was then renewed
+     - A +0.893, B +0.762
+     - 0
+     - A +0.114, B +0.100
+     - not judged
+     - not judged
+     - A 674,349, B 676,341
+     - ``g1_gated_tree.rst``
