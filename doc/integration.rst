@@ -8,7 +8,7 @@ Views
 -----
 
 ``make handoff`` and ``make handoff-b`` build the views of each revision into ``build/handoff_a`` and ``build/handoff_b``, from the routed layouts that ``make final`` and ``make final-b`` write.
-Release 1.0 names the commit to build them from (doc/release.rst).
+Release 1.1 names the commit to build them from (doc/release.rst).
 The timing views are written at the kit's three corners: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the memories' -55 C views).
 The SPEF holds the kit's nominal extraction, and the sign-off timed the slow corner with 1.12 times its capacitance and the fast corner with 0.88 times it.
 
@@ -53,7 +53,7 @@ A file of another corner moves every port delay by the difference in arrival, ab
 The hand-off measures each mean arrival in the corner's own session, on the delivered SPEF and with the neighbour's driver at the clock ports, as the sign-off counts it, so memories and clock gates are not among the registers.
 Port delays against one register of the tree (``-reference_pin``) would follow the corner by themselves, but they name an inner pin, which a timer that reads the block through its timing view does not have and which changes whenever the tree or the clock gating is rebuilt.
 Plain delays at each corner are read by every timer, so the delivered constraints use them.
-The arrivals below were measured by ``make handoff`` on the release 1.0 layouts of run R1 (ns):
+The arrivals below were measured by ``make handoff`` on the release 1.1 layouts of run R2 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -64,24 +64,24 @@ The arrivals below were measured by ``make handoff`` on the release 1.0 layouts 
      - B, clk
      - B, ring_clk
    * - slow
-     - 1.657
-     - 0.501
-     - 1.756
-     - 0.586
+     - 2.021
+     - 0.548
+     - 1.828
+     - 0.549
    * - typical
-     - 1.070
-     - 0.322
-     - 1.129
-     - 0.384
+     - 1.301
+     - 0.350
+     - 1.181
+     - 0.352
    * - fast
-     - 0.729
-     - 0.223
-     - 0.766
-     - 0.271
+     - 0.873
+     - 0.240
+     - 0.805
+     - 0.244
 
-In these layouts the arrival is the same in both modes. It moves with the extraction, so if you time the block on your own extraction rather than the delivered SPEF, derive the port delays again from the budgets in the interface description. The sign-off, with 1.12 times the nominal capacitance, counts 1.78 ns for A at the slow corner.
+In these layouts the arrival is the same in both modes. It moves with the extraction, so if you time the block on your own extraction rather than the delivered SPEF, derive the port delays again from the budgets in the interface description. The sign-off, with 1.12 times the nominal capacitance, counts 2.14 ns for A at the slow corner (run R2).
 
-``make read-views`` reads the views back as a chip flow does (``runs/release_1_0.rst`` lists what it read).
+``make read-views`` reads the views back as a chip flow does (``runs/release_1_1.rst`` lists what it read).
 It reads each constraints file in a session of its own with the revision's netlist and SPEF and the corner's Liberty, memories included, where any attempt to read another file is refused.
 It fails if a command in a file errors or warns, or if any path has negative slack, and it reports the worst setup and hold slack of each file over all paths and over the port paths.
 
