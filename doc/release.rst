@@ -89,7 +89,11 @@ Closed in 1.1
 - The frame power is measured over its own window, with the IR drop and the supply currents at that power.
 - The hand-off constraints stand alone: one file for each corner and mode, with that corner's mean clock
   arrival, each read back alone by ``make read-views``.
-- B's worst setup path was traced (``runs/release_1_1.rst``).
+- The worst setup and hold paths of both revisions were traced (``runs/release_1_1.rst``). B's worst setup
+  path is the result output's word select, as in 1.0, and its slack rose from +0.563 to +0.762 ns.
+- The stricter antenna deck, run outside the sign-off command, finds nothing on either revision. In 1.0
+  it found two gates in A at the limit.
+- OpenROAD's routing check finds no marker in either revision (1.0 had one in A).
 
 Known limits
 ~~~~~~~~~~~~

@@ -306,3 +306,12 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - not judged
      - A 674,349, B 676,341
      - ``g1_gated_tree.rst``
+   * - R2, release 1.1: make signoff, signoff run --release, the power windows and the views from a fresh clone of 177ed5c
+     - GDS of both revisions, both whole sign-off runs, the own checks, both release runs and the four window runs: SIGNOFF PASS on both in all four whole and release runs, every window run and own check passes, views built and read back
+     - A +0.893, B +0.762
+     - 0
+     - A +0.114, B +0.100
+     - A 29, B 33 gcell edges over the adjusted capacity by a track, all with free tracks
+     - 0 markers (routing check), DRC clean
+     - A 674,349, B 676,341
+     - ``release_1_1.rst``
