@@ -11,11 +11,8 @@ G1, the tree as built
 ---------------------
 
 The tree builder took each gate's clock pin as a sink of the free-running tree and built a tree of its own
-below each gate. It reported the spread itself::
-
-   [WARNING CTS-0928] By the timer the registers of clk lie 463.5 ps apart, over all ways and edges, derates included.
-
-On extracted wires A's registers spread over 0.333 ns, over the 0.300 ns limit, and B's over 0.259 ns. The
+below each gate. It warned that by its timer the registers of clk lay 463.5 ps apart (tools/README.rst
+quotes the warning). On extracted wires A's registers spread over 0.333 ns, over the 0.300 ns limit, and B's over 0.259 ns. The
 earliest registers in A were two transport registers of lane 1 on leaves of their own (2.036 ns), and the
 latest were the free-running feature input registers (2.369 ns) and the weight loader's leaves. The gated
 branches came out close to one another (their registers' means 2.13 to 2.29 ns), but the builder delayed
