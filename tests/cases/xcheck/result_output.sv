@@ -5,6 +5,8 @@ module result_output #(
 ) (
   input  logic                    clk,
   input  logic                    rst_sync_n,
+  input  logic                    scan_en,
+  input  logic                    clock_enable,
   input  logic                    frame_taken,
   input  logic                    two_layers,
   input  logic                    hidden_valid,
@@ -18,6 +20,16 @@ module result_output #(
 
   localparam int WORDS = VLEN / 4;
 
+  logic unit_clk;
+
+  // Clock the output for a frame only
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   logic       word_complete;
   logic       load;
   logic [5:0] words_complete;
@@ -28,7 +40,7 @@ module result_output #(
   assign load = (words_loaded != words_complete) & (~result_valid | result_ready);
   assign results_done = result_valid & result_ready & (words_loaded == 6'(WORDS));
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_sync_n) begin
       words_complete <= '0;
       words_loaded <= '0;
@@ -43,11 +55,11 @@ module result_output #(
     end
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge unit_clk)
     result_valid <= load | (result_valid & ~result_ready);
 
   // Hold the word until it is taken
-  always_ff @(posedge clk)
+  always_ff @(posedge unit_clk)
     if (load)
       result_data <= shadow_entries[words_loaded[4:0] * 32 +: 32];
 
