@@ -131,15 +131,18 @@ clock-report:
 	$(CLOCK_RUN) --revision a --layout $(CLOCK_LAYOUT_A); a=$$?; \
 	$(CLOCK_RUN) --revision b --layout $(CLOCK_LAYOUT_B); b=$$?; test $$a -eq 0 -a $$b -eq 0
 
-# The report must fail where one leaf buffer of the routed tree is swapped for a delay cell
+# The report must fail on A laid out with the tree as the builder left it, before the trim
+# Swapping a routed leaf for a slower cell no longer serves, because the new cell's pins lie off the routed
+# wires and extraction refuses the open nets.
+CLOCK_UNTRIMMED = build/flow_untrimmed
+
 clock-report-skewed:
-	@test -f $(CLOCK_LAYOUT_A) || { echo "FAIL clock-report-skewed: $(CLOCK_LAYOUT_A) is missing"; exit 1; }
+	CTS_TRIM_ROUNDS=0 $(MAKE) FLOW_A=$(CLOCK_UNTRIMMED) $(CLOCK_UNTRIMMED)/final.def
 	mkdir -p $(CLOCK_DIR)
-	IN_DB=$(CLOCK_LAYOUT_A) OUT_DB=$(CLOCK_DIR)/skewed.odb DELAY_CELL=sg13g2_dlygate4sd3_1 $(CHECK_LAYOUT_RUN) scripts/skew_clock_pin.tcl
-	$(CLOCK_RUN) --revision skewed --layout $(CLOCK_DIR)/skewed.odb > $(CLOCK_DIR)/skewed.log; status=$$?; \
-		cat $(CLOCK_DIR)/skewed.log; test $$status -eq 1 || { echo "FAIL clock-report-skewed: ended with $$status, expected 1"; exit 1; }
-	@grep -q '^clock-report: clk at slow: skew' $(CLOCK_DIR)/skewed.log || { echo "FAIL clock-report-skewed: no skew failure on clk"; exit 1; }
-	@echo "PASS clock-report-skewed: the report finds the late register"
+	$(CLOCK_RUN) --revision untrimmed --layout $(CLOCK_UNTRIMMED)/final.odb > $(CLOCK_DIR)/untrimmed.log; status=$$?; \
+		cat $(CLOCK_DIR)/untrimmed.log; test $$status -eq 1 || { echo "FAIL clock-report-skewed: ended with $$status, expected 1"; exit 1; }
+	@grep -q '^clock-report: clk at slow: skew' $(CLOCK_DIR)/untrimmed.log || { echo "FAIL clock-report-skewed: no skew failure on clk"; exit 1; }
+	@echo "PASS clock-report-skewed: the report finds the untrimmed tree over its limit"
 
 # South, notch and ring pins of A and B
 # Each revision is read at its latest DEF, which is final.def once it exists.

@@ -58,7 +58,8 @@ set clock_fanout_limit       8
 # about 0.07 ns of skew to the placement estimate.
 set cts_trim_window          0.07
 set cts_trim_buffer          sg13g2_buf_2
-set cts_trim_rounds          3
+# CTS_TRIM_ROUNDS=0 leaves the tree as the builder built it, which the clock report's failing case uses
+set cts_trim_rounds          [expr {[info exists ::env(CTS_TRIM_ROUNDS)] ? $::env(CTS_TRIM_ROUNDS) : 3}]
 
 # Timing repair
 set setup_margin        0.05
