@@ -370,6 +370,20 @@ The mean clock arrivals that the constraints files hold are listed in doc/integr
 
 The GDS carries the date of its writing, so a rebuild gives other GDS checksums with the same shapes.
 
+After the release commit
+------------------------
+
+Two failing cases of the project's own checks did not fail for the right reason at 177ed5c, and were
+repaired afterwards without touching the design or the layouts:
+
+- ``make xcheck-bad`` (CI's reset_xcheck_bad) ran a copy of the result output with release 1.0's ports,
+  which stopped the simulation on the new ports. Commit 2be28b9 copies the gated module, and the check
+  now fails on result_valid unknown after reset.
+- ``make clock-report-skewed`` swapped a routed leaf for a delay cell, whose pins lie off the routed wires,
+  and extraction refused the open nets. Commit d26f38d lays A out with the tree as the builder left it
+  (``CTS_TRIM_ROUNDS=0``), and the report fails on it at 0.333 ns. With the default of three rounds, both
+  revisions rebuilt at d26f38d with final DEF files byte-identical to R2's.
+
 Not checked
 -----------
 
