@@ -456,6 +456,8 @@ write_window is high in the cycle of each weight write and the cycle after it, w
      - engine_enable
      - idle, no frame_start taken
 
+Each lane has two gates because the boot load writes a lane's memories while its datapath has nothing to do, and the boot load takes most of the time between power-up and the first frame.
+No unit has a finer gate for a phase of the step: the lanes and the crossbar work in the 1,024 cycles of the two passes out of 1,057, and the state unit, the hidden transfer and the result output follow them a few cycles later, so a phase gate would stop a unit only for a few dozen cycles of a step.
 The bank gates of the vector file keep their own enables (a feature word, a reload word or one shadow entry), now below the file's root gate.
 An open weight record with no beat offered changes no loader register, so the loader needs no edge then.
 
