@@ -197,7 +197,7 @@ Constraints
 The sign-off modes are func (``constraints/func.sdc``) and shift (``constraints/shift.sdc``). The layout
 times ``constraints/flow.sdc``, which leaves test_mode and scan_en free so that shift paths are repaired
 too. Every timing exception is listed below with the endpoints that it covers on the routed layout of run
-S7, as the sign-off command's timing audit counts them at the slow corner.
+R2 (release 1.1), as the sign-off command's timing audit counts them at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -216,13 +216,13 @@ S7, as the sign-off command's timing audit counts them at the slow corner.
      - Shift mode holds both test controls on.
    * - ``set_max_delay`` clk period ``-ignore_clock_latency -from rst_n`` (boundary.sdc)
      - func, shift
-     - func 2, shift 579
+     - func 2, shift 594
      - rst_n is asynchronous to clk. In func it reaches the first synchronizer stage and the test bypass gate,
        whose output case analysis holds. In shift the bypass passes it to the synchronous reset of every clk
-       register that has one.
+       register that has one (579) and to the enables of the fifteen unit clock gates (15).
    * - ``set_false_path -hold -from rst_n`` (boundary.sdc)
      - func, shift
-     - func 2, shift 579
+     - func 2, shift 594
      - Same endpoints. An asynchronous input has no hold relation to clk.
    * - ``set_max_delay`` clk period ``-ignore_clock_latency -from ring_clk`` to the core's receiving
        registers (crossings.sdc)
@@ -246,7 +246,7 @@ S7, as the sign-off command's timing audit counts them at the slow corner.
      - The clocks are unrelated, so no hold check applies.
    * - ``set_max_delay`` clk period ``-ignore_clock_latency -from {scan_en test_mode}`` (flow.sdc)
      - layout only
-     - 5,851 from scan_en and 578 from test_mode in the layout's timing
+     - 5,866 from scan_en and 593 from test_mode in the layout's timing
      - Both reach registers of both clocks, so each path gets one clk period. No sign-off mode uses it,
        because both modes hold the two ports by case analysis.
 
@@ -255,10 +255,18 @@ that they carry, which RTL assertions check in every testbench run: in config_re
 configuration word held over the two clk cycles before its capture, and in config_ring, that the status word
 held since the previous ring_clk edge when it is copied and that the configuration word holds while the ring
 requests a transfer. The crossings run drives core and ring resets across these transfers (tb/README.rst).
-The sign-off command counts 10 exceptions (the case analyses once per mode) covering 1,282 endpoints over both
-modes in run S7. With the units' clock gates of release 1.1 the same exceptions cover 1,312 endpoints (run R2).
-The split of the 30 new endpoints over the exceptions above was not traced. The gates' enables need no
-exception: each is timed as its gate's clock-gating check, at every corner, and A's worst setup path in run
+The sign-off command counts 10 exceptions (the case analyses once per mode) covering 1,312 endpoints over both
+modes in run R2, against 1,282 in run S7, before the units' clock gates of release 1.1. All 30 new endpoints
+lie in shift mode, 15 under each of the two rst_n exceptions, and they are the enable pins (GATE) of the fifteen
+unit clock gates. Each of these enables holds the core reset, so that the registers behind the gate take their
+reset. Fourteen gates get it through the sequencer's engine_enable and the weight loader's gate through its own
+enable. In shift the test bypass puts rst_n on that reset, so rst_n reaches all fifteen. The vector file's bank
+gates take their enables from registers alone. The 579 registers, the crossing endpoints and the func counts are
+the same in both runs, and revision B gives the same counts and the same fifteen pins. The split was found by
+listing each exception's endpoints with the timer on the final databases of run R2 and of run R1, whose layouts
+are those of S7, and comparing them by name. In the layout's timing the same gates add their scan enables (SCE)
+to the count from scan_en and their enables to the count from test_mode. In func the gates' enables need no
+exception, because each is timed as its gate's clock-gating check at every corner. A's worst setup path in run
 R2 is such a check, from frame_start to the vector file's root gate.
 
 Clock tree

@@ -6,8 +6,8 @@ three stretches of the testbench's workload run: the whole run, an idle stretch 
 the first frame, and the four frames. Every run used the routed layouts of run R1 in a clone of 03b9c75,
 with the window configurations of this run copied into its signoff folder and run from its root::
 
-   signoff run signoff/illiniza_a_idle.toml --only power,ir -j 2 --out /var/cache/illiniza/p1/a_idle
-   signoff run signoff/illiniza_a_frame.toml --only power,ir -j 2 --out /var/cache/illiniza/p1/a_frame
+   signoff run signoff/illiniza_a_idle.toml --only power,ir -j 2 --out build/signoff/p1_a_idle
+   signoff run signoff/illiniza_a_frame.toml --only power,ir -j 2 --out build/signoff/p1_a_frame
 
 and the same for B, two runs at a time. Each window configuration includes the revision's whole
 configuration and adds only ``from_ns`` and ``to_ns`` under ``[power]``. The whole-run figures are those of
@@ -113,7 +113,7 @@ Breakdown
 ``make power-breakdown`` sums each instances.tsv by unit and by kind with scripts/power_breakdown.py and
 checks that the sum equals the report's power_mw within 0.005 mW. It did so for all six runs, for example::
 
-   power-breakdown: /var/cache/illiniza/p1/a_frame/power/instances.tsv: the instances sum to 49.563 mW, the report's 49.563 mW within 0.005 mW
+   power-breakdown: build/signoff/p1_a_frame/power/instances.tsv: the instances sum to 49.563 mW, the report's 49.563 mW within 0.005 mW
    PASS power-breakdown: 3 tables add up to their reports
 
 The layout is flat, and the instance names carry the hierarchy in three ways:

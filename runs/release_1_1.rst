@@ -308,7 +308,7 @@ and constraints in a layout session of its own, and ``make read-views`` read the
 ``make read-views-cases`` then failed the two bad constraints files, as it must::
 
    FAIL read-views: illiniza_a slow func: input hold slack -0.687 ns at feature_data[31] to u_vector_file.input_group[22].entries[31]$_DFF_P_/D
-   FAIL read-views: illiniza_a slow func: signoff_source.sdc cannot be read alone: Error: signoff_source.sdc, 16 source /opt/signoff/sdc.tcl: the file reads another file
+   FAIL read-views: illiniza_a slow func: signoff_source.sdc cannot be read alone: Error: signoff_source.sdc, 16 source .../sdc.tcl: the file reads another file
    PASS read-views-cases: the file with the fast corner's arrival misses hold and the one that sources the sign-off's procedures is refused
 
 The mean clock arrivals that the constraints files hold are listed in doc/integration.rst, section
