@@ -97,7 +97,7 @@ SIGNOFF_JOBS ?= 6
 .PHONY: signoff own-checks check-floorplan-b power-sources-check power-sources
 own-checks: final final-b
 	$(MAKE) -k check-floorplan check-floorplan-b check-chains power-sources-check \
-		scan-sim-layout xcheck clock-report compare-pins equiv-revisions supply-currents
+		scan-sim-layout xcheck clock-report compare-pins equiv-revisions supply-currents memory-power
 
 # The sign-off runs go first, side by side, so that a failing own check never hides their verdicts.
 # Each run's output goes to its own log, printed when both have ended.
@@ -158,30 +158,66 @@ power-breakdown-cases:
 		{ echo "FAIL power-breakdown-cases: the cut line 8 was not the failure"; exit 1; }
 	@echo "PASS power-breakdown-cases: the good table adds up and the one with a cut line fails"
 
-# Power over the idle window and over the four frames of the workload run, each in a sign-off run of its own
+# Memory power at the accesses, against the access table that make idle-window's counts give
+MEMORY_POWER = python3 scripts/memory_power.py --accesses signoff/memory_accesses.tsv \
+	--liberty-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+MEMORY_POWER_CASES = tests/cases/memory_power
+
+.PHONY: memory-power memory-accesses memory-power-cases
+memory-power:
+	$(MEMORY_POWER) check $(SIGNOFF_A) build/signoff/illiniza_a; a=$$?; \
+	$(MEMORY_POWER) check $(SIGNOFF_B) build/signoff/illiniza_b; b=$$?; test $$a -eq 0 -a $$b -eq 0
+
+memory-accesses: idle-window
+	$(MEMORY_POWER) table $(IDLE_WINDOW_DIR)/workload.log > signoff/memory_accesses.tsv
+
+# A frame run whose configuration adds each memory's whole access power, and so counts it twice, must fail
+memory-power-cases:
+	$(MEMORY_POWER) check $(MEMORY_POWER_CASES)/frame.toml $(MEMORY_POWER_CASES)/good
+	mkdir -p build
+	$(MEMORY_POWER) check $(MEMORY_POWER_CASES)/twice.toml $(MEMORY_POWER_CASES)/twice > build/memory_power_twice.log; \
+		status=$$?; cat build/memory_power_twice.log; \
+		test $$status -eq 1 || { echo "FAIL memory-power-cases: the case counted twice ended with $$status, expected 1"; exit 1; }
+	@grep -q '^FAIL memory-power: illiniza_a_frame: .*all 10 memories counted 50.122 mW against 33.923 mW' build/memory_power_twice.log || \
+		{ echo "FAIL memory-power-cases: the doubled memories were not the failure"; exit 1; }
+	@echo "PASS memory-power-cases: the good frame run counts its accesses and the one that counts them twice fails"
+
+# Power over the idle window, the four frames and the whole workload run, each in a sign-off run of its own
 # The power goals are judged with the step count and the die area, so the bench and the placement checks
-# run too. Both revisions run side by side, and the supply currents are then held to their limits at each
-# window's power.
+# run too. Both revisions run side by side. The memories' sum is then held to their accesses in each window
+# that has any, and the supply currents to their limits at the frame power. The workload target stays open
+# in signoff/pending, so its runs may leave that one goal open and nothing else.
 POWER_WINDOW_CHECKS = lock,design,bench,size,placement,power,ir,goals
 POWER_WINDOW_JOBS ?= 2
+POWER_WINDOW_OUT ?= build/signoff/illiniza
 
 # $(1) window
 power_window_runs = for revision in a b; do \
 		signoff run signoff/illiniza_$${revision}_$(1).toml --only $(POWER_WINDOW_CHECKS) -j $(POWER_WINDOW_JOBS) \
-			--out build/signoff/illiniza_$${revision}_$(1) > build/signoff/illiniza_$${revision}_$(1).log 2>&1 & \
+			--out $(POWER_WINDOW_OUT)_$${revision}_$(1) > $(POWER_WINDOW_OUT)_$${revision}_$(1).log 2>&1 & \
 	done; wait
 
 .PHONY: power-windows
 power-windows:
-	mkdir -p build/signoff
+	mkdir -p $(dir $(POWER_WINDOW_OUT))
 	$(call power_window_runs,idle)
 	$(call power_window_runs,frame)
-	@status=0; for run in a_idle b_idle a_frame b_frame; do \
-		echo "power-windows: illiniza_$$run: $$(tail -1 build/signoff/illiniza_$$run.log)"; \
-		grep -q '^SIGNOFF PARTIAL' build/signoff/illiniza_$$run.log || status=1; \
-		grep -q '^\(FAIL\|ERROR\) ' build/signoff/illiniza_$$run.log && status=1; \
+	$(call power_window_runs,workload)
+	@status=0; for run in a_idle b_idle a_frame b_frame a_workload b_workload; do \
+		log=$(POWER_WINDOW_OUT)_$$run.log; \
+		echo "power-windows: illiniza_$$run: $$(tail -1 $$log)"; \
+		grep -q '^SIGNOFF PARTIAL' $$log || status=1; \
+		grep -q '^\(FAIL\|ERROR\) ' $$log && status=1; \
+		case $$run in \
+		*_workload) test "$$(grep -c '^        \(fail\|error\) ' $$log)" -eq 1 && \
+			grep -q '^        fail power_mw: .*\[open: ' $$log || status=1;; \
+		*) grep -q '^OPEN ' $$log && status=1;; \
+		esac; \
 	done; \
-	$(SUPPLY_CURRENTS) --net VDD --net VSS build/signoff/illiniza_a_frame/ir || status=1; \
-	$(SUPPLY_CURRENTS) --net VDD --net VSS build/signoff/illiniza_b_frame/ir || status=1; \
-	test $$status -eq 0 || { echo "FAIL power-windows: a window run or its supply currents failed"; exit 1; }
-	@echo "PASS power-windows: idle and frame power of A and B, with their IR drop and supply currents"
+	for run in a_frame b_frame a_workload b_workload; do \
+		$(MEMORY_POWER) check signoff/illiniza_$$run.toml $(POWER_WINDOW_OUT)_$$run || status=1; \
+	done; \
+	$(SUPPLY_CURRENTS) --net VDD --net VSS $(POWER_WINDOW_OUT)_a_frame/ir || status=1; \
+	$(SUPPLY_CURRENTS) --net VDD --net VSS $(POWER_WINDOW_OUT)_b_frame/ir || status=1; \
+	test $$status -eq 0 || { echo "FAIL power-windows: a window run, its memory power or its supply currents failed"; exit 1; }
+	@echo "PASS power-windows: idle, frame and workload power of A and B, with their memory power, IR drop and supply currents"

@@ -106,7 +106,8 @@ Power
 ~~~~~
 
 The engine runs one step in a burst once per audio frame and idles between frames, and each unit's clock stops while it idles (specification, section "Clock gating").
-The sign-off's power check gives these figures at the typical corner (1.20 V, 25 C) over three windows of the testbench's workload run, in release run R2.
+The sign-off's power check gives these figures at the typical corner (1.20 V, 25 C) over three windows of the testbench's workload run, in run P2 on the layouts of release 1.1.
+Each memory counts at its accesses (next section).
 The workload run is 13,766 cycles: the boot load takes 8,853 of them, and four back-to-back two-layer frames take 4,356.
 The idle window is 183 cycles between the boot load and the first frame, with no weight beat or frame_start offered, while the ring writes the next configuration.
 
@@ -124,20 +125,20 @@ The idle window is 183 cycles between the boot load and the first frame, with no
      - 0.034 % / 0.079 %
      - 0.027 % / 0.038 %
    * - four frames
-     - 50.6 mW
-     - 50.9 mW
+     - 68.3 mW
+     - 68.6 mW
      - 0.064 % / 0.081 %
      - 0.063 % / 0.061 %
    * - whole workload run
-     - 18.5 mW
-     - 18.7 mW
+     - 28.9 mW
+     - 29.0 mW
      - 0.034 % / 0.080 %
      - 0.042 % / 0.040 %
 
-Release 1.0 drew 29.5 mW (A) on the whole run, 19.3 mW in the idle window and 49.6 mW over the frames (run P1).
-The clock gates cut the idle power to a seventeenth and the workload's to less than two thirds, but a frame draws as much current as before, because every unit works during a frame.
+Counted the same way, release 1.0 drew about 38.6 mW (A) on the whole run, 19.3 mW in the idle window and about 67 mW over the frames (run P1, with the memories at their accesses).
+The clock gates cut the idle power to a seventeenth and the workload's by a quarter, but a frame draws as much current as before, because every unit works during a frame.
 Size the supply for a frame, not for the workload's average.
-The sign-off counts the memories low (next section), so a frame draws about 68 mW with every memory access at its Liberty energy, and the whole run about 29 mW.
+The whole run misses its 20.0 mW target, and no clock gating can reach it: the memories' accesses alone take 13.9 mW of the run, and the frames' other power (34.4 mW over 37.0 of the run's 117.0 us) adds 10.9 mW before the boot load and the idle time draw anything.
 
 In the idle window nearly all of the power is the free-running clock tree down to the gates (0.73 mW in A) and the 56 registers that stay clocked (specification, section "Clock gating").
 The block reaches this figure only while its inputs are quiet between frames:
@@ -149,16 +150,27 @@ The block reaches this figure only while its inputs are quiet between frames:
 The figure includes the ring shifting a configuration in on ring_clk.
 
 The IR drop is static and counts only the block's own grid from the crossings with the chip's TopMetal2 straps.
+Each window's analysis takes that window's own power, and its average drop grows about thirty times from the idle window to the frames (3.8 uV to 120 uV on A's VSS in run R2).
+The worst drop hardly moves, because it is local to buffers of the free-running clock tree, which draw the same current in every window.
+Where a row of cells ends at a memory's halo, the strap crossings of a rail can lie on one side of the row's last stretch only, and a tree buffer there sends its current along the Metal1 rail alone.
+In A, clkbuf_leaf_2_clk (sg13g2_buf_16) sits on a rail whose one VSS strap crossing lies 35 um to its west and which ends 51 um to its east at a lane memory's halo. Its 56 uA give the idle window's worst drop, 0.95 mV, and the same 0.95 mV over the frames.
+The frames' worst point, 0.97 mV, lies at two tree buffers at the end of a rail beside the other lane memories, and it reads 0.95 mV in the idle window.
+The memories' access power doubles the drop at their own supply pins, to about 0.1 mV, and moves no worst point (run P2).
 ``make power-windows`` holds each supply segment's current at the frame power to the kit's average limits, and ``make supply-currents`` does the same at the workload's power.
-At the frame power the worst segment carries 17.2 % of its limit in A and 16.6 % in B (run R2).
+At the frame power the worst segment carries 17.2 % of its limit in A and 17.1 % in B (run P2).
 
 Memory accesses and energy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-By their access energies the memories draw about half of the block's power during a frame, but the sign-off's power figure counts them low, so budget the supply from the access counts below.
-Each count is the number of clk edges at which the memory's enable is high, split by its write input, in the testbench's workload run (two layers at VLEN 128), as ``make idle-window`` counted them from the RTL's memory enables in run P1.
+By their access energies the memories draw half of the block's power during a frame.
+The sign-off's power check weights each memory's clock energy by the separate probabilities of A_MEN and A_REN or A_WEN, as if those pins were independent, and so counts fewer than half of the accesses.
+Each power configuration therefore adds the rest to every memory with ``power.macro_mw``, one value for each kind of memory and window, and ``scripts/memory_power.py`` holds the ten memories' figure of every run to the accesses below within 1 %.
+``make power-windows`` runs it on each window run with accesses, and ``make signoff`` on both whole runs.
+
+Each count is the number of clk edges at which the memory's enable is high, split by its write input, in the testbench's workload run (two layers at VLEN 128), as ``make idle-window`` counts them from the RTL's memory enables.
+``make memory-accesses`` writes them for each window into ``signoff/memory_accesses.tsv``, which the check reads.
 They agree with the schedule in the specification.
-The energy is the kit's Liberty figure at the typical corner (1.20 V, 25 C) for a rising edge of A_CLK with A_MEN high and A_REN (read) or A_WEN (write) high.
+The energy is the kit's Liberty figure at the power check's typical corner (1.20 V, 25 C) for a rising edge of A_CLK with A_MEN high and A_REN (read) or A_WEN (write) high.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +192,7 @@ The energy is the kit's Liberty figure at the typical corner (1.20 V, 25 C) for 
    * - unit-state memory
      - 256
      - 256
-     - 256
+     - 260
      - 256
      - 49.6
      - 63.4
@@ -192,43 +204,55 @@ The energy is the kit's Liberty figure at the typical corner (1.20 V, 25 C) for 
      - 39.1
      - 50.5
 
-A frame therefore takes 314 nJ in the memories, 282 nJ of it in the weight memories, and a boot load takes 347 nJ.
-The table below sets these energies, over the time of each measurement, against each memory's figure in the sign-off's power/instances.tsv for revision A in run P1: the whole workload run (117,014 ns) and the four back-to-back frames (37,026 ns). Revision B's memory figures are within 0.1 % of A's.
+In release 1.1 the unit-state memory writes its last word again in the four cycles right after the state clear, which release 1.0 did not do (run P2), so its boot load counts 260 writes. The cause was not traced.
+A frame takes 314 nJ in the memories, 282 nJ of it in the weight memories, and a boot load takes 347 nJ.
+
+The table below gives, for revision A in run P2, each memory's power at its accesses over the whole workload run (117,014 ns) and over the four frames (37,026 ns), the power check's own figure, and the value that the configuration adds.
+Revision B's own figures are within 0.1 % of A's, and its values differ from A's by 0.001 mW at most.
 
 .. list-table::
    :header-rows: 1
 
    * - Memory
-     - Workload, from the accesses (mW)
-     - Workload, report (mW)
-     - Frames, from the accesses (mW)
-     - Frames, report (mW)
+     - Workload, accesses (mW)
+     - Workload, own (mW)
+     - Workload, added (mW)
+     - Frames, accesses (mW)
+     - Frames, own (mW)
+     - Frames, added (mW)
    * - weight memory, each
      - 1.556
-     - 0.531
+     - 0.397
+     - 1.159
      - 3.811
      - 1.816
+     - 1.994
    * - unit-state memory
-     - 1.267
-     - 0.470
+     - 1.269
+     - 0.330
+     - 0.940
      - 3.127
-     - 1.499
+     - 1.496
+     - 1.631
    * - hidden memory
      - 0.153
      - 0.058
+     - 0.095
      - 0.310
      - 0.171
+     - 0.138
    * - all ten
      - 13.87
-     - 4.78
+     - 3.56
+     - 10.31
      - 33.92
      - 16.20
+     - 17.72
 
-The report's figure is lower for every memory, by 62 % to 66 % over the workload and by 45 % to 52 % over the frames.
-Over the frames the ten memories are 17.7 mW low, so the block's frame power of 49.6 mW would be about 67 mW with every access at its Liberty energy, and the workload's 29.5 mW would be about 38.6 mW.
-The clock gates of release 1.1 change no memory access. In run R2 the report's workload figure fell to 0.397 mW for a weight memory and 3.56 mW for all ten, and its frame figures stayed as above, so with the gates the report counts the memories even lower against their accesses.
-The report's figure is close to the Liberty energies weighted by the separate probabilities of A_MEN, A_REN and A_WEN, as if those pins were independent.
-For a weight memory over the frames, A_MEN and A_REN are each high in 47.0 % of the cycles, and 0.470 x 0.470 x 68.9 pJ at 117.6 MHz gives 1.79 mW, against 1.82 mW in the report. Because a read raises both pins together, this weighting counts fewer than half of the reads.
+For a weight memory over the frames, A_MEN and A_REN are each high in 47.0 % of the cycles, and 0.470 x 0.470 x 68.9 pJ at 117.6 MHz gives 1.79 mW, against the check's own 1.82 mW.
+The own figure moves whenever the layout changes, so derive the values again on every new layout.
+``make power-windows`` prints, for each window run, the lines to set and the file that holds them, and fails until they are set.
+The idle window has no memory access, so its configuration adds nothing.
 
 Fill
 ----
@@ -309,7 +333,7 @@ The sign-off covers the timing, power, IR drop, DRC and LVS of the block alone. 
      - No tool in the flow checks signal current density.
      - Check the clock nets and the long nets of the memories, which switch most, against the kit's AC current limits.
    * - Electromigration of supply wires
-     - Only in part. The sign-off writes each supply segment's current and does not judge it. ``make supply-currents`` and ``make power-windows`` hold the worst segment of each layer and via level to the kit's average limit, at the workload's average power and at the frame power, with each via level judged as a single cut. In run R2 the worst at the frame power carries 17.2 % of its limit in A and 16.6 % in B.
+     - Only in part. The sign-off writes each supply segment's current and does not judge it. ``make supply-currents`` and ``make power-windows`` hold the worst segment of each layer and via level to the kit's average limit, at the workload's average power and at the frame power, with each via level judged as a single cut. In run P2, with the memories at their accesses, the worst at the frame power carries 17.2 % of its limit in A and 17.1 % in B.
      - Check the block's grid at the chip's worst-case power and temperature, against peak and RMS limits too, and the vias where your TopMetal2 straps join the block's TopMetal1 straps.
    * - Timing with the chip's metal fill
      - The block is signed off without fill (section Fill), and fill adds capacitance to every wire that it neighbours.

@@ -6,3 +6,8 @@ include = ["signoff/illiniza_a.limits.toml", "signoff/illiniza_a.sources.toml", 
 [power]
 from_ns = 79903.4
 to_ns = 116929.4
+
+# Memories at their accesses over the frames, derived as in signoff/illiniza_a.toml
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.9944
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 1.6307
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 0.1382
