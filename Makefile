@@ -96,7 +96,7 @@ power-sources-check: $(FLOW_A)/final.def $(FLOW_B)/final.def
 SIGNOFF_JOBS ?= 6
 .PHONY: signoff own-checks check-floorplan-b power-sources-check power-sources
 own-checks: final final-b
-	$(MAKE) -k check-floorplan check-floorplan-b check-chains power-sources-check \
+	$(MAKE) -k check-floorplan check-floorplan-b check-chains check-chains-final power-sources-check \
 		scan-sim-layout xcheck clock-report compare-pins equiv-revisions supply-currents memory-power
 
 # The sign-off runs go first, side by side, so that a failing own check never hides their verdicts.
@@ -115,11 +115,22 @@ CHAIN_CASES = tests/cases/chains
 check-chains:
 	python3 scripts/check_chains.py --chains $(FLOW_A)/scan_chains.txt --netlist $(FLOW_A)/scan.v
 
+# The final netlists hold the spare flip-flops (spare_*), which the check counts and leaves out
+check-chains-final:
+	python3 scripts/check_chains.py --chains $(FLOW_A)/scan_chains.txt --netlist $(FLOW_A)/final.v
+	python3 scripts/check_chains.py --chains $(FLOW_A)/scan_chains.txt --netlist $(FLOW_B)/final.v
+
 check-chains-cases:
 	python3 scripts/check_chains.py --chains $(CHAIN_CASES)/good_chains.txt --netlist $(CHAIN_CASES)/good.v
+	python3 scripts/check_chains.py --chains $(CHAIN_CASES)/good_chains.txt --netlist $(CHAIN_CASES)/spare_good.v
 	! python3 scripts/check_chains.py --chains $(CHAIN_CASES)/bad_chains.txt --netlist $(CHAIN_CASES)/bad.v
-	@echo "check-chains-cases: the good case passes and the bad one fails"
-.PHONY: check-chains check-chains-cases
+	mkdir -p build
+	python3 scripts/check_chains.py --chains $(CHAIN_CASES)/good_chains.txt --netlist $(CHAIN_CASES)/spare_bad.v \
+		> build/chains_spare_bad.log; status=$$?; cat build/chains_spare_bad.log; test $$status -eq 1 && \
+		grep -q '^check_chains: FAIL: 1 scan flip-flops in no chain, first u_core.unchained$$' build/chains_spare_bad.log || \
+		{ echo "check-chains-cases: the spare case did not fail on u_core.unchained"; exit 1; }
+	@echo "check-chains-cases: the good cases pass, the bad one fails, and a spare hides no register left off its chain"
+.PHONY: check-chains check-chains-final check-chains-cases
 
 # Idle and frame windows of the workload run, and memory accesses in each phase
 IDLE_WINDOW_DIR = build/idle_window
@@ -221,3 +232,34 @@ power-windows:
 	$(SUPPLY_CURRENTS) --net VDD --net VSS $(POWER_WINDOW_OUT)_b_frame/ir || status=1; \
 	test $$status -eq 0 || { echo "FAIL power-windows: a window run, its memory power or its supply currents failed"; exit 1; }
 	@echo "PASS power-windows: idle, frame and workload power of A and B, with their memory power, IR drop and supply currents"
+
+# Metal-only ECO on two copies of A's spared layout
+# The copy with the inverter pair connected must keep the base layers, and the one with a spare moved must not.
+SPARE_ECO_START ?= $(FLOW_A)
+SPARE_ECO = build/spare_eco
+SPARE_ECO_SIGNOFF = signoff/illiniza_a_spare_eco.toml
+SPARE_ECO_LAYOUT = $(FLOW_ENV) $(CORNERS_ENV) REVISION=a OUTLINE=$(SPARE_ECO_START)/outline.tcl SDC=$(FLOW_SDC) TREE_BUILT=1
+
+.PHONY: spare-eco
+spare-eco:
+	for copy in connected moved; do \
+		mkdir -p $(SPARE_ECO)/$$copy && cp $(SPARE_ECO_START)/final.odb $(SPARE_ECO)/$$copy/start.odb && \
+		$(SPARE_ECO_LAYOUT) BUILD_DIR=$(SPARE_ECO)/$$copy IN_DB=$(SPARE_ECO)/$$copy/start.odb \
+			SPARE_MOVE=$$(test $$copy = moved && echo 1 || echo 0) \
+			$(LAYOUT_RUN) $(LAYOUT_LOG) $(SPARE_ECO)/$$copy/eco.log flow/spare_eco.tcl > $(SPARE_ECO)/$$copy/eco.out 2>&1 || \
+			{ tail -5 $(SPARE_ECO)/$$copy/eco.out; exit 1; }; \
+		grep '^spare_eco:' $(SPARE_ECO)/$$copy/eco.log; \
+		klayout -b -r flow/stream_gds.py -rd tech=$(KIT_VIEWS)/sg13g2.lyt -rd design=$(SPARE_ECO)/$$copy/final.def \
+			-rd output=$(SPARE_ECO)/$$copy/final.gds -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+			-rd cells="$(CELL_GDS) $(MACRO_GDS)" > $(SPARE_ECO)/$$copy/gds.log 2>&1 || { tail -5 $(SPARE_ECO)/$$copy/gds.log; exit 1; }; \
+		grep '^stream:' $(SPARE_ECO)/$$copy/gds.log; \
+	done
+	signoff run $(SPARE_ECO_SIGNOFF) -D start=$(SPARE_ECO_START) -D eco=$(SPARE_ECO)/connected --only frozen \
+		--out build/signoff/spare_eco > $(SPARE_ECO)/connected.log 2>&1; connected=$$?; \
+	signoff run $(SPARE_ECO_SIGNOFF) -D start=$(SPARE_ECO_START) -D eco=$(SPARE_ECO)/moved --only frozen \
+		--out build/signoff/spare_eco_moved > $(SPARE_ECO)/moved.log 2>&1; moved=$$?; \
+	grep -h 'frozen\|base_layers\|^SIGNOFF' $(SPARE_ECO)/connected.log $(SPARE_ECO)/moved.log; \
+	test $$connected -eq 0 && grep -q '^PASS  frozen' $(SPARE_ECO)/connected.log && \
+		test $$moved -eq 1 && grep -q 'fail base_layers: .*spare_' $(SPARE_ECO)/moved.log || \
+		{ echo "spare-eco: expected the connected copy to pass and the moved copy to fail on its spare"; exit 1; }
+	@echo "spare-eco: the connected copy keeps the base layers and the copy with a moved spare fails them"

@@ -82,7 +82,7 @@ $(FLOW_A)/2_3_stitch.odb: $(FLOW_A)/2_2_global.odb flow/scan_stitch.tcl $(FLOW_C
 
 $(FLOW_A)/scan.v $(FLOW_A)/scan_chains.txt: $(FLOW_A)/2_3_stitch.odb
 
-$(FLOW_A)/2_4_detail.odb: $(FLOW_A)/2_3_stitch.odb flow/place.tcl $(FLOW_COMMON)
+$(FLOW_A)/2_4_detail.odb: $(FLOW_A)/2_3_stitch.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON)
 	$(LAYOUT_A) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_A)/2_4_place.log flow/place.tcl
 
 # Revision B layout stages
@@ -104,7 +104,7 @@ $(FLOW_B)/1_3_pdn.odb: $(FLOW_B)/1_2_pins.odb flow/pdn.tcl $(FLOW_COMMON)
 
 place-b: $(FLOW_B)/2_4_detail.odb
 
-$(FLOW_B)/2_4_detail.odb: $(FLOW_B)/1_3_pdn.odb flow/place.tcl $(FLOW_COMMON)
+$(FLOW_B)/2_4_detail.odb: $(FLOW_B)/1_3_pdn.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON)
 	$(LAYOUT_B) IN_DB=$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(FLOW_B)/2_4_place.log flow/place.tcl
 
 # OpenROAD's routing check, whose markers the pin access repair reads

@@ -191,6 +191,126 @@ The stitched netlist is ``build/flow_a/scan.v`` and the chain list ``build/flow_
 line per flip-flop with its chain, its place from scan_in (0 first) and its instance name. Revision B lays
 out the same netlist, so its chains are A's.
 
+Spare cells
+-----------
+
+Every cell of the synthesized netlist serves the function, so a late fix to the logic would otherwise need new
+cells, and with them new base layers. The layout therefore carries a reserve of spare cells spread over the core,
+which a fix can wire up by changing metal and vias only. The spares are not in the RTL and not in the synthesized
+cell count. The placement stage creates them (``flow/spares.tcl``) right after global placement and before
+repair, in both revisions, and the specification's size figures are quoted without them.
+
+The clusters lie on a grid over revision A's core. The core is cut into 10 by 11 cells of 211.5 by 192.4 um,
+which puts every open row within 143 um of a cell centre, and a cluster goes at each centre inside the L, 90 in
+all. A centre on a memory, its halo or a channel mouth moves to the nearest free rows that can hold a cluster
+(two rows and about 24 um), at least 40 um from every other cluster. Such a moved point is dropped when the
+rows that it would serve are all within 150 um of the other clusters, which leaves 72 grid clusters. One
+more cluster goes beside the configuration ring on the west edge, at the nearest free rows to the mean place of
+the 75 ring_clk registers of u_config_ring after global placement.
+
+Revision B carries exactly A's clusters. The list is computed from A's outline in both revisions, and the 11
+clusters of A's west strip move to the nearest free rows inside B's core, along B's west edge south of the
+west stack and into the west ends of the west stack's two channels. The stage prints the largest
+distance from any row to its nearest cluster, sampled on every third row every 10 um, and stops with an error
+above 160 um. Run E1 gives these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Clusters
+     - Moved into the core
+     - Ring cluster (um)
+     - Largest distance to a cluster
+   * - A
+     - 73
+     - 0
+     - (353.8, 731.4)
+     - 142.6 um
+   * - B
+     - 73
+     - 11
+     - (499.8, 731.4)
+     - 145.7 um
+
+A cluster holds what a fix of a few gates and one flip-flop of control logic needs. The two inverters also
+serve as its buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each cluster
+     - Inputs held at
+   * - sg13g2_inv_1
+     - 2
+     - 0
+   * - sg13g2_nand2_1
+     - 1
+     - 1
+   * - sg13g2_nor2_1
+     - 1
+     - 0
+   * - sg13g2_a21oi_1
+     - 1
+     - 0
+   * - sg13g2_o21ai_1
+     - 1
+     - 1
+   * - sg13g2_xor2_1
+     - 1
+     - 0
+   * - sg13g2_mux2_1
+     - 1
+     - 0
+   * - sg13g2_sdfrbpq_1, the design's scan flip-flop
+     - 1
+     - 0 on CLK, D, SCD and SCE, 1 on RESET_B
+   * - sg13g2_tielo
+     - 2
+     - (drives 16 inputs)
+   * - sg13g2_tiehi
+     - 1
+     - (drives 6 inputs)
+
+Every input is tied through the cluster's own tie cells, at most eight to a tie cell, and every output is left
+open. The flip-flop's clock is held low and its reset inactive, so it is on no clock tree, and its scan enable
+and scan input are held low, so it is on no scan chain. The 73 clusters hold 876 cells of 11,788 um², which is
+2.39 % of the 493,495 um² of synthesized cells by their LEF sizes and 1.95 % of the cell area after global
+placement. The cells are named by cluster and kind alone, spare_<cluster>_<kind>_<index> (spare_12_nand2_0,
+say), and each tie net spare_<cluster>_<kind>_net_<index>. Clusters count from the south-west along the grid's
+rows, and the ring cluster is the last, number 72.
+
+The gates and tie cells carry dont_touch, so that repair leaves them alone. The flip-flops do not, because
+the clock tree builder stops on a register with dont_touch. The cells are left PLACED, so detailed placement
+legalizes them within a few microns of their points. The chain check (``make check-chains``) counts the spare
+flip-flops (spare_*) and leaves them out, and it still fails on any other flip-flop that is on no chain.
+
+The spares raise the starting utilization by 0.32 point in A and 0.35 point in B. ``make check-floorplan``
+takes the cell area from the synthesized netlist's counts, so its figure does not count the spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Target
+     - Without spares (``make check-floorplan``)
+     - With spares
+   * - A
+     - 50 %
+     - 50.13 %
+     - 50.45 %
+   * - B
+     - 55 %
+     - 55.10 %
+     - 55.45 %
+
+To use a spare, you clear its dont_touch, take its inputs off the tie net, connect it and route the touched
+nets again with the cells in place. ``flow/spare_eco.tcl`` does this for one inverter pair, put in front of a
+gate input with setup slack to spare, and ``make spare-eco`` runs it on two copies of A's routed layout. The
+sign-off's frozen check (``signoff/illiniza_a_spare_eco.toml``, base layers kept) must pass the copy with the
+pair connected and fail the copy in which one spare has moved. Run E1 records the rehearsal.
+
 Constraints
 -----------
 

@@ -8,6 +8,7 @@ set_dont_touch [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]
 # Place globally with the chains, driven by timing
 global_placement -timing_driven -density $place_density
 save_stage 2_4_global
+source flow/spares.tcl
 
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -9,6 +9,18 @@ CHAINS = 8
 RING_CHAIN = 7
 RING_PREFIX = "u_config_ring."
 FIRST_STAGES = ("sync_stage1", "reset_sync_stage1")
+SPARE_PREFIX = "spare_"
+CLOCKS = {"core": "clk", "ring": "ring_clk"}
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+# Cells that repair, hold fixing and the clock tree put into a link or a clock: master prefix, output, input, inverting
+PASS_CELLS = (
+    ("sg13g2_buf_", "X", "A", False),
+    ("sg13g2_dlygate", "X", "A", False),
+    ("sg13g2_inv_", "Y", "A", True),
+    ("sg13g2_slgcp_", "GCLK", "CLK", False),
+    ("sg13g2_lgcp_", "GCLK", "CLK", False),
+)
+MAX_HOPS = 1000
 
 
 def log(message):
@@ -35,28 +47,73 @@ def read_chains(path):
     return {chain: [register for _, register in sorted(entries)] for chain, entries in chains.items()}
 
 
-def read_flops(path):
-    """{register: {pin: net}} of every scan flip-flop, and {output port: net} of the assigns."""
-    flops = {}
+def read_netlist(path):
+    """{instance: (master, {pin: net})} of every cell and {net: source} of the assigns."""
+    cells = {}
     assigns = {}
     text = open(path).read()
-    for match in re.finditer(r"\n\s*(sg13g2_sdf\w+)\s+(\S+)\s*\((.*?)\);", text, re.S):
+    for match in re.finditer(r"\n\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", text, re.S):
         pins = dict((pin, unescape(net.strip())) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
-        flops[unescape(match.group(2))] = pins
-    for port, net in re.findall(r"assign\s+(scan_out\[\d+\])\s*=\s*(\S+)\s*;", text):
-        assigns[port] = unescape(net)
-    return flops, assigns
+        cells[unescape(match.group(2))] = (match.group(1), pins)
+    for target, source in re.findall(r"\n\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text):
+        assigns[unescape(target)] = unescape(source)
+
+    # Every cell and assign must have been read
+    cell_lines = len(re.findall(r"^\s*sg13g2_\w+\s+\S+\s*\(", text, re.M))
+    assign_lines = len(re.findall(r"^\s*assign\b", text, re.M))
+    if cell_lines != len(cells) or assign_lines != len(assigns):
+        sys.exit(f"check_chains: FAIL: {path}: read {len(cells)} of {cell_lines} cells and {len(assigns)} of {assign_lines} assigns")
+    return cells, assigns
+
+
+class Netlist:
+    """Drivers of the nets, to follow a link or a clock back through buffers, inverters and clock gates."""
+
+    def __init__(self, cells, assigns):
+        self.cells = cells
+        self.assigns = assigns
+        self.drivers = {}
+        for name, (master, pins) in cells.items():
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    self.drivers[net] = (name, pin)
+
+    def source(self, net):
+        """The net and polarity that reach net through assigns and pass cells."""
+        inverted = False
+        for _ in range(MAX_HOPS):
+            if net in self.assigns:
+                net = self.assigns[net]
+                continue
+            if net not in self.drivers:
+                return net, inverted
+            name, pin = self.drivers[net]
+            master, pins = self.cells[name]
+            step = [cell for cell in PASS_CELLS if master.startswith(cell[0]) and pin == cell[1]]
+            if not step or pins.get(step[0][2]) is None:
+                return net, inverted
+            net = pins[step[0][2]]
+            inverted ^= step[0][3]
+        sys.exit(f"check_chains: FAIL: no source within {MAX_HOPS} cells behind {net}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chains", required=True, help="chain list: chain, position, register")
-    parser.add_argument("--netlist", required=True, help="netlist written right after stitching")
+    parser.add_argument("--netlist", required=True, help="netlist written after stitching, or a final netlist")
     arguments = parser.parse_args()
 
     chains = read_chains(arguments.chains)
-    flops, assigns = read_flops(arguments.netlist)
+    cells, assigns = read_netlist(arguments.netlist)
+    netlist = Netlist(cells, assigns)
+    flops = {name: pins for name, (master, pins) in cells.items() if master.startswith("sg13g2_sdf")}
     log(f"{sum(len(c) for c in chains.values())} registers in {len(chains)} chains, {len(flops)} scan flip-flops in the netlist")
+
+    # Leave the spare flip-flops out, since they belong to no chain
+    spares = sorted(name for name in flops if name.startswith(SPARE_PREFIX))
+    for name in spares:
+        del flops[name]
+    log(f"skipped {len(spares)} spare flip-flops named {SPARE_PREFIX}*")
     failures = []
 
     # Check the chain count and that every flip-flop is in one chain
@@ -75,9 +132,11 @@ def main():
     for chain, registers in sorted(chains.items()):
         # Check the clock domain of every register
         ring = chain == RING_CHAIN
+        domain_clock = CLOCKS["ring" if ring else "core"]
         for register in registers:
-            clock = flops.get(register, {}).get("CLK", "")
-            if register.startswith(RING_PREFIX) != ring or (ring and clock != "ring_clk"):
+            pin = flops.get(register, {}).get("CLK")
+            clock = netlist.source(pin)[0] if pin else ""
+            if register.startswith(RING_PREFIX) != ring or clock != domain_clock:
                 failures.append(f"chain {chain}: {register} on {clock or 'no clock'} crosses a clock domain")
                 break
 
@@ -87,12 +146,14 @@ def main():
             pins = flops.get(register)
             if pins is None:
                 break
-            if pins.get("SCD") != expected:
-                failures.append(f"chain {chain}: {register} shifts from {pins.get('SCD')}, expected {expected}")
+            source, inverted = netlist.source(pins["SCD"]) if "SCD" in pins else (None, False)
+            if source != expected or inverted:
+                failures.append(f"chain {chain}: {register} shifts from {source}{' inverted' if inverted else ''}, "
+                                f"expected {expected}")
                 break
             expected = pins.get("Q")
         port = f"scan_out[{chain}]"
-        if assigns.get(port, port) != expected and port not in flops.get(registers[-1], {}).values():
+        if netlist.source(port) != (expected, False):
             failures.append(f"chain {chain}: {port} is not driven by its last register {registers[-1]}")
 
         # Check that no chain ends on a synchronizer's first stage
