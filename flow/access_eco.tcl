@@ -18,7 +18,8 @@ foreach line [split [read $report] "\n"] {
         set nets [regexp -all -inline {net:(\S+)} $sources]
     } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
         if {[llength $nets] == 2} {
-            lappend markers [list [lindex $nets 1] [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] $type $layer]
+            lappend markers [list [lindex $nets 1] [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] $type $layer \
+                [list $x1 $y1 $x2 $y2]]
         } else {
             puts "access: left $type on $layer at ($x1, $y1), which does not lie on one net"
         }
@@ -31,8 +32,9 @@ puts "access: [llength $markers] single-net markers"
 # A marker with no cell pin near it lies on the net's own wiring, so that net is routed again instead.
 set cells {}
 set reroute {}
+set keepouts {}
 foreach marker $markers {
-    lassign $marker net_name x y type layer
+    lassign $marker net_name x y type layer spot
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
         error "access: no net $net_name in the database"
@@ -52,6 +54,7 @@ foreach marker $markers {
         if {$net ni $reroute} {
             lappend reroute $net
         }
+        lappend keepouts [list $layer {*}$spot]
         continue
     }
     if {$nearest ni $cells} {
@@ -123,9 +126,25 @@ foreach net $reroute {
 }
 puts "access: [llength $moved] cells moved by $::env(ACCESS_MOVE), [llength $reroute] nets to route again"
 
+# Keep the new route off each marked spot of a net that is routed again
+# The router is deterministic, so without a blockage it draws the same faulty jog again. Each blockage is
+# removed once the nets are routed.
+set blockages {}
+foreach keepout $keepouts {
+    lassign $keepout layer x1 y1 x2 y2
+    set margin 0.2
+    lappend blockages [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+        [expr {round(($x1 - $margin) * $dbu)}] [expr {round(($y1 - $margin) * $dbu)}] \
+        [expr {round(($x2 + $margin) * $dbu)}] [expr {round(($y2 + $margin) * $dbu)}]]
+    puts "access: blocked $layer at ($x1, $y1) to ($x2, $y2) while the marked nets are routed again"
+}
+
 if {[llength $reroute] > 0} {
     check_placement
     detailed_route -output_drc $::env(BUILD_DIR)/reports/$::env(ACCESS_STAGE)_drc.rpt -verbose 1
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
     check_antennas -report_file $::env(BUILD_DIR)/reports/$::env(ACCESS_STAGE)_antennas.rpt
     global_connect
 }
