@@ -399,22 +399,29 @@ latest registers 0.37 ns after the earliest (``runs/s7_closure.rst``). A memory 
 once the memory has moved to its lead buffer (below) has that leaf removed.
 
 Fifteen clock gates stand at the roots of the units' branches (see "Clock gating" in the specification).
-Placement puts each gate among the registers that it clocks, because it drives only them, and the tree
-builder takes each gate's clock pin as a sink of the free-running tree and builds a tree of its own below
-its output. The gates are therefore reached early, 0.3 to 1.4 ns after the clock port at the slow corner,
+Placement puts a gate beside the logic of its enable, which can lie far from the registers that it clocks.
+Before the tree is built, every gate that lies more than 250 um from the centre of its loads is moved to
+that centre. In the first layout with spare cells one lane's gate in B sat 1,100 um from its registers, and
+the long wire from the gate to its first buffer made that lane 0.24 ns late, which no later trim could
+shorten. The tree builder takes each gate's clock pin as a sink of the free-running tree and builds a tree
+of its own below its output. The gates are therefore reached early, 0.3 to 1.4 ns after the clock port at the slow corner,
 and their registers about 1 ns later. The 176 bank gates of the vector file hang below the file's root gate
 in the same way. The free-running tree is small: it reaches the fifteen gates, the memories and the 56
 registers that run while the engine idles.
 
 The builder balances a gated branch against the free-running registers only roughly, so the tree is
-trimmed after it is built, at the slow corner with wires estimated from placement. A gate whose registers
-lie more than 0.035 ns late as a whole moves its clock pin up its branch to the net that brings them
-nearest the mean. Then every leaf whose registers lie more than 0.07 ns from the mean is trimmed. A late
-leaf moves up its branch in the same way, past buffers only and skipping nets that already drive eight
-pins, and an early one gets one sg13g2_buf_2 in front of it. Each move is timed and kept only if it brings
-the registers nearer the mean, and a buffer left driving nothing is removed. A move never crosses a gate,
-so no register changes its gate. Because a move loads the net above it and delays the leaves that stay
-below, the trim runs in up to three rounds. Extraction of the routed wires adds up to about 0.07 ns to the
+trimmed after it is built, at the slow corner with wires estimated from placement. First every branch
+buffer, nearest the root first, and then every gate whose registers lie more than 0.035 ns late as a whole
+moves its input up its branch to the net that brings them nearest the mean. Then every leaf whose registers
+lie more than 0.07 ns from the mean is trimmed. A late leaf moves up its branch in the same way, past
+buffers only and skipping nets that already drive eight pins, and an early one gets one sg13g2_buf_2 in
+front of it. Where a net up the branch brings the registers early, the pin is also tried on that net behind
+one sg13g2_buf_2, since the full nets between may leave no closer tap. Each move is timed and kept only if it
+brings its registers nearer the mean and leaves every other clk register within the range that held before
+it, and a buffer left driving nothing is removed. The range check keeps a move from loading a net above it
+so much that other leaves become the latest. A move never crosses a gate, so no register changes its gate.
+Because a move loads the net above it and delays the leaves that stay below, the trim runs in up to six
+rounds. Extraction of the routed wires adds up to about 0.07 ns to the
 skew seen at placement.
 
 Two skew figures are reported, and they count different things. The project's clock report

@@ -6,6 +6,38 @@ set_routing_layers -signal $route_layers
 set_dont_touch [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]
 estimate_parasitics -placement
 
+# Move each clock gate that lies far from its registers to their centre
+# Placement puts a gate beside the logic of its enable, and the tree below a far gate then starts with one
+# long wire that no later trim can shorten. One lane's gate in B sat 1,100 um from its registers.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set x_total 0.0
+    set y_total 0.0
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set x_total [expr {$x_total + $x}]
+        set y_total [expr {$y_total + $y}]
+        incr loads
+    }
+    if {$loads == 0} continue
+    set x_centre [expr {round($x_total / $loads)}]
+    set y_centre [expr {round($y_total / $loads)}]
+    lassign [$inst getLocation] x y
+    set distance [expr {hypot($x_centre - $x, $y_centre - $y) / $dbu}]
+    if {$distance <= $cts_gate_reach} continue
+    $inst setLocation $x_centre $y_centre
+    incr moved_gates
+    puts [format "cts: moved gate %s %.0f um to the centre of its %d loads" [$inst getName] $distance $loads]
+}
+if {$moved_gates > 0} {
+    detailed_placement
+    check_placement
+    estimate_parasitics -placement
+}
+
 # Build the trees of clk and ring_clk
 # A leaf drives at most eight sinks, the fanout limit of the kit's Liberty, which binds clock nets too.
 # A distance between buffers of 160 um gave 41 levels and 3.5 ns of latency, so the builder spaces them itself.
@@ -172,14 +204,69 @@ proc net_driver {net} {
     return ""
 }
 
+# Earliest and latest arrival over every clk register
+proc register_range {} {
+    set arrivals [lmap pin $::all_pin_objects {get_property $pin arrival_max_rise}]
+    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# Check that a move keeps every register within the range that held before it
+# A move loads the net above it and delays the leaves that stay there, so a move that helps its own
+# registers can still push another leaf past the latest register.
+proc within_range {range} {
+    lassign $range earliest latest
+    lassign [register_range] new_earliest new_latest
+    expr {$new_earliest >= $earliest - 0.001 && $new_latest <= $latest + 0.001}
+}
+
+# Clock pins of the registers below a clock pin, through the clock gates
+proc registers_below {pin_name} {
+    set pins {}
+    foreach pin [get_fanout -from [get_pins $pin_name] -endpoints_only -flat] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match sg13g2_slgcp* $master]} {
+            lappend pins {*}[registers_below [get_full_name [get_cells -of_objects $pin]]/GCLK]
+        } elseif {[get_property $pin is_register_clock] && ![string match RM_IHPSG13* $master]} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return $pins
+}
+
+# Put a trim buffer between a clock net and a pin, beside the pin's cell
+proc insert_trim_buffer {iterm net} {
+    incr ::trim_buffers
+    set buffer [odb::dbInst_create $::block $::trim_master "clock_trim_buffer_$::trim_buffers"]
+    set trim_net [odb::dbNet_create $::block "clock_trim_$::trim_buffers"]
+    $trim_net setSigType CLOCK
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $trim_net
+    [$buffer findITerm X] connect $trim_net
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    list $buffer $trim_net
+}
+
+proc remove_trim_buffer {iterm buffer trim_net} {
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $trim_net
+}
+
 # Move a clock pin up its branch to the net that brings its registers nearest the mean
-# The walk passes buffers only, so a register never leaves its gate, and skips nets that are full. The
-# parent left driving nothing is removed.
+# The walk passes buffers only, so a register never leaves its gate, and skips nets that are full. Where
+# a net brings the registers early, the pin is also tried on that net behind a trim buffer, because the
+# full nets between can leave no closer tap. The parent left driving nothing is removed.
 proc move_up {iterm pins} {
     set home [$iterm getNet]
+    set range [register_range]
     set before [expr {[mean_arrival $pins] - $::register_mean}]
     set best $before
     set best_net $home
+    set best_buffered 0
     set net $home
     while {1} {
         set driver [net_driver $net]
@@ -190,15 +277,32 @@ proc move_up {iterm pins} {
         $iterm connect $net
         estimate_parasitics -placement
         set offset [expr {[mean_arrival $pins] - $::register_mean}]
-        if {abs($offset) < abs($best)} {
+        if {abs($offset) < abs($best) && [within_range $range]} {
             set best $offset
             set best_net $net
+            set best_buffered 0
         }
-        if {$offset < 0} break
+        if {$offset < 0} {
+            lassign [insert_trim_buffer $iterm $net] buffer trim_net
+            set offset [expr {[mean_arrival $pins] - $::register_mean}]
+            if {abs($offset) < abs($best) && [within_range $range]} {
+                set best $offset
+                set best_net $net
+                set best_buffered 1
+            }
+            remove_trim_buffer $iterm $buffer $trim_net
+            break
+        }
     }
-    $iterm disconnect
-    $iterm connect $best_net
-    estimate_parasitics -placement
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    if {$best_buffered} {
+        insert_trim_buffer $iterm $best_net
+    } else {
+        $iterm connect $best_net
+        estimate_parasitics -placement
+    }
     if {$best_net ne $home && [llength [$home getITerms]] == 1} {
         odb::dbInst_destroy [net_driver $home]
         odb::dbNet_destroy $home
@@ -213,14 +317,45 @@ proc move_up {iterm pins} {
 # in front. Each move is timed and kept only if it brings the registers nearer the mean. The rounds repeat,
 # because a move loads the net above it and delays the leaves that stay below.
 set trim_master [[ord::get_db] findMaster $cts_trim_buffer]
+set trim_buffers 0
 set leaves [leaf_arrivals]
 set all_pins [concat {*}[dict values $leaves]]
+set all_pin_objects [get_pins $all_pins]
 set register_mean [mean_arrival $all_pins]
 puts [format "cts: %d clk registers on %d leaves, mean arrival %.3f ns" [llength $all_pins] [dict size $leaves] $register_mean]
 
 for {set round 1} {$round <= $cts_trim_rounds} {incr round} {
     set trimmed 0
     set register_mean [mean_arrival $all_pins]
+
+    # Move late branches, nearest the root first
+    # The tree builder can feed a branch from a far net, which makes every gate and leaf below it late.
+    set branches {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            set load [[[$iterm getInst] getMaster] getName]
+            if {![$iterm isOutputSignal] && ([string match sg13g2_buf_* $load] || [string match sg13g2_slgcp* $load])} {
+                lappend branches [list [get_property [get_pins [$inst getName]/X] arrival_max_rise] [$inst getName]]
+                break
+            }
+        }
+    }
+    foreach branch [lsort -real -index 0 $branches] {
+        set branch_name [lindex $branch 1]
+        set inst [$block findInst $branch_name]
+        if {$inst eq "NULL"} continue
+        set pins [registers_below $branch_name/X]
+        if {[llength $pins] == 0} continue
+        if {[mean_arrival $pins] - $register_mean <= $cts_trim_window / 2.0} continue
+        lassign [move_up [$inst findITerm A] $pins] before after
+        puts [format "cts: branch %s with %d registers from %+.3f to %+.3f ns of the mean" $branch_name [llength $pins] $before $after]
+        if {$after != $before} {
+            incr trimmed
+        }
+    }
 
     # Move late gates
     foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
@@ -254,6 +389,7 @@ for {set round 1} {$round <= $cts_trim_rounds} {incr round} {
         if {$before > 0} {
             lassign [move_up $leaf_input $pins] before after
         } else {
+            set range [register_range]
             set safe_name [string map {. _ \\ {} [ _ ] _} $leaf_name]
             set buffer [odb::dbInst_create $block $trim_master "${safe_name}_trim_buffer_$round"]
             set trim_net [odb::dbNet_create $block "${safe_name}_trim_$round"]
@@ -267,7 +403,7 @@ for {set round 1} {$round <= $cts_trim_rounds} {incr round} {
             [$buffer findITerm A] connect $parent_net
             estimate_parasitics -placement
             set after [expr {[mean_arrival $pins] - $register_mean}]
-            if {abs($after) >= abs($before)} {
+            if {abs($after) >= abs($before) || ![within_range $range]} {
                 $leaf_input disconnect
                 $leaf_input connect $parent_net
                 odb::dbInst_destroy $buffer

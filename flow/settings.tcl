@@ -57,9 +57,10 @@ set clock_fanout_limit       8
 # Leaves further than this from the registers' mean arrival at placement are trimmed. Extraction adds
 # about 0.07 ns of skew to the placement estimate.
 set cts_trim_window          0.07
+set cts_gate_reach          250.0
 set cts_trim_buffer          sg13g2_buf_2
 # CTS_TRIM_ROUNDS=0 leaves the tree as the builder built it, which the clock report's failing case uses
-set cts_trim_rounds          [expr {[info exists ::env(CTS_TRIM_ROUNDS)] ? $::env(CTS_TRIM_ROUNDS) : 3}]
+set cts_trim_rounds          [expr {[info exists ::env(CTS_TRIM_ROUNDS)] ? $::env(CTS_TRIM_ROUNDS) : 6}]
 
 # Timing repair
 set setup_margin        0.05
