@@ -97,7 +97,7 @@ SIGNOFF_JOBS ?= 6
 .PHONY: signoff own-checks check-floorplan-b power-sources-check power-sources
 own-checks: final final-b
 	$(MAKE) -k check-floorplan check-floorplan-b check-chains check-chains-final power-sources-check \
-		scan-sim-layout xcheck clock-report compare-pins equiv-revisions supply-currents memory-power
+		scan-sim-layout xcheck clock-report compare-pins equiv-revisions supply-currents memory-power check-topmetal2
 
 # The sign-off runs go first, side by side, so that a failing own check never hides their verdicts.
 # Each run's output goes to its own log, printed when both have ended.

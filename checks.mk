@@ -312,3 +312,68 @@ supply-currents:
 supply-currents-cases:
 	! $(SUPPLY_CURRENTS) --net VDD tests/cases/supply_currents
 	@echo "PASS supply-currents-cases: the rail over its limit fails"
+
+# No TopMetal2 in either revision's final GDS, since the chip's grid runs on it
+# The final GDS is read as it stands, so that the check never starts a layout stage.
+CHECK_TOPMETAL2 = python3 scripts/check_topmetal2.py
+TOPMETAL2_CASES = build/topmetal2_cases
+
+.PHONY: check-topmetal2 check-topmetal2-cases
+check-topmetal2:
+	$(CHECK_TOPMETAL2) $(FLOW_A)/final.gds $(FLOW_B)/final.gds
+
+# The check must pass a small block without TopMetal2 and fail the same block with one fill shape on it
+check-topmetal2-cases:
+	python3 tests/cases/topmetal2/make_cases.py $(TOPMETAL2_CASES)
+	$(CHECK_TOPMETAL2) $(TOPMETAL2_CASES)/good.gds
+	$(CHECK_TOPMETAL2) $(TOPMETAL2_CASES)/bad.gds > $(TOPMETAL2_CASES)/bad.log; status=$$?; cat $(TOPMETAL2_CASES)/bad.log; \
+		test $$status -eq 1 || { echo "FAIL check-topmetal2-cases: the bad case ended with $$status, expected 1"; exit 1; }
+	@grep -q '^FAIL check-topmetal2: .*bad.gds holds 1 TopMetal2 shape' $(TOPMETAL2_CASES)/bad.log || \
+		{ echo "FAIL check-topmetal2-cases: the fill shape on TopMetal2 was not the failure"; exit 1; }
+	@echo "PASS check-topmetal2-cases: the good case passes and the one with TopMetal2 fill fails"
+
+# Timing with a bound on the fill's capacitance
+# The sign-off's extraction leaves the fill out, so each revision's sign-off timing runs first, and its
+# parasitics are raised net by net by the share that the layout tool's extraction gives the fill.
+FILL_TIMING_DIR = build/fill_timing
+FILL_TIMING_JOBS ?= 3
+FILL_TIMING_CORNERS = --corner $(call clock_corner,slow:slow_1p08V_125C,slow_1p08V_125C,slow_1p08V_125C) \
+	--corner $(call clock_corner,typical:typ_1p20V_25C,typ_1p20V_25C,typ_1p20V_25C) \
+	--corner $(call clock_corner,fast:fast_1p32V_m40C,fast_1p32V_m40C,fast_1p32V_m55C)
+FILL_BOUND = python3 scripts/fill_bound.py --run "$(CHECK_LAYOUT_RUN)" --rcx-rules $(RCX_RULES) --fill-rules $(FILL_RULES) \
+	--mode func=constraints/func.sdc --mode shift=constraints/shift.sdc $(FILL_TIMING_CORNERS) --out-dir $(FILL_TIMING_DIR)
+
+# $(1) revision, $(2) its build folder
+fill_timing_signoff = signoff run signoff/illiniza_$(1).toml --only timing -j $(FILL_TIMING_JOBS) -D layout=$(2) \
+	--out build/signoff/fill_timing_$(1) > build/signoff/fill_timing_$(1).log 2>&1
+
+.PHONY: fill-timing
+fill-timing:
+	@test -f $(FLOW_A)/final.odb -a -f $(FLOW_B)/final.odb || { echo "FAIL fill-timing: a final database is missing"; exit 1; }
+	mkdir -p build/signoff $(FILL_TIMING_DIR)
+	$(call fill_timing_signoff,a,$(FLOW_A)) & pid=$$!; $(call fill_timing_signoff,b,$(FLOW_B)); b=$$?; wait $$pid; a=$$?; \
+		tail -n 1 build/signoff/fill_timing_a.log build/signoff/fill_timing_b.log; \
+		test $$a -eq 0 -a $$b -eq 0 || { echo "FAIL fill-timing: a sign-off timing run failed"; exit 1; }
+	$(FILL_BOUND) --revision a --layout $(FLOW_A)/final.odb --signoff build/signoff/fill_timing_a; a=$$?; \
+	$(FILL_BOUND) --revision b --layout $(FLOW_B)/final.odb --signoff build/signoff/fill_timing_b; b=$$?; \
+		test $$a -eq 0 -a $$b -eq 0
+
+# The kit's density rules on each revision's filled GDS, both revisions side by side
+# Each run judges the drc check alone, so its verdict is PARTIAL. The check itself must pass, or stand open
+# only on rows of signoff/pending.
+DENSITY_JOBS ?= 3
+
+# $(1) revision, $(2) its build folder
+density_run = signoff run signoff/illiniza_$(1)_density.toml --only drc -j $(DENSITY_JOBS) -D layout=$(2) \
+	--out build/signoff/illiniza_$(1)_density > build/signoff/illiniza_$(1)_density.log 2>&1
+
+.PHONY: density
+density:
+	@test -f $(FLOW_A)/final.gds -a -f $(FLOW_B)/final.gds || { echo "FAIL density: a final GDS is missing"; exit 1; }
+	mkdir -p build/signoff
+	$(call density_run,a,$(FLOW_A)) & pid=$$!; $(call density_run,b,$(FLOW_B)); wait $$pid; true
+	@status=0; for revision in a b; do log=build/signoff/illiniza_$${revision}_density.log; cat $$log; \
+		grep -q '^\(PASS\|OPEN\) *drc ' $$log || { echo "FAIL density: illiniza_$${revision}_density: drc neither passed nor stands open"; status=1; }; \
+		grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\) ' $$log || { echo "FAIL density: illiniza_$${revision}_density: no verdict"; status=1; }; \
+	done; test $$status -eq 0
+	@echo "PASS density: the density rules of A and B pass or fail only on their pending rows"

@@ -18,6 +18,7 @@ FAST_LIB = $(KIT_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 MACRO_FAST_LIBS = $(foreach memory,$(MEMORIES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(memory)_fast_1p32V_m55C.lib)
 RC_TCL = $(KIT_VIEWS)/setRC.tcl
 RCX_RULES = $(KIT_VIEWS)/rcx_patterns.rules
+FILL_RULES = $(KIT_VIEWS)/fill.json
 CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MACRO_GDS = $(foreach memory,$(MEMORIES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(memory).gds)
 
@@ -146,7 +147,19 @@ $(1)/final_markers.rpt: $(1)/final.def flow/check_routing.tcl
 		flow/check_routing.tcl > $(1)/7_check.log 2>&1
 	@echo "$(1): $$$$(grep -c '^violation type' $$@ || true) markers from OpenROAD's routing check"
 
-$(1)/final.def: $(1)/6_5_access.odb flow/final.tcl flow/report.tcl $(FLOW_COMMON)
+# A third round shifts once more the cells whose pins the second round left marked
+$(1)/6_5_markers.rpt: $(1)/6_5_access.odb flow/check_routing.tcl
+	$(OPENROAD_CHECK) DEF=$(1)/6_5_access.def REPORT=$$@ openroad -threads $(THREADS) -no_splash -exit \
+		flow/check_routing.tcl > $(1)/6_5_check.log 2>&1
+
+$(1)/6_5_repeat.odb: $(1)/6_5_markers.rpt flow/access_eco.tcl $(FLOW_COMMON)
+	$(2) $(CORNERS_ENV) TREE_BUILT=1 IN_DB=$(1)/6_5_access.odb MARKERS=$$< ACCESS_MOVE=shift ACCESS_STAGE=6_5_repeat \
+		$(LAYOUT_RUN) $(LAYOUT_LOG) $(1)/6_5_repeat.log flow/access_eco.tcl
+
+$(1)/6_6_fill.odb: $(1)/6_5_repeat.odb flow/fill.tcl $(FLOW_COMMON)
+	$(2) IN_DB=$$< FILL_RULES=$(FILL_RULES) $(LAYOUT_RUN) $(LAYOUT_LOG) $(1)/6_6_fill.log flow/fill.tcl
+
+$(1)/final.def: $(1)/6_6_fill.odb flow/final.tcl flow/report.tcl $(FLOW_COMMON)
 	$(2) $(CORNERS_ENV) TREE_BUILT=1 IN_DB=$$< $(LAYOUT_RUN) $(LAYOUT_LOG) $(1)/7_final.log flow/final.tcl
 
 $(1)/final.gds: $(1)/final.def flow/stream_gds.py

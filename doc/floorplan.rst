@@ -472,6 +472,170 @@ marker, which keeps its footprint, so nothing else moves. A mirrored pin can lan
 second round shifts any cell that still has a marker by one site along its row. Both reroute only the moved
 cells' nets. ``make final`` checks the final DEF the same way and prints the count of markers.
 
+Metal fill
+----------
+
+``flow/fill.tcl`` fills Metal1 to Metal5 and TopMetal1 after the pin access repair, by the kit's fill rules
+(the platform's ``fill.json``, which ``FILL_RULES`` in ``flow.mk`` names where the kit keeps it). The
+layout tool's density fill runs once for each arm of the L, each arm an area of its own, because one
+rectangle over the L would fill the notch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arm
+     - Area filled in revision A (um)
+   * - South
+     - (3.84, 3.78) to (2,119.20, 1,164.24), the core below the notch
+   * - West
+     - (3.84, 1,164.24) to (1,270.08, 2,120.58), the core west of the notch
+
+Revision B starts both areas at x = 159.84 um. Both stop at the core's edge, so no block metal reaches the
+notch or the margin of one row and eight sites along the die's edge. The fill keeps 10 um from the 34 feature
+pins on the notch edges as well, because the filterbank's wires arrive there. The kit's rules fill
+TopMetal2 too, which belongs to the chip, so the stage removes every TopMetal2 fill shape at once and stops
+if one is left. The fill stays in the database, so ``final.def``, the GDS and any extraction of the
+database see it.
+
+A fill shape is 2 x 5 um on Metal1 to Metal5 and 5 x 10 um on TopMetal1. It keeps 1.2 um (3.0 um on
+TopMetal1) from other fill and 1.0 um (4.9 um) from other metal, so it fits only where the routing leaves
+about 4 x 7 um free. The memories get fill on Metal5 and TopMetal1 only, where they draw nothing, and
+Metal1 fill lands only outside the rows, since the rows hold no free 2 um between their rails.
+
+The GDS stream adds Activ fill, which the database cannot hold. The rows are full of fill cells and no device
+layer may be drawn over a cell, so the squares (3.4 um at a 5.0 um pitch, the kit's own pattern) go only
+where no cell stands, 1.5 um from every cell's outline, which leaves the memories' halos. GatPoly needs no
+fill, since the cells and memories give it 18.5 % against its 15 % minimum.
+
+The kit's density deck measures over the die's bounding box, notch included. Run F1 gives these figures on
+the layouts of release 1.2 (``scripts/fill_density.py``, which agrees with the deck's own figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Minimum
+     - A, over the L
+     - A, bounding box
+     - B, over the L
+     - B, bounding box
+   * - Activ
+     - 35 %
+     - 33.2 %
+     - 27.2 %
+     - 33.6 %
+     - 27.1 %
+   * - Metal1
+     - 35 %
+     - 30.0 %
+     - 24.6 %
+     - 31.9 %
+     - 25.7 %
+   * - Metal2
+     - 35 %
+     - 30.1 %
+     - 24.7 %
+     - 29.1 %
+     - 23.5 %
+   * - Metal3
+     - 35 %
+     - 34.2 %
+     - 28.1 %
+     - 33.1 %
+     - 26.7 %
+   * - Metal4
+     - 35 %
+     - 35.8 %
+     - 29.3 %
+     - 35.7 %
+     - 28.7 %
+   * - Metal5
+     - 35 %
+     - 38.3 %
+     - 31.4 %
+     - 37.6 %
+     - 30.3 %
+   * - TopMetal1
+     - 25 %
+     - 40.6 %
+     - 33.3 %
+     - 40.5 %
+     - 32.7 %
+
+The notch takes 18 % of A's bounding box and 19 % of B's, so a layer needs about 43 % over the L to reach a
+35 % minimum over the box. Activ, Metal1, Metal2 and Metal3 miss their 35 % over the L itself: the rows hold
+no Activ fill, and the kit's fill shapes do not fit between the routed wires where the logic gathers, at the
+inside corner. The same holds for the 800 um windows there on Metal1 to Metal4 (17 % to 24 %). Every other failing
+window overlaps the notch. No maximum-density rule fails. Each of these rules stands in ``signoff/pending``
+with its figure, and TopMetal2, which the block leaves to the chip, fails its minimum too.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make check-topmetal2``
+     - fails if either revision's ``final.gds`` holds a shape on TopMetal2 (layer 134), any datatype, at any
+       level of the hierarchy
+   * - ``make check-topmetal2-cases``
+     - the check on a small good GDS and on the same GDS with one TopMetal2 fill shape, which must fail
+   * - ``make density``
+     - the sign-off's DRC with the kit's density rules (``signoff/illiniza_a_density.toml`` and ``_b_``),
+       both revisions side by side, which must pass or fail only on their pending rows
+   * - ``make fill-timing``
+     - the sign-off's timing of both revisions, then setup, hold and clk skew with the fill's capacitance
+       added (below)
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+The sign-off's extraction leaves the fill out. In run F1 every net had the same capacitance with and without
+fill, though the sign-off's database held all of it, so the sign-off's own timing does not see the fill.
+The layout tool's extraction does count it, as grounded metal beside, above and below each wire, which is
+more capacitance than the floating fill that is made. ``make fill-timing`` runs the sign-off's timing of
+both revisions, extracts each layout with and without its fill, and raises every capacitance of each net in
+the sign-off's parasitics by that net's own ratio. It then times both modes at the three corners. Every
+delay grows with capacitance, so each figure is bounded as follows:
+
+* setup is taken with the fill, less the most that any clock pin arrives later with it,
+* hold is taken without the fill, less the same,
+* the clk skew runs from the earliest register without fill to the latest with it.
+
+A neighbour at the fill's 1.0 um spacing adds 18 % (Metal1) to 39 % (Metal5) to a lone wire by the kit's
+extraction rules, and the script prints these next to the ratios that it uses. In run F1 the fill added a
+median of 0.7 % and at most 27 % to a net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns, run F1)
+     - A, no fill
+     - A, bound
+     - B, no fill
+     - B, bound
+   * - setup, slow corner
+     - 0.444
+     - 0.315
+     - 0.613
+     - 0.450
+   * - hold, fast corner
+     - 0.137
+     - 0.107
+     - 0.135
+     - 0.097
+   * - clk skew, slow corner (limit 0.300)
+     - 0.196
+     - 0.242
+     - 0.264
+     - 0.315
+
+B's bounded clk skew is 15 ps over the limit, so ``make fill-timing`` fails on B. With every net at its share
+of the fill together, B's registers spread over 0.277 ns, and the project's clock report, whose extraction
+counts the fill, gives 0.282 ns with it and 0.269 ns without it.
+
 Running it
 ----------
 
@@ -501,6 +665,9 @@ Running it
    * - (part of ``make final``)
      - OpenROAD's routing check and the pin access repair
      - ``flow_a/6_2_markers.rpt`` to ``6_5_access``, ``final_markers.rpt``
+   * - (part of ``make final``)
+     - metal fill, TopMetal2 fill removed
+     - ``flow_a/6_6_fill`` (.odb and .def)
    * - ``make final``
      - final database, DEF, netlist and SPEF, GDS, routed picture
      - ``flow_a/final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``, ``routed.png``

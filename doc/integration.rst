@@ -257,10 +257,27 @@ The idle window has no memory access, so its configuration adds nothing.
 Fill
 ----
 
-The block's GDS holds no fill shapes.
-The kit's density deck, run on revision A's GDS of run S4, reports only minimum-density rules: the global density of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (AFil.g, M1.j to M5.j, TM1.c, TM2.c), and 8 to 25 of its 800 um windows a layer under 25 % coverage (AFil.g2, M1Fil.h to M5Fil.h).
-No maximum-density rule fails.
-The chip's fill must bring these layers up over the block, notch included, and the sign-off command's DRC does not judge density.
+The block is filled on Metal1 to Metal5 and TopMetal1 by the kit's fill rules, over both arms of the L, and its GDS holds Activ fill in the memories' halos (doc/floorplan.rst, section "Metal fill").
+The metal fill is part of the layout, in the DEF's FILLS and on datatype 22 of the GDS, and the abstract says in a comment above the macro which layers are filled.
+No block metal lies in the notch, in the margin of 3.78 um (south and north) and 3.84 um (west and east) along the block's edge, or within 10 um of the feature pins.
+The block holds no TopMetal2 shape at all, fill included (``make check-topmetal2``).
+
+Over and around the block you must:
+
+* fill TopMetal2 over the block, around your supply straps,
+* fill the notch as part of the filterbank, and the margin along the block's edge, keeping your fill's spacing to the block's, whose nearest shape lies 3.78 um inside the edge,
+* judge density over the chip, because the block alone misses some of the kit's minimums.
+
+The kit's density deck, run on the block alone by ``make density`` (run F1), fails only on minimums.
+Over the block's bounding box the notch takes 18 % (A) or 19 % (B) of the area, which your notch fill makes up.
+The block also misses 35 % over the L itself on Activ (33 %), Metal1 (30 to 32 %), Metal2 (29 to 30 %) and Metal3 (33 to 34 %), and 25 % in the 800 um windows at its inside corner on Metal1 to Metal4 (17 % to 24 %), because its rows are full of cells and fill cells and the kit's fill shapes do not fit between the routed wires there.
+A window that lies wholly inside the block cannot be raised from outside it, so expect those in the chip's own density run.
+No maximum-density rule fails, and TopMetal2 is yours.
+
+The sign-off's extraction leaves the fill out, so the sign-off's timing does not count it.
+``make fill-timing`` adds each net's share of the fill, taken from the layout tool's extraction with the fill as grounded metal, and bounds setup, hold and clock skew with it (doc/floorplan.rst, section "Timing with fill").
+The delivered SPEF is the layout tool's extraction, which does count the block's fill.
+Your TopMetal2 fill over the block is in none of these figures, so time the block again on an extraction with your fill.
 
 Clocks and resets
 -----------------
@@ -335,8 +352,8 @@ The sign-off covers the timing, power, IR drop, DRC and LVS of the block alone. 
    * - Electromigration of supply wires
      - Only in part. The sign-off writes each supply segment's current and does not judge it. ``make supply-currents`` and ``make power-windows`` hold the worst segment of each layer and via level to the kit's average limit, at the workload's average power and at the frame power, with each via level judged as a single cut. In run P2, with the memories at their accesses, the worst at the frame power carries 17.2 % of its limit in A and 17.1 % in B.
      - Check the block's grid at the chip's worst-case power and temperature, against peak and RMS limits too, and the vias where your TopMetal2 straps join the block's TopMetal1 straps.
-   * - Timing with the chip's metal fill
-     - The block is signed off without fill (section Fill), and fill adds capacitance to every wire that it neighbours.
+   * - Timing with metal fill
+     - The sign-off's extraction leaves the fill out. The block's own fill is bounded by ``make fill-timing`` (section Fill), and your TopMetal2 fill over the block is not counted at all.
      - Time the block again on an extraction with your fill, against the slack that remains without it (below).
    * - Scan capture and fault coverage
      - Shift is the only test mode that is signed off. Capture at speed was not timed, and no fault coverage was computed.

@@ -1,6 +1,7 @@
 # GDS stream-out
 
 import os
+import re
 import sys
 
 import pya
@@ -36,6 +37,61 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 print(f"stream: read {def_file}, top cell {top.name}")
+
+# Move the DEF's fill into the top cell
+# The reader puts FILLS into a cell of its own, which the database does not have, so its one
+# instance is flattened and the cell deleted.
+fill_datatype = 22
+fill_cell = layout.cell(f"{top.name}_DEF_FILL")
+if fill_cell is not None:
+    for instance in list(top.each_inst()):
+        if instance.cell_index == fill_cell.cell_index():
+            instance.flatten()
+    layout.delete_cell(fill_cell.cell_index())
+fills = {}
+for layer_index in layout.layer_indexes():
+    info = layout.get_info(layer_index)
+    count = top.shapes(layer_index).size()
+    if info.datatype == fill_datatype and count:
+        fills[info.name or f"{info.layer}/{info.datatype}"] = count
+if fills:
+    print("stream: fill in the top cell, " + ", ".join(f"{name} {count}" for name, count in fills.items()))
+else:
+    print("stream: the DEF holds no fill")
+
+# Add Activ fill in the core where no cell stands
+# The rows are full of fill cells and no device layer may be drawn over a cell, so the squares land in the
+# memories' halos. Every square keeps 1.5 um from each cell's outline, which covers the kit's spacing of
+# Activ fill to Activ, GatPoly, Cont, NWell and PWell:block, and only metal is drawn outside the cells.
+if fills:
+    settings = open("flow/settings.tcl").read()
+    margins = {}
+    for name in ("core_margin_x", "core_margin_y"):
+        match = re.search(rf"^set\s+{name}\s+([\d.]+)", settings, re.MULTILINE)
+        if not match:
+            fail(f"flow/settings.tcl has no {name}")
+        margins[name] = round(float(match.group(1)) / layout.dbu)
+    outline = layout.find_layer(189, 4)
+    if outline is None or top.shapes(outline).size() != 1:
+        fail("the top cell has no single die outline on 189/4")
+    core = pya.Region(top.shapes(outline)).sized(-margins["core_margin_x"], -margins["core_margin_y"], 2)
+    cells = pya.Region()
+    for instance in top.each_inst():
+        cells.insert(instance.bbox())
+    clearance = round(1.5 / layout.dbu)
+    free = core - cells.sized(clearance)
+
+    # Lay the kit's pattern of 3.4 um squares at a 5.0 um pitch from the core's corner, keeping whole squares
+    size = round(3.4 / layout.dbu)
+    pitch = round(5.0 / layout.dbu)
+    box = core.bbox()
+    grid = pya.Region()
+    for x in range(box.left, box.right - size, pitch):
+        for y in range(box.bottom, box.top - size, pitch):
+            grid.insert(pya.Box(x, y, x + size, y + size))
+    squares = grid.inside(free)
+    top.shapes(layout.layer(1, fill_datatype)).insert(squares)
+    print(f"stream: {squares.count()} Activ fill squares in {free.area() * layout.dbu ** 2:.0f} um2 free of cells")
 
 # Check that every placed cell has its own layout
 empty = []

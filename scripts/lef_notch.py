@@ -32,6 +32,35 @@ def notch_of(def_path):
     return x, y, width, height, points
 
 
+def fill_of(def_path, notch, west):
+    """Lines that say where the block's fill lies and what the chip must fill."""
+    text = open(def_path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^FILLS \d+ ;(.*?)^END FILLS", text, re.MULTILINE | re.DOTALL)
+    shapes = {}
+    edge = notch_gap = None
+    nx0, ny0, width, height = notch
+    for layer, x0, y0, x1, y1 in re.findall(r"LAYER (\S+).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                            section.group(1) if section else ""):
+        x0, y0, x1, y1 = (int(value) / scale for value in (x0, y0, x1, y1))
+        shapes[layer] = shapes.get(layer, 0) + 1
+        gap = min(x0 - west, y0, width - x1, height - y1)
+        edge = gap if edge is None else min(edge, gap)
+        gap = max(nx0 - x1, ny0 - y1)
+        notch_gap = gap if notch_gap is None else min(notch_gap, gap)
+    if not shapes:
+        return ["# Fill: the block holds no metal fill. The chip must fill every layer over it."]
+    if "TopMetal2" in shapes:
+        sys.exit(f"lef_notch: FAIL: the DEF holds {shapes['TopMetal2']} TopMetal2 fill shapes")
+    if notch_gap <= 0:
+        sys.exit("lef_notch: FAIL: fill lies in the notch")
+    return [
+        f"# Fill: {sum(shapes.values())} shapes of the kit's fill rules on {', '.join(sorted(shapes))},",
+        f"# at least {edge:.2f} um inside the block's edge and {notch_gap:.2f} um from the notch. TopMetal2 holds none.",
+        "# The chip must fill TopMetal2 over the block, and fill the notch and the margin along the block's edge.",
+    ]
+
+
 def subtract(rect, notch):
     """Parts of rect outside notch, as rectangles."""
     x0, y0, x1, y1 = rect
@@ -64,6 +93,11 @@ def main():
     if west:
         log(f"die starts at x = {west}, shapes moved west by it")
 
+    # Say what the block fills and what is left to the chip, ahead of the macro
+    note = fill_of(arguments.def_file, notch, west)
+    for line in note:
+        log(line[2:])
+
     # Clip every obstruction to the L and add its outline on the overlap layer
     lines = open(arguments.lef).read().splitlines()
     output = []
@@ -90,6 +124,8 @@ def main():
             for part in parts:
                 output.append(f"{match.group(1)}RECT {part[0] - west:.3f} {part[1]:.3f} {part[2] - west:.3f} {part[3]:.3f} ;")
             continue
+        if re.match(r"MACRO\b", line):
+            output.extend(note)
         if re.match(r"\s*(RECT|POLYGON|PATH)\b", line):
             sys.exit(f"lef_notch: FAIL: cannot move the shape '{line.strip()}'")
         size = re.match(r"(\s*)SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", line)
