@@ -1,29 +1,29 @@
 name,figure,value
 illiniza_a,bench_step_cycles,1057
-illiniza_a,cell_area_um2,674349
+illiniza_a,cell_area_um2,685629
 illiniza_a,core_area_um2,4.47779e+06
 illiniza_a,die_area_um2,4.5101e+06
 illiniza_a,excepted_endpoints,1312
 illiniza_a,exceptions,10
-illiniza_a,hold_slack_ns,0.114334
+illiniza_a,hold_slack_ns,0.136907
 illiniza_a,max_delays_ns,48.5
 illiniza_a,period_ns,8.5
-illiniza_a,power_mw,18.5472
-illiniza_a,setup_slack_ns,0.893126
+illiniza_a,power_mw,29.0294
+illiniza_a,setup_slack_ns,0.443729
 illiniza_a,synth_cells,27190
 illiniza_a,timed_endpoints,24913
-illiniza_a,wire_length_um,2.83784e+06
+illiniza_a,wire_length_um,2.87496e+06
 illiniza_b,bench_step_cycles,1057
-illiniza_b,cell_area_um2,676341
+illiniza_b,cell_area_um2,683278
 illiniza_b,core_area_um2,4.14757e+06
 illiniza_b,die_area_um2,4.1787e+06
 illiniza_b,excepted_endpoints,1312
 illiniza_b,exceptions,10
-illiniza_b,hold_slack_ns,0.100174
+illiniza_b,hold_slack_ns,0.13489
 illiniza_b,max_delays_ns,48.5
 illiniza_b,period_ns,8.5
-illiniza_b,power_mw,18.69
-illiniza_b,setup_slack_ns,0.762125
+illiniza_b,power_mw,28.7747
+illiniza_b,setup_slack_ns,0.612165
 illiniza_b,synth_cells,27190
 illiniza_b,timed_endpoints,24913
-illiniza_b,wire_length_um,2.86036e+06
+illiniza_b,wire_length_um,2.89867e+06
