@@ -6,6 +6,7 @@ Findings 1 to 12 were fixed in the plan before the RTL was written.
 Findings 13 to 16 came from a second review of the plan after the first full layout, and their fixes changed the interface, the specification and the RTL.
 Findings 13 and 14 replace the fixes of findings 5 and 4, which did not close the hazards.
 Findings 17 to 20 came from the review of the clock-gating plan of release 1.1, before its RTL was written.
+Finding 21 came from reading release 1.1 as landed, and findings 22 to 26 from the review of the plan of release 1.2 (spare cells, metal fill and the memories' power), before its flow was written.
 The last column names the test or run that covers the finding in this repository.
 Testbench runs are named by their plusargs (``+test=NAME``) in the testbench description.
 
@@ -118,3 +119,33 @@ Testbench runs are named by their plusargs (``+test=NAME``) in the testbench des
      - serious
      - One constraints file for each corner and mode, with that corner's mean arrival, that reads no other file.
      - ``make read-views`` at release 1.1 reads every file alone at its corner and times both modes, and ``make read-views-cases`` fails on a slow file that carries the fast arrival.
+   * - 21
+     - The power goals pass on a memory figure known to be low. The power check weights each memory's Liberty energy by the separate probabilities of A_MEN and A_REN or A_WEN, so a weight memory that is read in 47% of a frame's cycles is charged for 22% of them. Over R2's workload run the ten memories count 3.56 mW against 13.87 mW at their accesses, and 18.55 mW passes the 20.0 mW goal while the block draws about 28.9 mW.
+     - serious
+     - Every power figure that the project reports or judges counts each memory at its accesses times its Liberty energy. The workload goal stands missed in signoff/pending with the corrected figure, and the part that concerns the power check is a 'tool:' row.
+     - The power configurations of every window, with the memories' sum held to the access table in each run by ``make memory-power`` and ``make power-windows`` (run P2 and the release runs).
+   * - 22
+     - The per-macro power setting adds to the check's own figure, so filling it with the access power counts the memories twice: 17.43 mW over the workload run against 13.87 mW, and 50.1 against 33.9 mW over the frames. The idle window cannot carry a value at all, since zero is refused.
+     - serious
+     - Each window's configuration adds only the access power less the check's own figure for that memory, and the idle window adds none.
+     - The memory sum check in every run that reports power, and its failing case with a wrong value (``make memory-power-cases``).
+   * - 23
+     - Density is measured over the bounding box, and an 800 um window at the notch's corner (x 1,323 to 2,123 um, y 1,324 to 2,124 um) lies wholly in the filterbank's notch, so it reads 0% on Activ and Metal1 to Metal5 whatever the block does. The kit's default fill fills the notch and passes it with metal in the filterbank's area, beside the feature pins.
+     - serious
+     - Each arm of the L is filled as an area of its own and fill keeps 10 um from the feature pins. Rules that only the notch, TopMetal2 or the rows' rails make unreachable stand as pending rows with their measured figures.
+     - The density configuration of each revision (``make density``) and its pending rows.
+   * - 24
+     - The kit's fill rules fill TopMetal2, about 48% of it, under the chip's straps, and no existing check would see it: the routing check's ceiling skips fill, and the floorplan check reads the DEF before fill.
+     - serious
+     - The fill stage removes every TopMetal2 fill shape as soon as it is made, and an own check holds the final GDS to no TopMetal2 shape at all.
+     - ``make check-topmetal2`` in make signoff, and its failing case (``make check-topmetal2-cases``).
+   * - 25
+     - Revision B is laid out from A's stitched netlist. Spares made before stitching and kept off the chains fail the chain check ("N scan flip-flops in no chain"), and spares made per revision fail B's frozen logic check on their names.
+     - serious
+     - The spares are made once, in the placement step that both revisions run, and named by cluster number. The chain check skips spare_* and says how many it skipped.
+     - ``make check-chains`` on both revisions' final netlists, its case with a spare beside a register left off its chain, and B's frozen check against A.
+   * - 26
+     - Spares serve no function in this release, where every cell of the design serves the function.
+     - minor
+     - None needed in the design. The spares stay outside the RTL and the synthesized size figures, and the floorplan description gives their count, area and purpose, a reserve for a metal-only fix.
+     - doc/floorplan.rst, section "Spare cells", and the ECO rehearsal of run E1.
