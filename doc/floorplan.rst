@@ -562,12 +562,12 @@ the layouts of release 1.2 (``scripts/fill_density.py``, which agrees with the d
      - 40.5 %
      - 32.7 %
 
-The notch takes 18 % of A's bounding box and 19 % of B's, so a layer needs about 43 % over the L to reach a
-35 % minimum over the box. Activ, Metal1, Metal2 and Metal3 miss their 35 % over the L itself: the rows hold
-no Activ fill, and the kit's fill shapes do not fit between the routed wires where the logic gathers, at the
-inside corner. The same holds for the 800 um windows there on Metal1 to Metal4 (17 % to 24 %). Every other failing
-window overlaps the notch. No maximum-density rule fails. Each of these rules stands in ``signoff/pending``
-with its figure, and TopMetal2, which the block leaves to the chip, fails its minimum too.
+The notch takes 18 % of A's bounding box and 19 % of B's, so a layer needs about 43 % over the L to reach
+a 35 % minimum over the box. Activ, Metal1, Metal2 and Metal3 miss their 35 % over the L itself: the rows
+hold no Activ fill, and the kit's fill shapes do not fit between the routed wires where the logic gathers,
+at the inside corner. The same holds for the 800 um windows there on Metal1 to Metal4 (17 % to 25 %). Every
+other failing window overlaps the notch. No maximum-density rule fails. Each of these rules stands in
+``signoff/pending`` with its figure, and TopMetal2, which the block leaves to the chip, fails its minimum too.
 
 Checks
 ~~~~~~

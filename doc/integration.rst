@@ -270,7 +270,7 @@ Over and around the block you must:
 
 The kit's density deck, run on the block alone by ``make density`` (run F1), fails only on minimums.
 Over the block's bounding box the notch takes 18 % (A) or 19 % (B) of the area, which your notch fill makes up.
-The block also misses 35 % over the L itself on Activ (33 %), Metal1 (30 to 32 %), Metal2 (29 to 30 %) and Metal3 (33 to 34 %), and 25 % in the 800 um windows at its inside corner on Metal1 to Metal4 (17 % to 24 %), because its rows are full of cells and fill cells and the kit's fill shapes do not fit between the routed wires there.
+The block also misses 35 % over the L itself on Activ (33 %), Metal1 (30 to 32 %), Metal2 (29 to 30 %) and Metal3 (33 to 34 %), and 25 % in the 800 um windows at its inside corner on Metal1 to Metal4 (17 % to 25 %), because its rows are full of cells and fill cells and the kit's fill shapes do not fit between the routed wires there.
 A window that lies wholly inside the block cannot be raised from outside it, so expect those in the chip's own density run.
 No maximum-density rule fails, and TopMetal2 is yours.
 
