@@ -5,7 +5,9 @@ Release 1.2 puts 73 clusters of spare cells into the base layers of both revisio
 sourced by ``flow/place.tcl`` after global placement). This run tried the placement stage with the spares
 on copies of release 1.1's databases, read the spared layouts of the 1.2 builds in ``build/dev_a`` and
 ``build/dev_b``, and rehearsed a fix on a copy of A's spared layout that connects one spare inverter pair
-by routing alone. The work tree was commit 809c3d6 with these files added. Nothing here was released.
+by routing alone. The placement trials ran on commit 809c3d6 with these files added, and the rehearsal below
+on the layout of commit 130ff88, whose DEF files release run R3 rebuilt byte-identical. Nothing here was
+released.
 
 Placement with the spares
 -------------------------
@@ -83,25 +85,26 @@ spare cluster and a register left off its chain, and the check fails on that reg
 The ECO rehearsal
 -----------------
 
-``make spare-eco THREADS=4`` copied ``build/dev_a/final.odb`` (routed, with metal fill) twice and ran
+``make THREADS=3 spare-eco SPARE_ECO_START=build/dev_a`` copied ``build/dev_a/final.odb`` (routed, with metal
+fill), whose DEF is byte-identical to that of release run R3, twice and ran
 ``flow/spare_eco.tcl`` on each copy. The script takes the first cluster whose inverter pair is free and has a
 synthesized gate input within 80 um that is timed with at least 2 ns of setup slack. It clears the pair's
 dont_touch, takes both inputs off the tie net, and puts the pair in front of that input. It then routes the
 four touched nets again (global_route -start_incremental, the reconnection, dbWire_destroy on each touched
 net, global_route -end_incremental, detailed_route), writes the views and streams a GDS::
 
-   spare_eco: _35299_/B1 on net u_vector_file.hidden_group\[11\].entries\[55\], 41.7 um from cluster 5, setup slack 5.366 ns
+   spare_eco: _35299_/B1 on net u_vector_file.hidden_group\[11\].entries\[55\], 41.3 um from cluster 5, setup slack 5.152 ns
    spare_eco: routed 4 nets again: {u_vector_file.hidden_group\[11\].entries\[55\]} spare_5_tielo_net_0 spare_5_eco_net_0 spare_5_eco_net_1
-   spare_eco: _35299_/B1 setup slack 5.366 ns before and 5.210 ns after
+   spare_eco: _35299_/B1 setup slack 5.152 ns before and 4.995 ns after
    spare_eco: the router reports 34 violations, 0 of them on the touched nets
 
 In the second copy the script also moved spare_5_inv_1 onto the nearest filler in its row, 3.36 um away, and
-cleared the 18 metal fill shapes over its new place. The sign-off's frozen check
-(``signoff/illiniza_a_spare_eco.toml``, start ``build/dev_a/final.def``, keep base_layers) then ran on each::
+cleared the 15 metal fill shapes over its new place. The sign-off's frozen check
+(``signoff/illiniza_a_spare_eco.toml``, start the unchanged ``final.def``, keep base_layers) then ran on each::
 
-   PASS  frozen       1 of 1 items passed, 102 s
+   PASS  frozen       1 of 1 items passed, 145 s
    SIGNOFF PARTIAL illiniza_a_spare_eco (not signed off): 1 passed; not run: ...
-   FAIL  frozen       0 of 1 items passed, 92 s
+   FAIL  frozen       0 of 1 items passed, 139 s
            fail base_layers: 3 changes: FILLER_28_2417 (sg13g2_fill_8 gone from 1164.0 109.62 R0), spare_5_inv_1 (sg13g2_inv_1 gone from 1160.64 109.62 MY), spare_5_inv_1 (sg13g2_inv_1 new at 1165.44 109.62 R0)
    SIGNOFF FAIL illiniza_a_spare_eco (not signed off): 0 passed; failed: frozen; not run: ...
    spare-eco: the connected copy keeps the base layers and the copy with a moved spare fails them
@@ -110,17 +113,17 @@ cleared the 18 metal fill shapes over its new place. The sign-off's frozen check
    :header-rows: 1
 
    * - Figure
-     - Start (``build/dev_a``)
+     - Start (the layout of R3)
      - Connected copy
      - Copy with a moved spare
    * - Setup slack at _35299_/B1, slow corner, extracted
-     - +5.366 ns
-     - +5.210 ns
-     - +5.203 ns
+     - +5.152 ns
+     - +4.995 ns
+     - +4.992 ns
    * - Worst setup and hold slack of the layout
-     - +0.948 and +0.137 ns
-     - +0.948 and +0.137 ns
-     - +0.948 and +0.137 ns
+     - +0.504 and +0.142 ns
+     - +0.504 and +0.142 ns
+     - +0.504 and +0.142 ns
    * - Cells moved and nets rerouted (frozen check)
      - none
      - 0 and 4
@@ -130,8 +133,8 @@ cleared the 18 metal fill shapes over its new place. The sign-off's frozen check
      - 34
      - 34
    * - Markers of OpenROAD's routing check
-     - 1 (u_lane1.memory_address[6])
-     - the same 1
+     - 0
+     - not run
      - not run
 
 The same steps had passed and failed the same way before, on a copy of release 1.1's ``final.odb`` to which
@@ -147,7 +150,7 @@ Failed on the way, and mended:
   because metal fill covered its new place. The script now clears the fill over a moved spare.
 
 Not checked: only the frozen check ran on the copies, not the sign-off's routing, DRC, LVS, antenna or
-timing checks. The layout tool's own antenna check found nothing on the connected copy. Metal fill was not put back around the new wires, which the router laid between the existing
-fill. The frozen logic item passed on the connected copy in one extra run with a scratch configuration
+timing checks. The layout tool's own antenna check found nothing on the connected copy. Metal fill was not
+put back around the new wires, which the router laid between the existing fill. The frozen logic item passed on the connected copy in one extra run with a scratch configuration
 (keep base_layers and logic, "0 changes" on both), which is not part of ``make spare-eco``. Revision B had
-no ECO rehearsal. The table in ``runs/README.rst`` has no row for this run yet.
+no ECO rehearsal.
