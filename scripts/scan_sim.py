@@ -63,13 +63,19 @@ instances = re.findall(r"^\s*(sg13g2_sdf\w+)\s+(\\\S+|\S+)\s*\(", netlist, re.MU
 names = {name.lstrip("\\") for _, name in instances}
 if not instances:
     fail(f"no scan flip-flop in {arguments.netlist}")
+
+# Leave out the spare flip-flops, which are on no chain
+spares = {name for name in names if name.startswith("spare_")}
+names -= spares
+if spares:
+    print(f"scan-sim: skipped {len(spares)} spare flip-flops named spare_*")
 missing = registers - names
 unlisted = names - registers
 if missing:
     fail(f"{len(missing)} listed registers are not in the netlist, such as {sorted(missing)[0]}")
 if unlisted:
     fail(f"{len(unlisted)} scan flip-flops of the netlist are in no chain, such as {sorted(unlisted)[0]}")
-print(f"scan-sim: {len(instances)} scan flip-flops in {arguments.netlist}, all in the chain list")
+print(f"scan-sim: {len(names)} scan flip-flops in {arguments.netlist}, all in the chain list")
 
 # Simulate
 plusargs = [f"+length{chain}={length}" for chain, length in lengths.items()]
