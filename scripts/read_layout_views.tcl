@@ -380,7 +380,8 @@ read_spef $::env(SPEF)
 sta::with_output_to_variable report {report_parasitic_annotation -report_unannotated}
 
 # Sort the unannotated drivers
-# A driver whose net has no load has no wire to extract, so it is listed but does not fail the reading.
+# A driver whose net has no load, or that drives no net at all as a spare cell's output does, has no wire to
+# extract, so it is listed but does not fail the reading.
 # A driver that cannot be found again is counted as unannotated.
 set section ""
 set unannotated {}
@@ -403,8 +404,10 @@ foreach line [split $report "\n"] {
     }
     set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
     set loads -1
-    if {$net ne ""} {
+    if {$net ne "" && $net ne "NULL"} {
         set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    } elseif {$pin ne ""} {
+        set loads 0
     }
     if {$loads != 0} {
         lappend unannotated $name
