@@ -53,7 +53,7 @@ A file of another corner moves every port delay by the difference in arrival, ab
 The hand-off measures each mean arrival in the corner's own session, on the delivered SPEF and with the neighbour's driver at the clock ports, as the sign-off counts it, so memories and clock gates are not among the registers.
 Port delays against one register of the tree (``-reference_pin``) would follow the corner by themselves, but they name an inner pin, which a timer that reads the block through its timing view does not have and which changes whenever the tree or the clock gating is rebuilt.
 Plain delays at each corner are read by every timer, so the delivered constraints use them.
-The arrivals below were measured by ``make handoff`` on the release 1.1 layouts of run R2 (ns):
+The arrivals below were measured by ``make handoff`` on the release 1.2 layouts of run R3 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -64,22 +64,22 @@ The arrivals below were measured by ``make handoff`` on the release 1.1 layouts 
      - B, clk
      - B, ring_clk
    * - slow
-     - 2.021
-     - 0.548
-     - 1.828
-     - 0.549
+     - 2.092
+     - 0.509
+     - 2.130
+     - 0.564
    * - typical
-     - 1.301
-     - 0.350
-     - 1.181
-     - 0.352
+     - 1.353
+     - 0.328
+     - 1.372
+     - 0.361
    * - fast
-     - 0.873
-     - 0.240
-     - 0.805
-     - 0.244
+     - 0.917
+     - 0.228
+     - 0.923
+     - 0.249
 
-In these layouts the arrival is the same in both modes. It moves with the extraction, so if you time the block on your own extraction rather than the delivered SPEF, derive the port delays again from the budgets in the interface description. The sign-off, with 1.12 times the nominal capacitance, counts 2.14 ns for A at the slow corner (run R2).
+In these layouts the arrival is the same in both modes. It moves with the extraction, so if you time the block on your own extraction rather than the delivered SPEF, derive the port delays again from the budgets in the interface description. The sign-off, with 1.12 times the nominal capacitance, counts 2.19 ns for A at the slow corner (run R3).
 
 ``make read-views`` reads the views back as a chip flow does (``runs/release_1_1.rst`` lists what it read).
 It reads each constraints file in a session of its own with the revision's netlist and SPEF and the corner's Liberty, memories included, where any attempt to read another file is refused.
@@ -106,7 +106,7 @@ Power
 ~~~~~
 
 The engine runs one step in a burst once per audio frame and idles between frames, and each unit's clock stops while it idles (specification, section "Clock gating").
-The sign-off's power check gives these figures at the typical corner (1.20 V, 25 C) over three windows of the testbench's workload run, in run P2 on the layouts of release 1.1.
+The sign-off's power check gives these figures at the typical corner (1.20 V, 25 C) over three windows of the testbench's workload run, in release run R3.
 Each memory counts at its accesses (next section).
 The workload run is 13,766 cycles: the boot load takes 8,853 of them, and four back-to-back two-layer frames take 4,356.
 The idle window is 183 cycles between the boot load and the first frame, with no weight beat or frame_start offered, while the ring writes the next configuration.
@@ -120,27 +120,28 @@ The idle window is 183 cycles between the boot load and the first frame, with no
      - A, IR drop VDD / VSS
      - B, IR drop VDD / VSS
    * - idle
-     - 1.13 mW
-     - 1.13 mW
-     - 0.034 % / 0.079 %
-     - 0.027 % / 0.038 %
+     - 1.32 mW
+     - 1.25 mW
+     - 0.026 % / 0.028 %
+     - 0.037 % / 0.024 %
    * - four frames
-     - 68.3 mW
      - 68.6 mW
-     - 0.064 % / 0.081 %
-     - 0.063 % / 0.061 %
+     - 68.1 mW
+     - 0.087 % / 0.060 %
+     - 0.051 % / 0.060 %
    * - whole workload run
-     - 28.9 mW
      - 29.0 mW
-     - 0.034 % / 0.080 %
-     - 0.042 % / 0.040 %
+     - 28.8 mW
+     - 0.032 % / 0.033 %
+     - 0.041 % / 0.026 %
 
 Counted the same way, release 1.0 drew about 38.6 mW (A) on the whole run, 19.3 mW in the idle window and about 67 mW over the frames (run P1, with the memories at their accesses).
-The clock gates cut the idle power to a seventeenth and the workload's by a quarter, but a frame draws as much current as before, because every unit works during a frame.
+The clock gates cut the idle power to about a fifteenth and the workload's by a quarter, but a frame draws as much current as before, because every unit works during a frame.
+The idle power rose from 1.13 mW in release 1.1 to 1.32 mW (A), because the clock tree moved the gates to their registers and so runs longer free-running branches (0.94 mW of clock power in A's idle window against 0.73 mW).
 Size the supply for a frame, not for the workload's average.
 The whole run misses its 20.0 mW target, and no clock gating can reach it: the memories' accesses alone take 13.9 mW of the run, and the frames' other power (34.4 mW over 37.0 of the run's 117.0 us) adds 10.9 mW before the boot load and the idle time draw anything.
 
-In the idle window nearly all of the power is the free-running clock tree down to the gates (0.73 mW in A) and the 56 registers that stay clocked (specification, section "Clock gating").
+In the idle window nearly all of the power is the free-running clock tree down to the gates (0.94 mW in A) and the 56 registers that stay clocked (specification, section "Clock gating").
 The block reaches this figure only while its inputs are quiet between frames:
 
 * Keep frame_start low until the next frame. A frame_start taken starts a frame.
@@ -151,13 +152,14 @@ The figure includes the ring shifting a configuration in on ring_clk.
 
 The IR drop is static and counts only the block's own grid from the crossings with the chip's TopMetal2 straps.
 Each window's analysis takes that window's own power, and its average drop grows about thirty times from the idle window to the frames (3.8 uV to 120 uV on A's VSS in run R2).
+In release 1.1 the worst drop hardly moved between the windows; the paragraphs below trace it on the layouts of run R2. In release 1.2 the idle window's worst drop is a third of the frames' (run R3), because the tree moved.
 The worst drop hardly moves, because it is local to buffers of the free-running clock tree, which draw the same current in every window.
 Where a row of cells ends at a memory's halo, the strap crossings of a rail can lie on one side of the row's last stretch only, and a tree buffer there sends its current along the Metal1 rail alone.
 In A, clkbuf_leaf_2_clk (sg13g2_buf_16) sits on a rail whose one VSS strap crossing lies 35 um to its west and which ends 51 um to its east at a lane memory's halo. Its 56 uA give the idle window's worst drop, 0.95 mV, and the same 0.95 mV over the frames.
 The frames' worst point, 0.97 mV, lies at two tree buffers at the end of a rail beside the other lane memories, and it reads 0.95 mV in the idle window.
 The memories' access power doubles the drop at their own supply pins, to about 0.1 mV, and moves no worst point (run P2).
 ``make power-windows`` holds each supply segment's current at the frame power to the kit's average limits, and ``make supply-currents`` does the same at the workload's power.
-At the frame power the worst segment carries 17.2 % of its limit in A and 17.1 % in B (run P2).
+At the frame power the worst segment carries 15.8 % of its limit in A and 17.1 % in B (run R3).
 
 Memory accesses and energy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,7 +361,7 @@ The sign-off covers the timing, power, IR drop, DRC and LVS of the block alone. 
      - Shift is the only test mode that is signed off. Capture at speed was not timed, and no fault coverage was computed.
      - Time capture mode (test_mode high, scan_en low) at your tester's clock, and run automatic test pattern generation over the final netlist.
 
-Slack that remains without fill, in release run R2 (ns):
+Slack without the fill in the sign-off's extraction, in release run R3 (ns), and with the block's fill bounded by ``make fill-timing`` (run F1):
 
 .. list-table::
    :header-rows: 1
@@ -368,14 +370,17 @@ Slack that remains without fill, in release run R2 (ns):
      - Revision A
      - Revision B
    * - setup, func, slow / typical / fast
-     - 0.893 / 1.896 / 2.478
-     - 0.762 / 1.940 / 2.506
+     - 0.444 / 1.667 / 2.316
+     - 0.612 / 1.706 / 2.333
    * - hold, func, slow / typical / fast
-     - 0.342 / 0.232 / 0.114
-     - 0.353 / 0.195 / 0.100
+     - 0.319 / 0.220 / 0.137
+     - 0.386 / 0.240 / 0.135
    * - setup, shift, slow
-     - 10.55
-     - 11.18
+     - 10.56
+     - 10.79
+   * - setup slow and hold fast, with the fill bound
+     - 0.315 and 0.107
+     - 0.450 and 0.097
 
-Fill over the block adds capacitance to every wire that it neighbours, so it slows the late paths and helps hold. The fast-corner hold figures are therefore the margin that crosstalk, not fill, may take.
+Fill adds capacitance to every wire that it neighbours, so it slows the late paths, and it can shorten hold where it slows a clock branch more than the data; the bound above takes both. The hold figures with the bound are the margin that crosstalk may take.
 

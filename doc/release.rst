@@ -1,9 +1,143 @@
 Illiniza-RNN releases
 =====================
 
-Release 1.1 is the current release of both revisions of Illiniza-RNN. It is built from the committed files
-of commit 177ed5c, and every figure below comes from the release run R2 (``runs/release_1_1.rst``), which
-ran from a fresh clone of that commit.
+Release 1.2 is commit fed9782. Its release run R3 (``runs/release_1_2.rst``) ran from fresh clones of
+130ff88 and 0ab0cb2, which differ from it only in two check scripts and in signoff/pending, and every figure
+below comes from R3 unless the row names another run. R3 did not pass ``make signoff`` as one command on one
+commit, so the release run is repeated on fed9782 before 1.2 replaces 1.1 (commit 177ed5c), the last
+release that completed one.
+
+Release 1.2
+-----------
+
+Release 1.2 prepares the base layers for a chip that is taped out once and fixed later in metal alone, and
+counts the block's power honestly. The function, the interface, the RTL, the testbench and the step of 1,057
+cycles are those of 1.1.
+
+- Spare cells. 876 spare cells in 73 clusters stand in the base layers of both revisions, named by cluster
+  number, so that B carries exactly A's set (floorplan description, section "Spare cells"). Every point of
+  the core rows has a cluster within 143 um in A and 146 um in B, and one cluster sits at the configuration
+  ring. They take 11,788 um2, 2.4% of the synthesized cell area, and stay outside the RTL and the size
+  figures. A metal-only fix through them was rehearsed once on a copy (run E1).
+- Metal fill. Metal1 to Metal5 and TopMetal1 are filled in the database by the kit's fill rules, each arm
+  of the L as an area of its own, and the GDS adds Activ fill where no cell stands. The notch and TopMetal2
+  stay empty for the chip (floorplan description, section "Metal fill").
+- Memory power. Every power figure counts each memory at its accesses times its Liberty energy. The
+  sign-off's power check counted fewer than half of them, so each window's configuration adds the rest and
+  a check holds every run's memory sum to the access table (run P2). The workload power is 29.0 mW (A), over
+  the 20.0 mW target of 1.1, which was set on the low figure; that target stays open in signoff/pending.
+- Clock tree. With the spares in place, B's tree came out with a lane's gate 1,100 um from its registers.
+  Gates far from their loads now move to them before the tree is built, and the trim also moves late
+  branches (floorplan description, section "Clock tree").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1, A
+     - 1.2, A
+     - 1.1, B
+     - 1.2, B
+   * - setup / hold slack
+     - +0.893 / +0.114 ns
+     - +0.444 / +0.137 ns
+     - +0.762 / +0.100 ns
+     - +0.612 / +0.135 ns
+   * - clk skew, project clock report
+     - 0.278 ns
+     - 0.237 ns
+     - 0.283 ns
+     - 0.282 ns
+   * - power, whole workload run, memories at their accesses
+     - 28.9 mW (18.5 on the check's own figure)
+     - 29.0 mW
+     - 29.0 mW (18.7)
+     - 28.8 mW
+   * - power, idle window
+     - 1.13 mW
+     - 1.32 mW
+     - 1.13 mW
+     - 1.25 mW
+   * - power, four frames, memories at their accesses
+     - 68.4 mW (50.6)
+     - 68.6 mW
+     - 68.6 mW (50.9)
+     - 68.1 mW
+   * - cells placed / standard-cell area
+     - 37,980 / 674,349 um2
+     - 39,051 / 685,629 um2
+     - 38,012 / 676,341 um2
+     - 38,844 / 683,278 um2
+   * - starting utilization, without / with the spares
+     - 50.13%
+     - 50.13% / 50.45%
+     - 55.10%
+     - 55.10% / 55.45%
+
+The 1.1 power figures with the memories at their accesses are those of run P2 on 1.1's layouts.
+
+Closed in 1.2
+~~~~~~~~~~~~~
+
+- Both revisions gave SIGNOFF PASS in both whole sign-off runs and in ``signoff run --release`` on 130ff88.
+  The own checks passed on 0ab0cb2 but the two that read B's sign-off output, which passed on 130ff88; ``make signoff`` has not passed as one command on one commit. The main sign-off configurations judge the specification's limits only.
+- Every power figure counts the memories at their accesses, the main runs' included, and each run's memory
+  sum equals the access table within 1% (``make memory-power``, ``make power-windows``). The idle power
+  stays within its 2.0 mW target.
+- The spares are in both revisions. The frozen base-layer check passes on a copy with an inverter pair
+  connected by routing alone and fails on a copy with a spare moved (run E1).
+- The GDS is filled, holds no TopMetal2 shape (``make check-topmetal2``), and passes the main DRC with the
+  kit's extra rules and LVS. The kit's density rules pass but those listed in signoff/pending.
+- The clk skew by the project's clock report, which extracts the fill with the wires, is 0.237 ns (A) and
+  0.282 ns (B), within 0.300 ns.
+- Setup and hold slack, the port budgets, the step of 1,057 cycles, the outline, the IR drop at the
+  corrected power (at most 0.087% per rail), the supply currents at the frame power (at most 17.1% of the
+  kit's limits), the frozen check of B against A, the kept pins, coverage and mutants, and the per-corner
+  hand-off constraints read back alone all hold as in 1.1.
+
+Known limits of 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- The release run is incomplete: ``make signoff`` has not passed as one command on one commit (above). It is
+  to be repeated from a fresh clone of fed9782 with the commands below.
+- The workload power is 29.0 mW (A) against the 20.0 mW target of 1.1, which was set on the power check's
+  low memory figure. Clock gating cannot reach it: the memories' accesses take 13.9 mW of the run, and the
+  frames' other power adds about 11 mW. It stands in signoff/pending, with a 'tool:' row for the check's
+  weighting of the memories' pins.
+- Density rules that fail only because of the notch, TopMetal2, or wiring that leaves the kit's fill no
+  room in the rows stand in signoff/pending with their measured figures (run F1). Metal1 to Metal3 stay
+  under the kit's 35% global minimum over the L as well as over the bounding box.
+- The sign-off's own extraction leaves the fill out. Setup, hold and the clk skew with the fill are bounded
+  by ``make fill-timing``, which raises each net by the capacitance that the layout tool's extraction finds
+  with the fill (run F1). Setup and hold keep their margins under the bound, but B's clk skew bound, which
+  takes the earliest register without fill against the latest with it, is 0.315 ns, 15 ps over the
+  project's 0.300 ns limit, and stands in signoff/pending. The project's clock report, whose extraction
+  counts the fill, gives B 0.282 ns, a margin of 18 ps.
+- The idle power rose from 1.13 mW to 1.32 mW (A), because the free-running tree now runs further to reach
+  the gates at their registers.
+- The limits of 1.1 on mutants, random compare points, crosstalk, signal electromigration, scan capture
+  and fault coverage, and the ring reset, stand unchanged.
+
+Rebuilding 1.2
+~~~~~~~~~~~~~~
+
+From a fresh clone of commit fed9782, with ``build/`` empty:
+
+.. code-block:: sh
+
+   make -j2 THREADS=4 signoff
+   signoff run signoff/illiniza_a.toml --release
+   signoff run signoff/illiniza_b.toml --release
+   make power-windows
+   make density
+   make THREADS=4 handoff handoff-b
+   make read-views
+   make fill-timing
+
+``make signoff`` lays out both revisions to GDS, runs both whole sign-off runs side by side and then the
+project's own checks. ``make power-windows`` runs the idle, frame and workload windows of both revisions,
+and ``make density`` the density configurations. ``make THREADS=4 spare-eco`` repeats the ECO rehearsal on
+copies. The layouts are deterministic at a fixed thread count.
 
 Release 1.1
 -----------
@@ -95,10 +229,10 @@ Closed in 1.1
   it found two gates in A at the limit.
 - OpenROAD's routing check finds no marker in either revision (1.0 had one in A).
 
-Known limits
-~~~~~~~~~~~~
+Known limits of 1.1
+~~~~~~~~~~~~~~~~~~~
 
-These limits stand in 1.1 and are not signed-off defects:
+These limits stood in 1.1 and are not signed-off defects:
 
 - The sign-off's power figure counts the memories low against their accesses times their Liberty energy
   (doc/integration.rst, section "Memory accesses and energy"). With every access at its Liberty energy, a

@@ -315,3 +315,57 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - 0 markers (routing check), DRC clean
      - A 674,349, B 676,341
      - ``release_1_1.rst``
+   * - P2, memories counted at their accesses on R2's layouts (power windows of 1.1)
+     - power, IR drop and goals of the idle, frame and workload windows of both revisions: each run's memory sum equals the access table, and the workload goal is missed at 28.9 mW (A) and 29.0 mW (B)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - A 674,349, B 676,341
+     - ``p2_memory_power.rst``
+   * - E1, spare cells placed, and a metal-only fix rehearsed on a copy of A
+     - placement trials of both revisions with the spares, then an inverter pair connected by routing alone on a copy of the layout of R3: the frozen base-layer check passes on it and fails on a copy with a spare moved
+     - A +0.504 (layout tool)
+     - 0
+     - A +0.142 (layout tool)
+     - not read
+     - 34 router violations at the notch's feature pins, none on the touched nets
+     - not judged
+     - ``e1_spare_cells.rst``
+   * - F1, metal fill on copies of 1.1 and on the layouts of 1.2, density and the fill's timing bound
+     - fill stage, GDS, density configurations and the fill-timing bound
+     - see the record
+     - 0
+     - see the record
+     - not read
+     - not judged
+     - not judged
+     - ``f1_fill.rst``
+   * - G4, spares, fill and the clock gates moved to their loads (130ff88), layouts in the working tree
+     - routed, clock report: A 0.237 ns, B 0.282 ns; before the gates moved, B read 0.577 and then 0.424 ns
+     - A +0.444, B +0.612
+     - 0
+     - A +0.137, B +0.135
+     - not read
+     - 0 markers (routing check)
+     - A 685,629, B 683,278
+     - ``release_1_2.rst``
+   * - S9, partial sign-off of G4, then recorded
+     - sign-off without the decks, the frame and the mutants: every check passed on both, and the record was renewed
+     - A +0.444, B +0.612
+     - 0
+     - A +0.137, B +0.135
+     - not judged
+     - not judged
+     - A 685,629, B 683,278
+     - ``release_1_2.rst``
+   * - R3, release run of 1.2 (fed9782), not complete: make signoff, signoff run --release, the power windows, density and the views from a fresh clone of 130ff88, and make signoff again from one of 0ab0cb2
+     - GDS of both revisions, both whole sign-off runs and both release runs: SIGNOFF PASS on both in all four; two own checks failed on 130ff88 on the spare cells; on 0ab0cb2 A passed again, B's run stopped on a pending row's key, and every own check passed but the two that read B's output; the power windows and the views pass, the density rules fail only on their pending rows, and the workload goal stays open
+     - A +0.444, B +0.612
+     - 0
+     - A +0.137, B +0.135
+     - A 60 gcell edges over the adjusted capacity by a track each, B 355 by 622 tracks, all with free tracks
+     - 0 markers (routing check), DRC clean
+     - A 685,629, B 683,278
+     - ``release_1_2.rst``
