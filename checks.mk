@@ -54,7 +54,7 @@ SCAN_RUN = python3 scripts/scan_sim.py --simulator "$(SCAN_SIM)" --chains $(SCAN
 
 SCAN_LAYOUT_DB ?= $(lastword $(sort $(wildcard $(FLOW_A)/[2-6]_*.odb)))
 
-.PHONY: scan-sim scan-sim-layout scan-sim-cut
+.PHONY: scan-sim scan-sim-layout scan-sim-cut scan-sim-spare
 
 scan-sim:
 	mkdir -p $(SCAN_DIR)
@@ -75,6 +75,19 @@ scan-sim-cut:
 		test $$status -eq 1 || { echo "FAIL scan-sim-cut: the cut netlist ended with $$status, expected 1"; exit 1; }
 	grep -q '^scan-sim: chain 3: .* bits wrong' $(SCAN_DIR)/cut.log || { echo "FAIL scan-sim-cut: chain 3 was not found broken"; exit 1; }
 	@echo "PASS scan-sim-cut: the simulation finds the cut chain"
+
+# A spare flip-flop on no chain is skipped, and one spliced into a chain breaks the shift
+scan-sim-spare:
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/add_spare.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/spare.v
+	$(SCAN_RUN) --netlist $(SCAN_DIR)/spare.v --log $(SCAN_DIR)/spare.log > $(SCAN_DIR)/spare.out; status=$$?; \
+		cat $(SCAN_DIR)/spare.out; test $$status -eq 0 || { echo "FAIL scan-sim-spare: the netlist with a free spare ended with $$status"; exit 1; }
+	grep -q '^scan-sim: skipped 1 spare flip-flops' $(SCAN_DIR)/spare.out || { echo "FAIL scan-sim-spare: the spare was not skipped"; exit 1; }
+	python3 scripts/add_spare.py --splice $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/spliced.v
+	$(SCAN_RUN) --netlist $(SCAN_DIR)/spliced.v --log $(SCAN_DIR)/spliced.log; status=$$?; \
+		test $$status -eq 1 || { echo "FAIL scan-sim-spare: the spliced netlist ended with $$status, expected 1"; exit 1; }
+	grep -q '^scan-sim: chain 3: .* bits wrong' $(SCAN_DIR)/spliced.log || { echo "FAIL scan-sim-spare: chain 3 was not found broken"; exit 1; }
+	@echo "PASS scan-sim-spare: a free spare is skipped and a spliced one breaks its chain"
 
 # Control outputs known once both resets have acted, from an unknown start
 XCHECK_DIR = build/xcheck
@@ -180,7 +193,7 @@ compare-pins-moved:
 
 layout-checks: equiv-place scan-sim scan-sim-layout xcheck clock-report compare-pins
 
-layout-check-cases: equiv-place-broken scan-sim-cut xcheck-bad clock-report-skewed compare-pins-moved
+layout-check-cases: equiv-place-broken scan-sim-cut scan-sim-spare xcheck-bad clock-report-skewed compare-pins-moved
 
 # Equivalence of revision B with revision A, final netlists without their scan outputs
 REVISIONS_DIR = $(shell mkdir -p build && realpath build)/equiv_revisions
