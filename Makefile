@@ -144,6 +144,26 @@ idle-window:
 		test $$status -eq 0 && grep -q '^BENCH PASS' $(IDLE_WINDOW_DIR)/workload.log && ! grep -q '^FAIL' $(IDLE_WINDOW_DIR)/workload.log || \
 		{ echo "FAIL idle-window: the workload run ended with $$status, log $(IDLE_WINDOW_DIR)/workload.log"; exit 1; }
 
+# Memory enables held by a stopped port clock, in the bench's workload and resets runs
+# The specification's clock gating section holds every memory's enable low in a cycle without an access,
+# so an access whose enable the port registers did not load at the edge before is a fault.
+ENABLE_HOLD_DIR = build/enable_hold
+ENABLE_HOLD_TESTS = workload resets
+
+.PHONY: enable-hold
+enable-hold:
+	mkdir -p $(ENABLE_HOLD_DIR)
+	@failed=0; for test in $(ENABLE_HOLD_TESTS); do \
+		$(SIM_RUN) --top illiniza_tb -nospecify $(SCAN_MODELS) $(RTL_SOURCES) tb/illiniza_tb.sv scripts/enable_hold_probe.sv \
+			+verilator+seed+1 +test=$$test +period_ns=8.5 > $(ENABLE_HOLD_DIR)/$$test.log 2>&1; status=$$?; \
+		grep -q '^BENCH PASS' $(ENABLE_HOLD_DIR)/$$test.log || { echo "FAIL enable-hold: the $$test run did not pass ($$status)"; failed=1; }; \
+		test $$(grep -c '^enable-hold: ' $(ENABLE_HOLD_DIR)/$$test.log) -eq 10 || { echo "FAIL enable-hold: the $$test run reported fewer than 10 memories"; failed=1; }; \
+		sed -n "s/^enable-hold: /enable-hold: $$test: /p" $(ENABLE_HOLD_DIR)/$$test.log | grep -v ' 0 reads and 0 writes'; \
+		grep -q '^FAIL enable-hold' $(ENABLE_HOLD_DIR)/$$test.log && failed=1; \
+	done; \
+	test $$failed -eq 0 || { echo "FAIL enable-hold: logs in $(ENABLE_HOLD_DIR)"; exit 1; }
+	@echo "PASS enable-hold: every memory access in the $(ENABLE_HOLD_TESTS) runs follows a load of its port registers"
+
 # Power of the sign-off runs by unit and kind
 # POWER_WINDOWS_A and POWER_WINDOWS_B name more runs of each revision, as folders of signoff run --out.
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py --lef $(CELL_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
