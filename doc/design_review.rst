@@ -7,6 +7,7 @@ Findings 13 to 16 came from a second review of the plan after the first full lay
 Findings 13 and 14 replace the fixes of findings 5 and 4, which did not close the hazards.
 Findings 17 to 20 came from the review of the clock-gating plan of release 1.1, before its RTL was written.
 Finding 21 came from reading release 1.1 as landed, and findings 22 to 26 from the review of the plan of release 1.2 (spare cells, metal fill and the memories' power), before its flow was written.
+Finding 27 came from tracing, with a simulation probe, the four unit-state writes that release 1.1 added over the workload run (run P2). It is open in release 1.2.
 The last column names the test or run that covers the finding in this repository.
 Testbench runs are named by their plusargs (``+test=NAME``) in the testbench description.
 
@@ -149,3 +150,8 @@ Testbench runs are named by their plusargs (``+test=NAME``) in the testbench des
      - minor
      - None needed in the design. The spares stay outside the RTL and the synthesized size figures, and the floorplan description gives their count, area and purpose, a reserve for a metal-only fix.
      - doc/floorplan.rst, section "Spare cells", and the ECO rehearsal of run E1.
+   * - 27
+     - The state unit's gate closes at the edge that loads the state clear's last write into the memory's port registers, because the phase leaves CLEAR there and the gate's enable has no term for the clear. The registers then hold A_MEN and A_WEN high on the free-running macro clock, so the memory writes address 255 again at every edge until the next unit-state load word or frame opens the gate. Each repeat writes zero under the cell field's mask, so no state differs from the cleared one, but the specification's clock gating rule (an enable is low in every cycle without an access) is broken, at about 7.5 mW (63.4 pJ a write at 117.6 MHz) for as long as it lasts: 4 writes in the workload run, 1,369 over the resets run.
+     - serious
+     - Open in release 1.2, whose RTL is that of 1.1. The fix is one register on the free-running clock that delays clearing by a cycle, ORed into the state unit's gate enable; a patched copy of the RTL passes ``make enable-hold``. It needs one flip-flop and one OR gate, so it suits the first metal-only fix through the spare cells.
+     - ``make enable-hold`` (a listed miss, outside CI and make signoff), which fails on the RTL of 1.1 and 1.2 on the unit-state memory alone and checks every memory in the workload and resets runs.

@@ -295,4 +295,5 @@ Not checked
   a target, because it reads build/signoff/illiniza_a and _b, and the same command ran by hand on this
   run's whole configurations.
 - The values were derived on the layouts of release 1.1 and must be derived again on those of 1.2.
-- The cause of the four extra writes of the unit-state memory was not traced.
+- The cause of the four extra writes of the unit-state memory was not traced in this run. It was traced later
+  with ``make enable-hold`` and stands as finding 27 of the design review.
