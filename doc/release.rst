@@ -1,11 +1,9 @@
 Illiniza-RNN releases
 =====================
 
-Release 1.2 is commit fed9782. Its release run R3 (``runs/release_1_2.rst``) ran from fresh clones of
-130ff88 and 0ab0cb2, which differ from it only in two check scripts and in signoff/pending, and every figure
-below comes from R3 unless the row names another run. R3 did not pass ``make signoff`` as one command on one
-commit, so the release run is repeated on fed9782 before 1.2 replaces 1.1 (commit 177ed5c), the last
-release that completed one.
+Release 1.2 is commit b09093d. Its release run R4 (``runs/release_1_2.rst``) built it from a fresh clone with
+an empty build folder, and every figure below comes from R4 unless the row names another run. It replaces
+release 1.1 (commit 177ed5c).
 
 Release 1.2
 -----------
@@ -79,8 +77,9 @@ The 1.1 power figures with the memories at their accesses are those of run P2 on
 Closed in 1.2
 ~~~~~~~~~~~~~
 
-- Both revisions gave SIGNOFF PASS in both whole sign-off runs and in ``signoff run --release`` on 130ff88.
-  The own checks passed on 0ab0cb2 but the two that read B's sign-off output, which passed on 130ff88; ``make signoff`` has not passed as one command on one commit. The main sign-off configurations judge the specification's limits only.
+- Both revisions gave SIGNOFF PASS in both whole sign-off runs, within one ``make signoff`` in which every
+  own check passed, and in ``signoff run --release``, all on b09093d. The main sign-off configurations judge
+  the specification's limits only.
 - Every power figure counts the memories at their accesses, the main runs' included, and each run's memory
   sum equals the access table within 1% (``make memory-power``, ``make power-windows``). The idle power
   stays within its 2.0 mW target.
@@ -90,6 +89,8 @@ Closed in 1.2
   kit's extra rules and LVS. The kit's density rules pass but those listed in signoff/pending.
 - The clk skew by the project's clock report, which extracts the fill with the wires, is 0.237 ns (A) and
   0.282 ns (B), within 0.300 ns.
+- The stricter antenna deck, run outside the sign-off command on the filled GDS files, reports no item on
+  either revision.
 - Setup and hold slack, the port budgets, the step of 1,057 cycles, the outline, the IR drop at the
   corrected power (at most 0.087% per rail), the supply currents at the frame power (at most 17.1% of the
   kit's limits), the frozen check of B against A, the kept pins, coverage and mutants, and the per-corner
@@ -98,8 +99,6 @@ Closed in 1.2
 Known limits of 1.2
 ~~~~~~~~~~~~~~~~~~~
 
-- The release run is incomplete: ``make signoff`` has not passed as one command on one commit (above). It is
-  to be repeated from a fresh clone of fed9782 with the commands below.
 - The workload power is 29.0 mW (A) against the 20.0 mW target of 1.1, which was set on the power check's
   low memory figure. Clock gating cannot reach it: the memories' accesses take 13.9 mW of the run, and the
   frames' other power adds about 11 mW. It stands in signoff/pending, with a 'tool:' row for the check's
@@ -113,6 +112,12 @@ Known limits of 1.2
   takes the earliest register without fill against the latest with it, is 0.315 ns, 15 ps over the
   project's 0.300 ns limit, and stands in signoff/pending. The project's clock report, whose extraction
   counts the fill, gives B 0.282 ns, a margin of 18 ps.
+- The unit-state memory repeats the state clear's last write (a zero cell field, with the biases masked) at
+  every clock edge until the next unit-state load word or frame opens the state unit's gate, which closes on
+  that write (design review, finding 27). No state changes, but the memory draws about 7.5 mW while it lasts,
+  and the specification's clock gating rule is broken. The RTL of 1.1 has the same fault. ``make enable-hold``
+  fails on it, and a copy of the RTL with one more flip-flop and one more gate passes, a fix that the spare
+  cells can make in metal.
 - The idle power rose from 1.13 mW to 1.32 mW (A), because the free-running tree now runs further to reach
   the gates at their registers.
 - The limits of 1.1 on mutants, random compare points, crosstalk, signal electromigration, scan capture
@@ -121,7 +126,7 @@ Known limits of 1.2
 Rebuilding 1.2
 ~~~~~~~~~~~~~~
 
-From a fresh clone of commit fed9782, with ``build/`` empty:
+From a fresh clone of commit b09093d, with ``build/`` empty:
 
 .. code-block:: sh
 

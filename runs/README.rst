@@ -369,3 +369,12 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - 0 markers (routing check), DRC clean
      - A 685,629, B 683,278
      - ``release_1_2.rst``
+   * - R4, release run of 1.2 (b09093d): make signoff, signoff run --release, the power windows, density, the views and their reading, the fill-timing bound and the ECO rehearsal from one fresh clone
+     - DEF files of both revisions byte-identical to R3's; make signoff passed as one command (both whole sign-off runs SIGNOFF PASS, every own check passed); both release runs SIGNOFF PASS; the power windows and the views pass, the density rules fail only on their pending rows, the workload goal and B's fill-timing skew bound stay open; the strict antenna deck finds nothing
+     - A +0.444, B +0.612
+     - 0
+     - A +0.137, B +0.135
+     - A 60 gcell edges over the adjusted capacity by a track each, B 355 by 622 tracks, all with free tracks
+     - 0 markers (routing check), DRC clean
+     - A 685,629, B 683,278
+     - ``release_1_2.rst``

@@ -1,22 +1,20 @@
-R3: release 1.2 from fresh clones of 130ff88 and 0ab0cb2
-========================================================
+R4: release 1.2 from a fresh clone of b09093d
+=============================================
 
-Release 1.2 is commit fed9782, and this run does not complete its release. The run started on 130ff88, where
-both whole sign-off runs and both release runs passed, but two own checks failed on the spare cells: the scan
-shift check on the spare flip-flops, and the reading of the views on the spares' open outputs. 0ab0cb2 mends
-the first script and 546b98b the second. ``make signoff`` ran again from a fresh clone of 0ab0cb2, where B's
-sign-off run stopped on a row of signoff/pending that bf225a9 had added under B's name with a check of the
-project's own; fed9782 gives that row a project key and changes nothing else. The views were read back in
-130ff88's clone with 546b98b's script. Each clone was made into an empty folder, with the project's build
-folder empty and the locked limits beside it. The lock check, testbench and its cases included, passed in
-every run that has it, and the layouts are byte-identical in every clone.
+Release 1.2 is commit b09093d, and this run completes its release. The clone was made into an empty folder,
+with the project's build folder empty and the locked limits beside it, and every step below ran in it:
+``make signoff``, both ``signoff run --release`` runs, the power windows, the density configurations, the
+hand-off views and their reading, the fill-timing bound and the ECO rehearsal. The lock check, testbench and
+its cases included, passed in every run that has it. b09093d differs from fed9782 only in the README and the
+documents, and the layouts are byte-identical to those of the earlier attempt R3 and of run G4 in the
+working tree, so every figure equals R3's.
 
 Layouts
 -------
 
 ``make -j2 THREADS=4 signoff`` first laid out both revisions. The final DEF files are byte-identical to those
-of run G4 in the working tree, whose partial sign-off S9 recorded runs/signoff.csv. OpenROAD's routing check
-finds no marker in either revision.
+of R3 and of run G4, whose partial sign-off S9 recorded runs/signoff.csv. The GDS files differ from R3's only
+in their time stamps. OpenROAD's routing check finds no marker in either revision.
 
 G4 was the fourth layout of the spared and filled design. The first had B's clk registers spread over
 0.577 ns on extracted wires (clock report), because the tree builder fed two gates from a far net and left
@@ -33,72 +31,66 @@ make signoff
 ------------
 
 ``make -j2 THREADS=4 SIGNOFF_JOBS=5 signoff`` laid out both revisions, ran both whole sign-off runs side by
-side at 5 cores each, then the own checks, and ended in 4,845 s. Both sign-off runs passed::
+side at 5 cores each, then the own checks, and passed in 4,989 s::
 
-   PASS  lvs          12 of 12 items passed, 1665 s                     (A)
-   PASS  mutants      2 of 2 items passed, 2421 s                       (A)
-   PASS  drc          3 of 3 items passed, 3869 s                       (A, the kit's extra rules included)
-   PASS  drc          3 of 3 items passed, 3735 s                       (B)
-   PASS  frozen       3 of 3 items passed, 1290 s                       (B, against A's final layout)
+   PASS  lvs          12 of 12 items passed, 1651 s                     (A)
+   PASS  mutants      2 of 2 items passed, 2258 s                       (A)
+   PASS  drc          3 of 3 items passed, 3993 s                       (A, the kit's extra rules included)
+   PASS  frozen       3 of 3 items passed, 524 s                        (B, against A's final layout)
+   PASS  drc          3 of 3 items passed, 3871 s                       (B)
    PASS  goals        3 of 3 items passed, 0 s                          (A and B)
    PASS  record       16 of 16 items passed, 0 s                        (A and B, against S9's record)
    SIGNOFF PASS illiniza_a: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS illiniza_b: 31 passed; not applicable: rebuilt, levels, faults
-
-One own check failed, and so did ``make signoff``::
-
-   scan-sim: 73 scan flip-flops of the netlist are in no chain, such as spare_0_sdfrbpq_0
-   FAIL scan-sim
-   signoff: illiniza_a exit 0, illiniza_b exit 0, own checks exit 2
-
-The layout's scan shift check still required every scan flip-flop to stand in a chain, and the spare
-flip-flops stand in none. Commit 0ab0cb2 makes it skip spare_* as the chain check does, and changes no other
-file. Every other own check passed: the floorplan checks (starting utilization 50.13% and 55.10%, counted
-from the synthesized cells without the spares), the chain check on A's stitched netlist and on both final
-netlists (73 spare flip-flops skipped in each), the power sources, the reset check, the clock report (A
-0.237 ns, B 0.282 ns at the slow corner), the kept pins, B proved equal to A, the supply currents at the
-workload power (9.8% and 9.6% of the limit), the memories' sum against the access table (13.870 and
-13.871 mW against 13.870 mW) and no TopMetal2 in either GDS.
-
-``make -j2 THREADS=4 SIGNOFF_JOBS=5 signoff`` then ran from a fresh clone of 0ab0cb2 and ended in 4,571 s.
-A's sign-off run passed again. B's stopped before judging anything::
-
-   SIGNOFF PASS illiniza_a: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF ERROR: signoff/pending: illiniza_b:fill_timing:clk_skew must name one check of this configuration (...)
-   scan-sim: skipped 73 spare flip-flops named spare_*
    PASS scan-sim: all 8 chains shift
-   FAIL supply-currents: build/signoff/illiniza_b/ir/VDD.current.csv is missing
-   FAIL memory-power: build/signoff/illiniza_b/report.json is missing
-   signoff: illiniza_a exit 0, illiniza_b exit 2, own checks exit 2
+   PASS clock-report a: every clock within its skew limit at every corner
+   PASS clock-report b: every clock within its skew limit at every corner
+   PASS supply-currents: the worst segment carries 9.8% of its limit
+   PASS memory-power: illiniza_a: the 10 memories count 13.870 mW, their accesses 13.870 mW, each kind within 1%
+   PASS check-topmetal2: build/flow_b/final.gds holds no TopMetal2 shape
+   signoff: illiniza_a exit 0, illiniza_b exit 0, own checks exit 0
 
-The row that bf225a9 added for B's bounded clk skew used B's configuration name with a check of the
-project's own, which the command refuses; fed9782 moves it to the project key fill_timing:illiniza_b:clk_skew,
-and a lock-only run of B's configuration then reads the pending list without error. Every own check passed
-on 0ab0cb2 but the two that read B's missing sign-off output, and those two passed on 130ff88's B run
-(supply currents 9.6% of the limit, memories 13.871 mW against 13.870 mW). ``make signoff`` has therefore not
-passed as one command on one commit, and the release run is to be repeated on fed9782.
+The own checks are the floorplan checks (starting utilization 50.13% and 55.10%, counted from the
+synthesized cells without the spares), the chain check on A's stitched netlist and on both final netlists
+(73 spare flip-flops skipped in each), the power sources, the scan shift on A's layout netlist (73 spares
+skipped), the reset check, the clock report (A 0.237 ns, B 0.282 ns at the slow corner), the kept pins, B
+proved equal to A, the supply currents at the workload power (9.8% and 9.6% of the limit), the memories' sum
+against the access table (13.870 and 13.871 mW against 13.870 mW) and no TopMetal2 in either GDS.
 
 Release runs
 ------------
 
 While the whole runs ran, ``signoff run signoff/illiniza_a.toml --release`` and the same for B ran side by
-side at 2 cores each on 130ff88. Both passed, A in 3,688 s and B in 3,491 s::
+side at 2 cores each. Both passed, A in 3,654 s and B in 3,360 s::
 
    SIGNOFF PASS illiniza_a: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS illiniza_b: 31 passed; not applicable: rebuilt, levels, faults
 
-fed9782 differs from 130ff88 in scripts/scan_sim.py, scripts/read_layout_views.tcl and signoff/pending, and
-no row of the pending list names a check of the main configurations; the release runs were not repeated on
-fed9782. At a release the command leaves the kit's
-extra DRC rules out above 10,000 cells; those rules ran, and passed, in the whole runs. The command refuses
-``--record`` together with ``--release``, and every figure of the release runs equals S9's record.
+At a release the command leaves the kit's extra DRC rules out above 10,000 cells; those rules ran, and
+passed, in the whole runs. The command refuses ``--record`` together with ``--release``, and every figure of
+the release runs equals S9's record.
+
+The earlier attempt, R3
+-----------------------
+
+R3 ran the same steps from fresh clones of 130ff88 and 0ab0cb2. On 130ff88 both whole sign-off runs and
+both release runs passed, but two own checks failed on the spare cells: the scan shift check, which still
+required every scan flip-flop to stand in a chain, and the reading of the views, which counted the spares'
+open outputs as loads without parasitics. 0ab0cb2 and 546b98b mend those two scripts. ``make signoff`` from a
+fresh clone of 0ab0cb2 then passed A's run, but B's stopped at once on a row of signoff/pending that named an
+own check under B's configuration::
+
+   SIGNOFF ERROR: signoff/pending: illiniza_b:fill_timing:clk_skew must name one check of this configuration (...)
+
+fed9782 moved that row to the project key fill_timing:illiniza_b:clk_skew, and R4 repeats the release on a
+single commit.
 
 Power windows
 -------------
 
 ``make power-windows`` ran the idle, frame and workload configurations of both revisions, each with the
 lock, design, bench, size, placement, power, IR-drop and goals checks, then the memories' sum on every window
-with accesses and the supply currents at the frame power. It passed in 1,725 s::
+with accesses and the supply currents at the frame power. It passed in 1,831 s::
 
    power-windows: illiniza_a_idle: SIGNOFF PARTIAL illiniza_a_idle (not signed off): 8 passed; ...
    power-windows: illiniza_a_frame: SIGNOFF PARTIAL illiniza_a_frame (not signed off): 8 passed; ...
@@ -138,16 +130,17 @@ B's lines are the same but for its figures. The only open item is the workload g
 The idle power rose from 1.131 mW in 1.1 to 1.324 mW in A: the clock power of the idle window is 0.944 mW
 against 0.726 mW, because the gates now sit at their registers and the free-running tree runs further to
 reach them. Every window's memory figure adds the same values as P2 derived on 1.1's layouts, and the sums
-still equal the access table, since the check's own memory figure hardly moves with the layout.
+still equal the access table, since the check's own memory figure hardly moves with the layout. Every
+window's power and IR drop equals R3's in every digit printed.
 
 Density
 -------
 
 ``make density`` ran both revisions' density configurations side by side, each with the kit's main rules and
-its density rules on the filled GDS, without the extra rules, and passed in 2,109 s::
+its density rules on the filled GDS, without the extra rules, and passed in 2,215 s::
 
-   OPEN  drc          3 of 16 items passed, 2106 s                      (A)
-   OPEN  drc          3 of 16 items passed, 1880 s                      (B)
+   OPEN  drc          3 of 16 items passed, 2211 s                      (A)
+   OPEN  drc          3 of 16 items passed, 1902 s                      (B)
    PASS density: the density rules of A and B pass or fail only on their pending rows
 
 The three items that pass are the GDS held to the database (wires and cells) and the deck itself, which ran
@@ -159,36 +152,53 @@ does TopMetal1's minimum.
 Fill timing and the ECO rehearsal
 ---------------------------------
 
-Neither ran in the release folders. Both ran on G4's layouts in the working tree, whose DEF files are
-byte-identical to R3's. ``make fill-timing`` (run F1) raises each net of the sign-off's parasitics by its
-own share of the fill, from the layout tool's extraction with the fill as grounded metal::
+Both ran in the release folder after the views. ``make fill-timing`` raises each net of the sign-off's
+parasitics by its own share of the fill, from the layout tool's extraction with the fill as grounded metal
+(method in run F1). It took 598 s and failed on B's clk skew alone, as in F1::
 
+   corner  mode      setup   bound    hold   bound   clock    skew  filled   bound
    slow    func      0.444   0.315   0.320   0.249   0.071   0.196   0.188   0.242
+   fast    func      2.317   2.270   0.137   0.107   0.030   0.110   0.118   0.133
    PASS fill-timing a: setup, hold and clk skew hold with the fill bound at every corner
    slow    func      0.613   0.450   0.386   0.277   0.110   0.264   0.277   0.315
+   fast    func      2.333   2.273   0.135   0.097   0.037   0.111   0.115   0.134
    fill-timing: clk skew at slow: 0.315 ns over 0.300 ns
    FAIL fill-timing b: 1 figures miss their limit with the fill bound
 
-The columns are setup and its bound, hold and its bound, then the clk skew without fill, with the fill on
-every net, and the bound, which takes the earliest register without fill against the latest with it. B's
-bound is 15 ps over the project's limit and stands in signoff/pending; with the fill on every net together
-its registers spread over 0.277 ns, and the clock report, whose extraction counts the fill, reads 0.282 ns.
-``make spare-eco`` passed the connected copy and failed the one with a moved spare, as run E1 records.
+After setup and hold, each without fill and bounded, come the most that any clock pin arrives later with
+the fill, then the clk skew without fill, with the fill on every net, and the bound, which takes the
+earliest register without fill against the latest with it. B's bound is 15 ps over the project's limit and
+stands in signoff/pending. With the fill on every net together its registers spread over 0.277 ns, and the
+clock report, whose extraction counts the fill, reads 0.282 ns.
+
+``make THREADS=4 spare-eco`` took 432 s. It connected an inverter pair by routing alone on one copy of A's
+release layout and moved a spare on another, and the sign-off's frozen check with base_layers passed the
+first and failed the second, as in run E1::
+
+   PASS  frozen       1 of 1 items passed, 155 s
+   FAIL  frozen       0 of 1 items passed, 136 s
+           fail base_layers: 3 changes: FILLER_28_2417 (sg13g2_fill_8 gone from 1164.0 109.62 R0), spare_5_inv_1 (...)
+   spare-eco: the connected copy keeps the base layers and the copy with a moved spare fails them
+
+Antennas
+--------
+
+The stricter antenna deck of the closing notes (the kit's antenna deck with diodes counted only where they
+protect a gate) ran outside the sign-off command on R3's GDS files, whose shapes equal R4's (the DEF files
+are byte-identical and the GDS files differ only in their time stamps). It took 1,321 s on A and 1,233 s on
+B, checked its 31 rule categories, and reported no item on either revision.
 
 Hand-off views
 --------------
 
-``make THREADS=4 handoff handoff-b`` wrote the views of both revisions in 97 s. ``make read-views`` then
-failed on both layouts::
+``make THREADS=4 handoff handoff-b`` wrote the views of both revisions in 124 s, each corner's timing view
+in a session of its own, and ``make read-views`` read every view and constraints file back in 38 s::
 
-   FAIL read-views: the SPEF leaves 657 drivers with a load unannotated and 0 partly annotated, first spare_0_a21oi_0/Y
-
-The 657 drivers are the open outputs of the 73 clusters' nine cells each. Their pins drive no net, and the
-reading counted a missing net as a load. With 546b98b's script the views of both revisions read back::
-
+   read-views: illiniza_a: 144870 instances linked of 144870 in the netlist, 144860 standard cells, 10 memories, 0 unlinked, 0 without a timing model
    read-views: illiniza_a: SPEF illiniza_a.spef on 37735 signal nets, drivers with a load 0 unannotated and 0 partly annotated, 727 drivers without load
    PASS read-views: every view and constraints file of A and B was read
-   PASS read-views-cases: the file with the fast corner's arrival misses hold and the one that sources the sign-off's procedures is refused
+
+The 727 drivers without load include the open outputs of the 73 spare clusters' nine cells each.
 
 The abstract carries a comment on the fill above the macro::
 
@@ -196,7 +206,8 @@ The abstract carries a comment on the fill above the macro::
    # at least 3.78 um inside the block's edge and 3.88 um from the notch. TopMetal2 holds none.
    # The chip must fill TopMetal2 over the block, and fill the notch and the margin along the block's edge.
 
-Sizes and the first 16 digits of each view's SHA-256:
+Sizes and the first 16 digits of each view's SHA-256. Every view but the GDS files, whose time stamps
+differ, is byte-identical to R3's:
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +217,7 @@ Sizes and the first 16 digits of each view's SHA-256:
      - SHA-256
    * - illiniza_a.gds
      - 72,892,964
-     - 71601dd361a52405
+     - faf8a40228beff4f
    * - illiniza_a.lef
      - 100,594
      - e32dee23ee0a54c9
@@ -245,7 +256,7 @@ Sizes and the first 16 digits of each view's SHA-256:
      - 0c3aafc0a3ade6e7
    * - illiniza_b.gds
      - 67,305,650
-     - f206acd933a6ab1a
+     - 9ee5dad765ce0e93
    * - illiniza_b.lef
      - 105,912
      - 1bf817b417a698fa
@@ -291,9 +302,9 @@ Before and after
 
    * - Figure
      - 1.1, A (R2)
-     - 1.2, A (R3)
+     - 1.2, A (R4)
      - 1.1, B (R2)
-     - 1.2, B (R3)
+     - 1.2, B (R4)
    * - setup slack, func, slow
      - +0.893 ns
      - +0.444 ns
@@ -357,11 +368,10 @@ Density per layer, over the bounding box and over the L, is in run F1.
 Not checked
 -----------
 
-- ``make fill-timing`` and ``make spare-eco`` did not run in the release folder. Both ran on G4's layouts, whose
-  DEF files are byte-identical to R3's: the fill-timing bound passed on A and failed on B's clk skew, 0.315 ns
-  against 0.300 ns (run F1, listed in signoff/pending), and the rehearsal passed and failed as it must
-  (run E1).
-- The strict antenna deck of 1.1 was not run on the 1.2 GDS.
-- The scan shift check has no failing case with a spare flip-flop; the chain check has one.
+- The scan shift check had no failing case with a spare flip-flop at b09093d. ``make scan-sim-spare``, added
+  after the release commit, skips a free spare and fails on one spliced into a chain.
+- The release's RTL repeats the state clear's last write to the unit-state memory until the next load or
+  frame (design review, finding 27). ``make enable-hold``, added after the release commit, fails on it; it
+  was not run in this folder.
 - Crosstalk, signal electromigration, scan capture and fault coverage were not analysed, and the fill's
   coupling is bounded, not extracted by the sign-off.

@@ -9,11 +9,10 @@ The block is flat, with ten SRAM macros in an L-shaped outline, and ships in two
 
 ## Release 1.2
 
-Release 1.2 is commit fed9782, for both revisions, and its release run is not complete.
-Run R3 (runs/release_1_2.rst) built it from fresh clones of earlier commits that differ from fed9782 only in two check scripts and in signoff/pending, and the layouts are byte-identical in every clone.
-On 130ff88 both whole sign-off runs and both `signoff run --release` runs gave SIGNOFF PASS on illiniza_a and illiniza_b, and the power windows, the density configurations and the hand-off views ran; two own checks failed there on the spare cells, the scan shift check and the reading of the views, and 0ab0cb2 and 546b98b mend those two scripts.
-`make signoff` from a fresh clone of 0ab0cb2 then passed A's sign-off run and every own check but the two that read B's run, while B's run stopped at once on a row of signoff/pending that named an own check under B's configuration; fed9782 moves that row to a project key and changes nothing else.
-So `make signoff` has not yet passed as one command on one commit: the next release run repeats R3 on fed9782.
+Release 1.2 is commit b09093d, for both revisions, signed off in release run R4 (runs/release_1_2.rst) from a fresh clone with an empty build folder.
+There `make signoff` passed as one command: both whole sign-off runs gave SIGNOFF PASS on illiniza_a and illiniza_b, with DRC including the kit's extra rules, LVS, B's frozen check against A, mutants and the record, and every own check passed.
+Both `signoff run --release` runs gave SIGNOFF PASS, and the power windows, the density configurations, the hand-off views read back, the fill-timing bound and the spare-cell ECO rehearsal all ran in the same folder.
+The layouts are byte-identical to those of the earlier attempt R3, which stopped on two check scripts and a key of signoff/pending.
 
 What changed from 1.1, and why: the chip is to be taped out once and fixed later in metal alone, so the base layers now carry spare cells, and the GDS carries metal fill.
 876 spare cells in 73 clusters (inverters, NAND2, NOR2, AND-OR, OR-AND, XOR2, MUX2 and a scan flip-flop in each) lie within 146 um of every point of the core rows in both revisions; they take 2.4% of the synthesized cell area and stay outside the RTL and the size figures (doc/floorplan.rst, "Spare cells").
@@ -24,17 +23,18 @@ With the spares placed, the clock tree needed two more steps to keep B within th
 The function, the RTL, the testbench and the step of 1,057 cycles are those of 1.1.
 What 1.2 contains, its known limits and how to rebuild 1.2, 1.1 and 1.0 are in doc/release.rst, and what the chip must provide is in doc/integration.rst.
 
-Closed: every target in the table below, for A and B, in run R3, except the workload power and B's clk skew under the fill bound.
+Closed: every target in the table below, for A and B, in run R4, except the workload power and B's clk skew under the fill bound.
 Open or not checked, in plain words: the whole workload run draws 29.0 mW (A) with the memories counted at their accesses, over the 20.0 mW target that was set in 1.1 on the power check's low memory figure; clock gating cannot reach it, and it stands in signoff/pending.
 Density rules that fail only because of the filterbank's notch, because TopMetal2 is the chip's, or because the wiring leaves the kit's fill no room in the rows stand in signoff/pending with their figures (run F1), and Metal1 to Metal3 stay under the kit's 35% minimum even over the L.
 The sign-off's own extraction leaves the fill out, so the fill's effect on timing is bounded by an own check (make fill-timing) and by the project's clock report, whose extraction counts it, rather than signed off by the sign-off command. Setup and hold keep their margins under the bound, but B's clk skew bound, which takes the earliest register without fill against the latest with it, is 0.315 ns, 15 ps over the project's 0.300 ns limit, and stands in signoff/pending; with the fill extracted B reads 0.282 ns, a margin of 18 ps.
+The RTL of 1.1, and so of 1.2, lets the unit-state memory repeat the state clear's last write (a zero cell field, with the biases masked) at every clock edge until the next load word or frame, because the state unit's gate closes on that write (design review, finding 27); no data changes, but the memory draws about 7.5 mW meanwhile, against the specification's clock gating rule, and `make enable-hold` fails on it. The fix is one flip-flop and one gate, for the first metal-only fix through the spares.
 Three mutants survive, each equivalent at the ports; 346 of 19,894 compare points of the RTL-to-netlist check rest on random cycles; crosstalk, signal electromigration, scan capture and fault coverage were not analysed; and the interface leaves open whether a configuration transfer cut by ring_rst_n reaches the core.
 
 Releases 1.1 (commit 177ed5c, run R2) and 1.0 (commit 03b9c75, run R1) stay rebuildable from their commits.
 
 ## Targets and results
 
-Figures are the sign-off command's from run R3, at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the fast corner (1.32 V, -40 C) for hold, in both modes, unless the row says otherwise.
+Figures are the sign-off command's from run R4, at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the fast corner (1.32 V, -40 C) for hold, in both modes, unless the row says otherwise.
 Power is at the typical corner on the testbench's workload run, with every memory counted at its accesses.
 
 | Target | Limit | Revision A | Revision B |
@@ -88,6 +88,7 @@ Release 1.1 changes it only to add the clock gates, and release 1.2 leaves it un
 | `make scan-sim`, `make xcheck`, `make clock-report`, `make compare-pins` | the project's own checks of scan chains, reset, clock tree on extracted wires and kept pins |
 | `make read-views`, `make port-transitions` | reads the hand-off views and each corner's constraints back alone as a chip flow does, and reports the input transitions at every corner |
 | `make supply-currents` | holds the supply segment currents of the sign-off's IR-drop analysis to the kit's average limits |
+| `make enable-hold` | finds memory accesses whose enable a stopped port clock holds, in the testbench's workload and resets runs; fails on the release's RTL (design review, finding 27) |
 | `make power-windows` | the sign-off's power, IR drop and goals over the idle window, the four frames and the whole workload run of both revisions, with the memories' sum and the supply currents at the frame power |
 | `make power-breakdown` | sums the sign-off's power report by unit and by kind |
 | `make memory-power`, `make memory-accesses` | holds each run's memory power to the access table, and rebuilds that table from the testbench's workload run |
