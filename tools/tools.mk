@@ -1,7 +1,10 @@
 # Tool invocations
 # The rest of the project names only these variables.
 
-THREADS ?= 8
+# Releases 1.2 and 1.3 were laid out at four threads. A layout repeats exactly only at the thread count it was
+# built with, and the ECO stages stop on a 1.2 layout that does not match the released one, so the count is
+# pinned here rather than left to the command line.
+THREADS ?= 4
 
 # Synthesis
 SYNTH_RUN = gatesyn tools/synth.tcl
