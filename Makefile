@@ -2,6 +2,7 @@
 
 include flow.mk
 include checks.mk
+include eco.mk
 
 SIGNOFF_A = signoff/illiniza_a.toml
 SIGNOFF_B = signoff/illiniza_b.toml
