@@ -95,14 +95,17 @@ power-sources-check: $(FLOW_A)/final.def $(FLOW_B)/final.def
 
 # Both revisions from a clean checkout to GDS, the project's own checks, then the sign-off command
 SIGNOFF_JOBS ?= 6
-.PHONY: signoff own-checks check-floorplan-b power-sources-check power-sources
+.PHONY: own-checks check-floorplan-b power-sources-check power-sources
 own-checks: final final-b
 	$(MAKE) -k check-floorplan check-floorplan-b check-chains check-chains-final power-sources-check \
 		scan-sim-layout xcheck clock-report compare-pins equiv-revisions supply-currents memory-power check-topmetal2
 
+# Release 1.2's sign-off of both revisions
 # The sign-off runs go first, side by side, so that a failing own check never hides their verdicts.
-# Each run's output goes to its own log, printed when both have ended.
-signoff: final final-b
+# Each run's output goes to its own log, printed when both have ended. make signoff signs off release 1.3
+# (eco.mk).
+.PHONY: signoff-1.2
+signoff-1.2: final final-b
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_A) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_a > build/signoff/illiniza_a.log 2>&1 & \
 	pid=$$!; signoff run $(SIGNOFF_B) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_b > build/signoff/illiniza_b.log 2>&1; \
@@ -191,7 +194,8 @@ power-breakdown-cases:
 	@echo "PASS power-breakdown-cases: the good table adds up and the one with a cut line fails"
 
 # Memory power at the accesses, against the access table that make idle-window's counts give
-MEMORY_POWER = python3 scripts/memory_power.py --accesses signoff/memory_accesses.tsv \
+MEMORY_ACCESSES ?= signoff/memory_accesses.tsv
+MEMORY_POWER = python3 scripts/memory_power.py --accesses $(MEMORY_ACCESSES) \
 	--liberty-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 MEMORY_POWER_CASES = tests/cases/memory_power
 
@@ -222,10 +226,12 @@ memory-power-cases:
 POWER_WINDOW_CHECKS = lock,design,bench,size,placement,power,ir,goals
 POWER_WINDOW_JOBS ?= 2
 POWER_WINDOW_OUT ?= build/signoff/illiniza
+# POWER_WINDOW_VARIANT names a set of window configurations, such as _eco for the ECO layouts
+POWER_WINDOW_VARIANT ?=
 
 # $(1) window
 power_window_runs = for revision in a b; do \
-		signoff run signoff/illiniza_$${revision}_$(1).toml --only $(POWER_WINDOW_CHECKS) -j $(POWER_WINDOW_JOBS) \
+		signoff run signoff/illiniza_$${revision}$(POWER_WINDOW_VARIANT)_$(1).toml --only $(POWER_WINDOW_CHECKS) -j $(POWER_WINDOW_JOBS) \
 			--out $(POWER_WINDOW_OUT)_$${revision}_$(1) > $(POWER_WINDOW_OUT)_$${revision}_$(1).log 2>&1 & \
 	done; wait
 
@@ -247,7 +253,7 @@ power-windows:
 		esac; \
 	done; \
 	for run in a_frame b_frame a_workload b_workload; do \
-		$(MEMORY_POWER) check signoff/illiniza_$$run.toml $(POWER_WINDOW_OUT)_$$run || status=1; \
+		$(MEMORY_POWER) check signoff/illiniza_$${run%%_*}$(POWER_WINDOW_VARIANT)_$${run#*_}.toml $(POWER_WINDOW_OUT)_$$run || status=1; \
 	done; \
 	$(SUPPLY_CURRENTS) --net VDD --net VSS $(POWER_WINDOW_OUT)_a_frame/ir || status=1; \
 	$(SUPPLY_CURRENTS) --net VDD --net VSS $(POWER_WINDOW_OUT)_b_frame/ir || status=1; \

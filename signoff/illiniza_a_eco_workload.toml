@@ -1,0 +1,7 @@
+# Revision A after the state unit gate ECO, power over the whole workload run against the workload target
+include = ["signoff/illiniza_a.toml"]
+
+# Workload power with the units' clock gates and the memories at their accesses
+[[goal]]
+figure = "power_mw"
+max = 20.0
