@@ -2,7 +2,6 @@
 
 include flow.mk
 include checks.mk
-include eco.mk
 
 SIGNOFF_A = signoff/illiniza_a.toml
 SIGNOFF_B = signoff/illiniza_b.toml
@@ -11,6 +10,7 @@ JOBS ?= 4
 .PHONY: all vectors vectors-check check-macro-resets bench front early-a early-b ci
 
 all: place
+.DEFAULT_GOAL := all
 
 # Reference model and vectors
 vectors:
@@ -290,3 +290,6 @@ spare-eco:
 		test $$moved -eq 1 && grep -q 'fail base_layers: .*spare_' $(SPARE_ECO)/moved.log || \
 		{ echo "spare-eco: expected the connected copy to pass and the moved copy to fail on its spare"; exit 1; }
 	@echo "spare-eco: the connected copy keeps the base layers and the copy with a moved spare fails them"
+
+# Release 1.3's ECO, after the rules above that it reuses
+include eco.mk

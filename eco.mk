@@ -186,17 +186,26 @@ enable-hold-release:
 	@echo "PASS enable-hold-release: the check fails on release 1.2's unit-state memory"
 
 # The project's own checks on the ECO layouts
+# Every check runs even when an earlier one fails, and the target fails at the end if any did.
 .PHONY: eco-checks
 eco-checks: $(ECO_A)/final.gds $(ECO_B)/final.gds
+	status=0; \
 	$(MAKE) -k eco-masks eco-frozen-stray eco-chains eco-scan-sim enable-hold-eco enable-hold-release eco-memory-power \
-		eco-power-sources-check
-	$(MAKE) -k clock-report CLOCK_LAYOUT_A=$(ECO_A)/final.odb CLOCK_LAYOUT_B=$(ECO_B)/final.odb
-	$(MAKE) -k compare-pins PINS_DEF_A=$(ECO_A)/final.def PINS_DEF_B=$(ECO_B)/final.def
-	$(MAKE) -k equiv-revisions FLOW_A=$(ECO_A) FLOW_B=$(ECO_B)
-	$(MAKE) -k xcheck RTL_FILES=$(ECO_FILES)
-	$(SUPPLY_CURRENTS) --net VDD --net VSS build/signoff/illiniza_a_eco/ir
-	$(SUPPLY_CURRENTS) --net VDD --net VSS build/signoff/illiniza_b_eco/ir
-	$(CHECK_TOPMETAL2) $(ECO_A)/final.gds $(ECO_B)/final.gds
+		eco-power-sources-check || status=1; \
+	$(MAKE) clock-report CLOCK_LAYOUT_A=$(ECO_A)/final.odb CLOCK_LAYOUT_B=$(ECO_B)/final.odb || status=1; \
+	$(MAKE) compare-pins PINS_DEF_A=$(ECO_A)/final.def PINS_DEF_B=$(ECO_B)/final.def || status=1; \
+	$(MAKE) equiv-revisions FLOW_A=$(ECO_A) FLOW_B=$(ECO_B) || status=1; \
+	$(MAKE) xcheck RTL_FILES=$(ECO_FILES) || status=1; \
+	$(SUPPLY_CURRENTS) --net VDD --net VSS build/signoff/illiniza_a_eco/ir || status=1; \
+	$(SUPPLY_CURRENTS) --net VDD --net VSS build/signoff/illiniza_b_eco/ir || status=1; \
+	$(CHECK_TOPMETAL2) $(ECO_A)/final.gds $(ECO_B)/final.gds || status=1; \
+	test $$status -eq 0 || { echo "FAIL eco-checks: an own check of the ECO layouts failed"; exit 1; }
+	@echo "PASS eco-checks: every own check of the ECO layouts passed"
+
+# Checks of the rebuilt 1.2 base that the ECO keeps: floorplan, chains and TopMetal2
+.PHONY: base-checks
+base-checks: final final-b
+	$(MAKE) -k check-floorplan check-floorplan-b check-chains check-chains-final check-topmetal2
 
 .PHONY: eco-power-sources-check
 eco-power-sources-check: $(ECO_A)/final.def $(ECO_B)/final.def
@@ -225,7 +234,7 @@ signoff: $(ECO_A)/final.gds $(ECO_B)/final.gds $(ECO_NETLIST) $(ECO_FILES)
 	signoff run $(SIGNOFF_A_ECO) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_a_eco > build/signoff/illiniza_a_eco.log 2>&1 & \
 	pid=$$!; signoff run $(SIGNOFF_B_ECO) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_b_eco > build/signoff/illiniza_b_eco.log 2>&1; \
 	b=$$?; wait $$pid; a=$$?; cat build/signoff/illiniza_a_eco.log build/signoff/illiniza_b_eco.log; \
-	$(MAKE) own-checks eco-checks; own=$$?; \
+	$(MAKE) -k base-checks eco-checks; own=$$?; \
 	echo "signoff: illiniza_a_eco exit $$a, illiniza_b_eco exit $$b, own checks exit $$own"; \
 	test $$a -eq 0 -a $$b -eq 0 -a $$own -eq 0
 
@@ -235,3 +244,14 @@ runs/eco_%_neighbourhood.png: build/eco_%/final.gds build/flow_%/final.gds scrip
 
 .PHONY: eco-pictures
 eco-pictures: runs/eco_a_neighbourhood.png runs/eco_b_neighbourhood.png
+
+# Hand-off views of the ECO layouts, read back as the chip reads them
+HANDOFF_ECO = build/handoff_eco
+$(eval $(call handoff_views,$(ECO_A),$(HANDOFF_ECO)_a,illiniza_a))
+$(eval $(call handoff_views,$(ECO_B),$(HANDOFF_ECO)_b,illiniza_b))
+
+.PHONY: eco-handoff eco-read-views
+eco-handoff: $(HANDOFF_ECO)_a/illiniza_a.lef $(HANDOFF_ECO)_b/illiniza_b.lef
+
+eco-read-views:
+	$(MAKE) read-views READ_VIEWS_FROM=$(HANDOFF_ECO) READ_VIEWS_DIR=build/read_views_eco
