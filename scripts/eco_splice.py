@@ -32,6 +32,39 @@ def split_routing(body):
     return body[:index].rstrip(), body[index:].rstrip(" ;\n")
 
 
+def join_branch(name, old_routing, new_routing):
+    """Join the branch to the old route at the tap by the old route's own via.
+
+    The router drew the branch without the old wires, so its via onto the tapped pin can fall on the old via
+    or beside it, which gives two cuts that overlap or stand too close. Each such via of the branch is dropped,
+    and a Metal2 segment joins its point to the old via's.
+    """
+    via = re.compile(r"Metal1 \( (\d+) (\d+) \) (Via1\w*)")
+    old_vias = [(int(x), int(y)) for x, y, _ in via.findall(old_routing)]
+    items = re.split(r"\n\s*NEW ", new_routing[len("+ ROUTED "):])
+    kept = []
+    for item in items:
+        match = via.fullmatch(item.strip())
+        near = []
+        if match:
+            x, y = int(match.group(1)), int(match.group(2))
+            near = [(ox, oy) for ox, oy in old_vias if abs(ox - x) + abs(oy - y) < 500]
+        if not near:
+            kept.append(item.strip())
+            continue
+        ox, oy = near[0]
+        if (ox, oy) == (x, y):
+            print(f"eco-splice: branch net {name}: dropped its via at ({x}, {y}), which repeats the old route's")
+        elif oy == y or ox == x:
+            kept.append(f"Metal2 ( {ox} {oy} ) ( {x if oy == y else '*'} {y if ox == x else '*'} )")
+            print(f"eco-splice: branch net {name}: joined its via point ({x}, {y}) to the old via at ({ox}, {oy}) on Metal2")
+        else:
+            kept.append(f"Metal2 ( {ox} {oy} ) ( {x} * )")
+            kept.append(f"Metal2 ( {x} {oy} ) ( * {y} )")
+            print(f"eco-splice: branch net {name}: joined its via point ({x}, {y}) to the old via at ({ox}, {oy}) on Metal2")
+    return "+ ROUTED " + "\n      NEW ".join(kept)
+
+
 def read_vias(text):
     match = re.search(r"^VIAS \d+ ;\n(.*?)^END VIAS\n", text, re.S | re.M)
     vias = {}
@@ -80,6 +113,7 @@ def main():
         if role == "branch":
             if not old_routing:
                 fail(f"net {name} lost its old route")
+            new_routing = join_branch(name, old_routing, new_routing)
             routing = old_routing + "\n      NEW" + new_routing[len("+ ROUTED"):]
         else:
             if old_routing:
