@@ -56,7 +56,12 @@ def join_branch(name, old_routing, new_routing):
         if (ox, oy) == (x, y):
             print(f"eco-splice: branch net {name}: dropped its via at ({x}, {y}), which repeats the old route's")
         elif oy == y or ox == x:
+            # Cover the via pads' full height along the join, or the gap beside the old pad is a notch
             kept.append(f"Metal2 ( {ox} {oy} ) ( {x if oy == y else '*'} {y if ox == x else '*'} )")
+            if oy == y:
+                kept.append(f"Metal2 ( {ox} {oy} ) RECT ( {min(x, ox) - ox - 100} -145 {max(x, ox) - ox + 100} 145 )")
+            else:
+                kept.append(f"Metal2 ( {ox} {oy} ) RECT ( -145 {min(y, oy) - oy - 100} 145 {max(y, oy) - oy + 100} )")
             print(f"eco-splice: branch net {name}: joined its via point ({x}, {y}) to the old via at ({ox}, {oy}) on Metal2")
         else:
             kept.append(f"Metal2 ( {ox} {oy} ) ( {x} * )")
