@@ -53,28 +53,29 @@ foreach net $touched {
     }
 }
 
-# Cut a rectangle out of a list of rectangles
-proc eco_cut {rects cut} {
+# Keep the largest part of a rectangle on one side of a cut
+# A single rectangle is kept, so that no two parts of one fill shape stand closer than the fill's spacing.
+proc eco_cut {rect cut} {
+    lassign $rect x0 y0 x1 y1
     lassign $cut cx0 cy0 cx1 cy1
-    set pieces {}
-    foreach rect $rects {
-        lassign $rect x0 y0 x1 y1
-        if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
-            lappend pieces $rect
-            continue
-        }
-        if {$cx0 > $x0} { lappend pieces [list $x0 $y0 $cx0 $y1] }
-        if {$cx1 < $x1} { lappend pieces [list $cx1 $y0 $x1 $y1] }
-        set mx0 [expr {max($x0, $cx0)}]
-        set mx1 [expr {min($x1, $cx1)}]
-        if {$cy0 > $y0} { lappend pieces [list $mx0 $y0 $mx1 $cy0] }
-        if {$cy1 < $y1} { lappend pieces [list $mx0 $cy1 $mx1 $y1] }
+    if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+        return $rect
     }
-    return $pieces
+    set best {}
+    set best_area 0
+    foreach part [list [list $x0 $y0 $cx0 $y1] [list $cx1 $y0 $x1 $y1] [list $x0 $y0 $x1 $cy0] [list $x0 $cy1 $x1 $y1]] {
+        lassign $part px0 py0 px1 py1
+        set area [expr {max(0, $px1 - $px0) * max(0, $py1 - $py0)}]
+        if {$area > $best_area} {
+            set best $part
+            set best_area $area
+        }
+    }
+    return $best
 }
 
 # Trim the fill that a new wire or via comes too near
-# Each such fill shape is replaced by the parts of it that keep the spacing and the kit's fill width, so
+# Each such fill shape is replaced by its largest part that keeps the spacing and the kit's fill width, so
 # only the layers that the ECO routes on change.
 set removed 0
 set added 0
@@ -84,25 +85,26 @@ foreach fill [$block getFills] {
     if {![info exists keepouts($layer)]} continue
     set rect [$fill getRect]
     set fill_box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    set pieces [list $fill_box]
+    set piece $fill_box
     foreach box $keepouts($layer) {
-        set pieces [eco_cut $pieces $box]
+        if {$piece ne {}} {
+            set piece [eco_cut $piece $box]
+        }
     }
-    if {[llength $pieces] == 1 && [lindex $pieces 0] eq $fill_box} continue
+    if {$piece eq $fill_box} continue
     set tech_layer [$fill getTechLayer]
     set opc [$fill needsOPC]
     set mask [$fill maskNumber]
     odb::dbFill_destroy $fill
     incr removed
     lappend trimmed_layers $layer
-    foreach piece $pieces {
-        lassign $piece x0 y0 x1 y1
-        if {$x1 - $x0 < $fill_width || $y1 - $y0 < $fill_width} continue
-        odb::dbFill_create $block $opc $mask $tech_layer $x0 $y0 $x1 $y1
-        incr added
-    }
+    if {$piece eq {}} continue
+    lassign $piece x0 y0 x1 y1
+    if {$x1 - $x0 < $fill_width || $y1 - $y0 < $fill_width} continue
+    odb::dbFill_create $block $opc $mask $tech_layer $x0 $y0 $x1 $y1
+    incr added
 }
-puts "eco_final: removed $removed fill shapes near the new routes and put back $added trimmed parts, on [lsort -unique $trimmed_layers]"
+puts "eco_final: trimmed $removed fill shapes near the new routes, $added of them kept in part, on [lsort -unique $trimmed_layers]"
 
 # Write the final views
 save_stage final
