@@ -13,6 +13,20 @@ illiniza_a,setup_slack_ns,0.443729
 illiniza_a,synth_cells,27190
 illiniza_a,timed_endpoints,24913
 illiniza_a,wire_length_um,2.87496e+06
+illiniza_a_eco,bench_step_cycles,1057
+illiniza_a_eco,cell_area_um2,685629
+illiniza_a_eco,core_area_um2,4.47779e+06
+illiniza_a_eco,die_area_um2,4.5101e+06
+illiniza_a_eco,excepted_endpoints,1312
+illiniza_a_eco,exceptions,10
+illiniza_a_eco,hold_slack_ns,0.136907
+illiniza_a_eco,max_delays_ns,48.5
+illiniza_a_eco,period_ns,8.5
+illiniza_a_eco,power_mw,29.0307
+illiniza_a_eco,setup_slack_ns,0.397685
+illiniza_a_eco,synth_cells,27150
+illiniza_a_eco,timed_endpoints,24913
+illiniza_a_eco,wire_length_um,2.87569e+06
 illiniza_b,bench_step_cycles,1057
 illiniza_b,cell_area_um2,683278
 illiniza_b,core_area_um2,4.14757e+06
@@ -27,3 +41,17 @@ illiniza_b,setup_slack_ns,0.612165
 illiniza_b,synth_cells,27190
 illiniza_b,timed_endpoints,24913
 illiniza_b,wire_length_um,2.89867e+06
+illiniza_b_eco,bench_step_cycles,1057
+illiniza_b_eco,cell_area_um2,683278
+illiniza_b_eco,core_area_um2,4.14757e+06
+illiniza_b_eco,die_area_um2,4.1787e+06
+illiniza_b_eco,excepted_endpoints,1312
+illiniza_b_eco,exceptions,10
+illiniza_b_eco,hold_slack_ns,0.13489
+illiniza_b_eco,max_delays_ns,48.5
+illiniza_b_eco,period_ns,8.5
+illiniza_b_eco,power_mw,28.7762
+illiniza_b_eco,setup_slack_ns,0.582935
+illiniza_b_eco,synth_cells,27150
+illiniza_b_eco,timed_endpoints,24913
+illiniza_b_eco,wire_length_um,2.8995e+06
