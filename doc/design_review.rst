@@ -7,7 +7,8 @@ Findings 13 to 16 came from a second review of the plan after the first full lay
 Findings 13 and 14 replace the fixes of findings 5 and 4, which did not close the hazards.
 Findings 17 to 20 came from the review of the clock-gating plan of release 1.1, before its RTL was written.
 Finding 21 came from reading release 1.1 as landed, and findings 22 to 26 from the review of the plan of release 1.2 (spare cells, metal fill and the memories' power), before its flow was written.
-Finding 27 came from tracing, with a simulation probe, the four unit-state writes that release 1.1 added over the workload run (run P2). It is open in release 1.2.
+Finding 27 came from tracing, with a simulation probe, the four unit-state writes that release 1.1 added over the workload run (run P2). It is fixed in release 1.3 by a metal-only ECO.
+Findings 28 to 35 came from the review of the plan of release 1.3 (the fix of finding 27 through the spare cells), read together with release 1.2 as landed, before the ECO was written.
 The last column names the test or run that covers the finding in this repository.
 Testbench runs are named by their plusargs (``+test=NAME``) in the testbench description.
 
@@ -153,5 +154,45 @@ Testbench runs are named by their plusargs (``+test=NAME``) in the testbench des
    * - 27
      - The state unit's gate closes at the edge that loads the state clear's last write into the memory's port registers, because the phase leaves CLEAR there and the gate's enable has no term for the clear. The registers then hold A_MEN and A_WEN high on the free-running macro clock, so the memory writes address 255 again at every edge until the next unit-state load word or frame opens the gate. Each repeat writes zero under the cell field's mask, so no state differs from the cleared one, but the specification's clock gating rule (an enable is low in every cycle without an access) is broken, at about 7.5 mW (63.4 pJ a write at 117.6 MHz) for as long as it lasts: 4 writes in the workload run, 1,369 over the resets run.
      - serious
-     - Open in release 1.2, whose RTL is that of 1.1. The fix is one register on the free-running clock that delays clearing by a cycle, ORed into the state unit's gate enable; a patched copy of the RTL passes ``make enable-hold``. It needs one flip-flop and one OR gate, so it suits the first metal-only fix through the spare cells.
-     - ``make enable-hold`` (a listed miss, outside CI and make signoff), which fails on the RTL of 1.1 and 1.2 on the unit-state memory alone and checks every memory in the workload and resets runs.
+     - Fixed in release 1.3 by a metal-only ECO on 1.2's layouts (eco/state_gate.patch). The memory's own enable register (memory_enable) is ORed into the gate's enable, so the gate passes exactly the edge at which the port registers clear the enable, whatever the last access was. This form was taken over the first proposal, a register on the free-running clock that delays the clear, because it adds no register: it needs no clock, scan or reset connection, no spare flip-flop that both revisions must name alike, and one spare gate. The patched copy passes the locked testbench, and both revisions' ECO layouts are signed off.
+     - ``make enable-hold-eco`` passes on the patched copy and ``make enable-hold-release`` fails on 1.2's RTL, both in CI. The ECO configurations plant the fix's loss as a fault (tests/faults/eco_fix_missing.patch), judged by ``make enable-hold-eco``.
+   * - 28
+     - Revision A's setup slack fell from +0.893 ns in release 1.1 to +0.444 ns in 1.2, and B's from +0.762 to +0.612 ns, and no record names the path or the cause. An ECO that loses more on the same paths would go unseen.
+     - minor
+     - The worst paths of both revisions in 1.1 and 1.2 are traced, with their cause, in doc/release.rst (section "Release 1.3"). The ECO's own path, from the state unit's gate enable, is timed before and after the change in the ECO's final stage.
+     - The ECO stage's report of the gate enable's slack, and the sign-off timing of both ECO layouts (run R5) against that of R4.
+   * - 29
+     - The density rows for Metal1 to Metal4 say that the kit's fill, 1 um from other metal, does not fit between the routed wires. The kit's filler rules allow fill 1.0 um wide at 0.42 um from other metal (M2Fil.a1, MFil.c), so the 1 um spacing and the 5 x 2 um shape are the fill script's setting, not the kit's limit.
+     - minor
+     - Each such row and the README now say that the spacing is the fill setting's, and that a denser fill was not tried. A denser fill would remake every metal mask, so it is not for the metal-only release.
+     - signoff/pending, the density rows, and the README's open items.
+   * - 30
+     - The layout repeats exactly only at a fixed thread count. Release 1.2 was built at 4 threads and the make include defaulted to 8, so ``make signoff`` as the README gave it could rebuild a different layout, and an ECO on it would not be an ECO on the released masks.
+     - serious
+     - The make include pins the thread count to 4. The ECO's first stage holds each rebuilt 1.2 DEF to the checksum of release run R4 (eco/release_1_2.sha256) and stops on a mismatch.
+     - The checksum stage of ``make signoff`` in release run R5, and doc/release.rst, which says what another count does.
+   * - 31
+     - A spare register clocked from the clock net nearest the state unit's gate would take the gate's own clock or the memory's early tap, which lead the registers by 0.45 to 1 ns, against B's clock report margin of 18 ps and a fast-corner hold slack of 0.135 ns on the scan splice, and it may overload a leaf of eight loads.
+     - serious
+     - None needed: the fix taken adds no register (finding 27), so no clock leaf, scan or reset net is tapped.
+     - The frozen check's figures in both ECO configurations (cells_added 0, goals), and the clock report on the ECO layouts.
+   * - 32
+     - The chain check and the scan shift simulation drop every spare_* flip-flop, so a spare stitched into a chain would fail both, and a splice chosen on B's own placement would differ from A's.
+     - serious
+     - None needed: no spare flip-flop is used, and both ECO netlists keep A's chain list. The spliced-spare case stays a failing case.
+     - ``make eco-chains`` and ``make eco-scan-sim`` on both ECO netlists, and ``make scan-sim-spare``.
+   * - 33
+     - B's proof against A and the sign-off's logic check pair registers by name, and a configuration holds one [frozen] table, so B's ECO configuration cannot hold both its freeze against A and one against its own 1.2 layout.
+     - serious
+     - B's ECO configuration takes its own copy of the design settings without the freeze against A and freezes against B's 1.2 layout. B's logic is held to A's by proving the two ECO netlists equal, registers paired.
+     - ``make equiv-revisions`` on the ECO layouts, in ``make signoff``.
+   * - 34
+     - The locked testbench passes release 1.2, whose repeated writes change no state, so a fault that removes the fix and is judged by the bench or the gate-level runs is never caught, and ``make enable-hold`` read rtl/ alone.
+     - serious
+     - The enable-hold check takes a file list, and ``make enable-hold-eco`` points it at the patched copy. The ECO configurations' fault removes the fix from the patch, remakes the copy and is judged by that check.
+     - The faults check of both ECO configurations (tests/faults/eco_fix_missing.patch).
+   * - 35
+     - Nothing in the sign-off held the metal layers that the ECO means to keep, so a stray shape or a rerouted neighbour on Metal4 or above would pass.
+     - serious
+     - The ECO routes on Metal2 and Metal3 only. The [frozen] table of each ECO configuration holds Via3 to TopMetal2, and a per-layer comparison of the GDS files lists the masks that differ.
+     - ``make eco-frozen-stray`` (the frozen layers reject one stray Metal4 fill shape), ``make eco-masks`` and its failing case ``make eco-masks-cases``.

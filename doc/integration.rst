@@ -53,7 +53,7 @@ A file of another corner moves every port delay by the difference in arrival, ab
 The hand-off measures each mean arrival in the corner's own session, on the delivered SPEF and with the neighbour's driver at the clock ports, as the sign-off counts it, so memories and clock gates are not among the registers.
 Port delays against one register of the tree (``-reference_pin``) would follow the corner by themselves, but they name an inner pin, which a timer that reads the block through its timing view does not have and which changes whenever the tree or the clock gating is rebuilt.
 Plain delays at each corner are read by every timer, so the delivered constraints use them.
-The arrivals below were measured by ``make handoff`` on the release 1.2 layouts of run R3 (ns):
+The arrivals below were measured by ``make handoff`` on the release 1.2 layouts of release run R4 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -152,14 +152,14 @@ The figure includes the ring shifting a configuration in on ring_clk.
 
 The IR drop is static and counts only the block's own grid from the crossings with the chip's TopMetal2 straps.
 Each window's analysis takes that window's own power, and its average drop grows about thirty times from the idle window to the frames (3.8 uV to 120 uV on A's VSS in run R2).
-In release 1.1 the worst drop hardly moved between the windows; the paragraphs below trace it on the layouts of run R2. In release 1.2 the idle window's worst drop is a third of the frames' (run R3), because the tree moved.
+In release 1.1 the worst drop hardly moved between the windows; the paragraphs below trace it on the layouts of run R2. In release 1.2 the idle window's worst drop is a third of the frames' (release run R4), because the tree moved.
 The worst drop hardly moves, because it is local to buffers of the free-running clock tree, which draw the same current in every window.
 Where a row of cells ends at a memory's halo, the strap crossings of a rail can lie on one side of the row's last stretch only, and a tree buffer there sends its current along the Metal1 rail alone.
 In A, clkbuf_leaf_2_clk (sg13g2_buf_16) sits on a rail whose one VSS strap crossing lies 35 um to its west and which ends 51 um to its east at a lane memory's halo. Its 56 uA give the idle window's worst drop, 0.95 mV, and the same 0.95 mV over the frames.
 The frames' worst point, 0.97 mV, lies at two tree buffers at the end of a rail beside the other lane memories, and it reads 0.95 mV in the idle window.
 The memories' access power doubles the drop at their own supply pins, to about 0.1 mV, and moves no worst point (run P2).
 ``make power-windows`` holds each supply segment's current at the frame power to the kit's average limits, and ``make supply-currents`` does the same at the workload's power.
-At the frame power the worst segment carries 15.8 % of its limit in A and 17.1 % in B (run R3).
+At the frame power the worst segment carries 15.8 % of its limit in A and 17.1 % in B (release run R4).
 
 Memory accesses and energy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,7 +361,7 @@ The sign-off covers the timing, power, IR drop, DRC and LVS of the block alone. 
      - Shift is the only test mode that is signed off. Capture at speed was not timed, and no fault coverage was computed.
      - Time capture mode (test_mode high, scan_en low) at your tester's clock, and run automatic test pattern generation over the final netlist.
 
-Slack without the fill in the sign-off's extraction, in release run R3 (ns), and with the block's fill bounded by ``make fill-timing`` (run F1):
+Slack without the fill in the sign-off's extraction, in release run R4 (ns), and with the block's fill bounded by ``make fill-timing`` (run F1):
 
 .. list-table::
    :header-rows: 1

@@ -437,8 +437,8 @@ write_window is high in the cycle of each weight write and the cycle after it, w
      - idle, no frame_start taken
    * - u_state_unit/u_clock_gate
      - 396
-     - engine_enable, or write_window with write_target = 4
-     - idle, and no unit-state write in this cycle or the one before
+     - engine_enable, or write_window with write_target = 4, or the unit-state memory's enable register
+     - idle, no unit-state write in this cycle or the one before, and the memory's enable low
    * - u_hidden_transfer/u_clock_gate
      - 227
      - engine_enable, or write_window with write_target = 5
@@ -492,6 +492,10 @@ The ring_clk registers of the configuration ring have no gate.
 
 The ten memories have no clock gate.
 Their enables are held low in every cycle in which they neither read nor write, and the macro's Liberty charges no energy for a clock edge while it is disabled, so a gate would save nothing.
+A memory runs on the free-running clk, while its port registers sit behind their unit's gate, so the gate must pass the edge after every access, at which the port registers take the enable low again.
+The state unit's gate has the unit-state memory's enable register (memory_enable) as a term of its own for this, because its other terms fall at the edge that loads the state clear's last write.
+Without it, releases 1.1 and 1.2 repeat that write at address 255 at every edge until the next unit-state load word or frame (design review, finding 27).
+Release 1.3 adds the term by a metal-only change through spare cells, and its function is that of the patched sources (eco/state_gate.patch).
 
 An enable has less time than a register's data, because it must settle before the clock edge reaches its gate, which sits early in the tree.
 Every enable is timed as the gate's clock-gating check at every corner.
