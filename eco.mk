@@ -61,7 +61,7 @@ ECO_LAYOUT = $(FLOW_ENV) $(CORNERS_ENV) OUTLINE=$(FLOW_A)/outline.tcl SDC=$(FLOW
 
 # $(1) revision, $(2) release 1.2 layout, $(3) ECO folder
 define eco_stages
-$(3)/start.odb: $(2)/final.def $(2)/final.odb eco/release_1_2.sha256
+$(3)/start.odb: $(2)/final.def eco/release_1_2.sha256
 	mkdir -p $(3)
 	grep -q ' $(2)/final.def$$$$' eco/release_1_2.sha256 || { echo "eco: no checksum for $(2)/final.def"; exit 1; }
 	grep ' $(2)/final.def$$$$' eco/release_1_2.sha256 | sha256sum --check --strict - || \
