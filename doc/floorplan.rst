@@ -289,6 +289,15 @@ flip-flops (spare_*) and leaves them out, and it still fails on any other flip-f
 The spares raise the starting utilization by 0.32 point in A and 0.35 point in B. ``make check-floorplan``
 takes the cell area from the synthesized netlist's counts, so its figure does not count the spares.
 
+Release 1.3 uses three spares of each revision for the state unit's gate fix (``flow/eco_gate.tcl``): the
+inverter pair of cluster 12, the one nearest the unit-state memory's enable pins in both revisions, and the
+MUX2 of the free cluster with the least new wire, cluster 29 in A and cluster 23 in B. The gate's old enable
+drives the multiplexer's A0 input, and the buffered memory enable drives both S and A1, so its output is the
+OR of the two. Their tie nets are routed again without the used inputs, so every unused spare input stays
+tied. Spares taken by a fix are named in the ECO's net record (eco_nets.txt in the ECO's build folder), and a
+later fix must choose among the rest, which the ECO stage does by testing that a spare's inputs are still on
+its tie nets.
+
 .. list-table::
    :header-rows: 1
 

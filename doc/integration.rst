@@ -7,8 +7,11 @@ The block is flat, has one core clock and one ring clock, and is delivered in tw
 Views
 -----
 
-``make handoff`` and ``make handoff-b`` build the views of each revision into ``build/handoff_a`` and ``build/handoff_b``, from the routed layouts that ``make final`` and ``make final-b`` write.
-Release 1.1 names the commit to build them from (doc/release.rst).
+For release 1.3, ``make eco-handoff`` builds the views of each revision into ``build/handoff_eco_a`` and ``build/handoff_eco_b``, from the ECO layouts that ``make eco-layout`` and ``make eco-layout-b`` write, and ``make eco-read-views`` reads them back (release run R5).
+``make handoff`` and ``make handoff-b`` build release 1.2's views into ``build/handoff_a`` and ``build/handoff_b``, from the routed layouts that ``make final`` and ``make final-b`` write.
+doc/release.rst names the commit of each release to build them from.
+The ECO of 1.3 leaves the clock tree, the ports, the pins and the power grid as they were, so the arrivals, pins and grid figures below, measured on 1.2, hold for 1.3.
+Its timing views differ from 1.2's by less than a picosecond on most arcs, but frame_start's setup requirement grows by up to 0.12 ns at the slow corner (A), because frame_start now reaches the state unit's gate through the ECO's multiplexer; use 1.3's views with 1.3's GDS.
 The timing views are written at the kit's three corners: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the memories' -55 C views).
 The SPEF holds the kit's nominal extraction, and the sign-off timed the slow corner with 1.12 times its capacitance and the fast corner with 0.88 times it.
 

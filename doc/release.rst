@@ -1,9 +1,235 @@
 Illiniza-RNN releases
 =====================
 
-Release 1.2 is commit b09093d. Its release run R4 (``runs/release_1_2.rst``) built it from a fresh clone with
-an empty build folder, and every figure below comes from R4 unless the row names another run. It replaces
-release 1.1 (commit 177ed5c).
+Release 1.3 is commit c723977. Its release run R5 (``runs/release_1_3.rst``) rebuilt release 1.2's layouts
+from a fresh clone with an empty build folder, held them to R4's checksums, applied the ECO and signed off
+both ECO layouts, and every 1.3 figure below comes from R5 unless the row names another run. It replaces
+release 1.2 (commit b09093d, release run R4), whose section follows.
+
+Release 1.3
+-----------
+
+Release 1.3 fixes one fault of the RTL of 1.1 and 1.2 in metal alone, the way a taped-out block is fixed.
+The state unit's clock gate closed at the edge that loaded the state clear's last write into the unit-state
+memory's port registers, so the memory repeated that write at every edge until the next unit-state load word
+or frame (design review, finding 27). The base layers of 1.2, the interface, the testbench and the step of
+1,057 cycles are unchanged.
+
+- The fix. The memory's own enable register (memory_enable) is ORed into the state unit's gate enable, so
+  the gate passes the edge at which the port registers clear the enable, whatever the last access was. It is
+  a patch (eco/state_gate.patch) that make applies to a copy of rtl/, and rtl/ keeps 1.2's RTL, so that make
+  still rebuilds 1.2. Synthesized with 1.2's settings, the patched copy has 27,150 cells against 1.2's 27,190
+  (25,216 against 25,282 without buffers and ties); that netlist is what the sign-off proves the ECO layouts
+  equal to.
+- The ECO. On each revision's routed 1.2 database, a spare MUX2 makes the OR, and the spare inverter pair
+  nearest the memory's pins buffers the memory enable on its way there. No cell is added, moved or removed.
+  The touched nets are routed on Metal2 and Metal3 in a scratch layout in which every other net is held, the
+  memory enable keeps its old route and gains a branch, and fill is trimmed only where a new wire needs room
+  (run E2, ``runs/e2_state_gate_eco.rst``).
+- The masks. Via1, Metal2, Via2 and Metal3 differ from 1.2 on both revisions (``make eco-masks``). Metal1's
+  geometry is unchanged, but the sign-off counts the new Via1 pads on it, so the frozen check holds Via3 to
+  TopMetal2 and the base layers.
+- Thread count. The layouts repeat byte for byte only at the thread count they were built with, so the
+  make include now pins it to four, the count of R4 and R5. At another count the layout tool places and
+  routes differently: the layouts are valid but not 1.2's, and the ECO's first stage stops on the checksum
+  mismatch, because the ECO is defined on the released masks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2, A
+     - 1.3, A
+     - 1.2, B
+     - 1.3, B
+   * - setup / hold slack (sign-off, func mode)
+     - +0.444 / +0.137 ns
+     - +0.398 / +0.137 ns
+     - +0.612 / +0.135 ns
+     - +0.583 / +0.135 ns
+   * - state unit gate enable, setup / hold slack
+     - +1.034 / +0.622 ns
+     - +0.398 / +0.825 ns
+     - +1.257 / +0.658 ns
+     - +0.583 / +0.847 ns
+   * - clk skew, project clock report
+     - 0.237 ns
+     - 0.237 ns
+     - 0.282 ns
+     - 0.282 ns
+   * - power, idle window
+     - 1.324 mW
+     - 1.324 mW
+     - 1.245 mW
+     - 1.245 mW
+   * - power, four frames
+     - 68.62 mW
+     - 68.63 mW
+     - 68.08 mW
+     - 68.09 mW
+   * - power, whole workload run
+     - 29.03 mW
+     - 29.03 mW
+     - 28.77 mW
+     - 28.78 mW
+   * - synthesized cells, without buffers and ties
+     - 27,190 / 25,282
+     - 27,150 / 25,216
+     - the same netlist as A
+     - the same netlist as A
+   * - cells placed / standard-cell area
+     - 39,051 / 685,629 um2
+     - the same
+     - 38,844 / 683,278 um2
+     - the same
+   * - wire length / vias (sign-off)
+     - 2,874,957 um / 304,654
+     - 2,875,686 um / 304,686
+     - 2,898,674 um / 308,782
+     - 2,899,495 um / 308,806
+
+The 1.2 figures are those of release run R4, and the 1.3 figures those of R5. The power figures count every
+memory at its accesses, and the gate enable's slacks are its endpoint's in the sign-off's timing at the slow
+corner for setup and the fast corner for hold.
+
+Power of the fix
+~~~~~~~~~~~~~~~~
+
+The fix removes only writes that the memory repeats while its port clock is stopped, so it shows in the
+enable-hold check's counts, which come from the testbench's runs on the RTL of 1.2 and on the patched copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit-state memory
+     - 1.2
+     - 1.3
+   * - workload run: accesses / writes with the port clock stopped
+     - 2,564 / 4
+     - 2,560 / 0
+   * - resets run: accesses / writes with the port clock stopped
+     - 9,552 / 1,369
+     - 8,183 / 0
+   * - workload run: writes in the access table
+     - 1,540
+     - 1,536, as in 1.0
+
+Each repeated write costs 63.4 pJ, about 7.5 mW while they last. The four writes of the workload run come
+before the first frame, so the power windows hardly move: the idle and workload power are unchanged to 1 uW
+and the frames' power rose by 5 uW, which is the state unit's tree clocked for one more edge after each
+access. The workload configurations of 1.3 keep 1.2's memory values, whose sum stays within 0.02% of the
+patched copy's access table (``make eco-power-windows``). The resets run is not a power window; over it the
+fix removes 1,369 writes, about 87 nJ.
+
+Slack lost from 1.1 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A's setup slack fell from +0.893 ns in 1.1 to +0.444 ns in 1.2, and B's from +0.762 to +0.612 ns.
+The cause is the clock tree change of 1.2, which moves clock gates far from their registers to them before the
+tree is built, not the spare cells or the fill. The paths were traced on 1.1 rebuilt at 4 threads, whose
+sign-off timing repeats R2's (+0.893 and +0.762 ns), and on R4's layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - Slack (ns)
+     - Start
+     - End
+   * - A
+     - 1.1
+     - +0.893
+     - frame_start
+     - u_vector_file.u_clock_gate GATE
+   * - A
+     - 1.2
+     - +0.444
+     - u_lane0.restart
+     - u_lane0.accumulator[23] (+1.100 in 1.1)
+   * - B
+     - 1.1
+     - +0.762
+     - u_result_output.words_loaded[2]
+     - result_data[30] (+1.503 in 1.2)
+   * - B
+     - 1.2
+     - +0.612
+     - frame_start
+     - u_lane3.u_datapath_gate GATE (+0.953 in 1.1)
+
+In B the tree step moved u_lane3's datapath gate 889 um away from its enable logic, so the enable path gained
+four inverters and its arrival from the last logic gate grew from 0.41 to 0.78 ns, with a gating setup time
+of 0.32 ns at its 0.41 ns slew. The mean clock arrival rose by 0.32 ns, and the input budgets count from it,
+so frame_start launches later. u_lane2's port gate, moved 650 um, loses 0.49 ns the same way.
+
+In A the worst path keeps its cells and wires within 20 um of 1.1, but the repair after the new tree left its
+drivers weaker (a buf_4 became a buf_1, an and2_2 an and2_1, and a buffer was removed), adding 1.02 ns. That
+repair started from -1.892 ns against -1.743 ns in 1.1 and stopped at its 0.05 ns margin. A rebuild of 1.2's
+A with 1.1's tree script and settings reached +0.625 ns, and one without the spare cells +0.459 ns, so the
+tree change accounts for most of the loss. No rebuild of B with one change alone was made.
+
+The ECO adds the OR to the state unit's gate enable, a path from frame_start that had 1.085 ns (A) and
+1.351 ns (B) in the layout tool's extraction and now has +0.484 ns (A) and +0.702 ns (B) there, and +0.398 ns and +0.583 ns in the sign-off's timing (from +1.034 and +1.257 ns); it is now each revision's worst setup path. The ECO so loses 46 ps of A's worst
+slack and 29 ps of B's. Of the three mappings tried in run E2 this one lost the least; the multiplexer's
+0.41 ns and the round trip of about 140 um between the gate and the nearest free spare make up the rest.
+
+Closed in 1.3
+~~~~~~~~~~~~~
+
+- Design review finding 27. ``make enable-hold-eco`` passes on the patched copy, over every memory in the
+  workload and resets runs, and ``make enable-hold-release`` still fails on 1.2's RTL; both run in CI. The
+  ECO configurations plant the fix's loss as a fault, which the enable-hold check catches.
+- Both ECO layouts keep 1.2's base layers, ports, pins, pin order and outline, and every metal and via layer
+  from Via3 up, in the sign-off's frozen check, and add, remove, resize or move no cell (its goals). A copy
+  with one stray fill shape on Metal4 fails the frozen check (``make eco-frozen-stray``). The masks that
+  differ are Via1, Metal2, Via2 and Metal3 (``make eco-masks``).
+- The ECO netlists are proved equal to the patched copy's synthesis and to its RTL, and B's ECO netlist to
+  A's, registers paired (``make equiv-revisions``). Every scan chain shifts on both ECO netlists, which keep
+  A's chain list.
+- The locked testbench in every run, coverage and the mutants pass on the patched copy, in CI and in both ECO
+  sign-off runs.
+- Setup and hold in both modes at every corner, the port budgets, the clk skew of the project's clock report
+  (0.237 and 0.282 ns), the 1,057 step cycles, the outline, the IR drop, the supply currents (15.8% and 17.1%
+  of the kit's limits at the frame power), DRC with the kit's extra rules and LVS, and the hand-off views
+  read back alone at each corner, all hold on the ECO layouts. The idle power is 1.32 mW (A), within 2.0 mW.
+
+Known limits of 1.3
+~~~~~~~~~~~~~~~~~~~
+
+- The ECO's new OR lies on the gate enable's path from frame_start, which is now each revision's worst setup
+  path: +0.398 ns (A) and +0.583 ns (B), 46 and 29 ps below 1.2's worst.
+- The workload power, 29.0 mW (A), stays over the 20.0 mW target in signoff/pending, as in 1.2, with the
+  power check's 'tool:' row.
+- The density rows of 1.2 stand on the ECO layouts (``make eco-density``). Their fill spacing of 1 um and
+  the 5 x 2 um shapes are the fill setting's, not the kit's limit, and a denser fill, which would remake
+  every metal mask, was not tried.
+- B's clk skew bound under the fill (``make eco-fill-timing``) stays over the project's 0.300 ns, as in 1.2.
+- The ECO's branch on the memory enable runs about 400 um on Metal2 and Metal3. Crosstalk on it, like on every
+  other net, was not analysed, and the stricter antenna deck was not run on 1.3's GDS; the sign-off's
+  antenna check passed.
+- The limits of 1.2 on mutants, random compare points, signal electromigration, scan capture and fault
+  coverage, and the ring reset, stand unchanged.
+
+Rebuilding 1.3
+~~~~~~~~~~~~~~
+
+From a fresh clone of commit c723977, with ``build/`` empty:
+
+.. code-block:: sh
+
+   make -j2 signoff
+   signoff run signoff/illiniza_a_eco.toml --release
+   signoff run signoff/illiniza_b_eco.toml --release
+   make eco-power-windows
+   make eco-handoff eco-read-views
+   make eco-density
+   make eco-fill-timing
+
+``make signoff`` lays out both revisions of 1.2, holds their DEF files to R4's checksums, applies the ECO to
+both, signs off both ECO configurations side by side and then runs the project's own checks on the rebuilt
+base and on the ECO layouts. ``make signoff-1.2`` signs off 1.2's layouts from the same tree instead.
+
 
 Release 1.2
 -----------

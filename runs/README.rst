@@ -378,3 +378,12 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - 0 markers (routing check), DRC clean
      - A 685,629, B 683,278
      - ``release_1_2.rst``
+   * - E2, the state unit gate ECO on both revisions' rebuilt 1.2 layouts, and the first sign-off of both ECO configurations (with --record)
+     - spares connected and the touched nets routed on Metal2 and Metal3 with every other net held; Via1, Metal2, Via2 and Metal3 differ from 1.2; frozen, goals and faults pass; the routing rules and DRC failed at the branch's via beside the old one and at a trimmed fill shape, both fixed before R5
+     - A +0.398, B +0.583
+     - 0
+     - A +0.137, B +0.135
+     - not run (held nets, no global route)
+     - A 1, B 3 (DRC), fixed
+     - A 685,629, B 683,278
+     - ``e2_state_gate_eco.rst``

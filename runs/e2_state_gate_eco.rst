@@ -95,8 +95,8 @@ record of their figures is in ``signoff.csv``:
 The router drew the branch without the old wires, so its via onto the tapped pin fell on the old route's
 via (A) or 0.39 um beside it (B). The splice now drops such a via and joins the branch to the old via on
 Metal2, with the pads' height along the join so that no notch is left. The fill trim had cut one Metal3
-fill shape into two parts 45 nm apart; it now keeps one part of each trimmed shape. The routing check on
-the corrected layouts passed on both revisions before release run R5 was started.
+fill shape into two parts 45 nm apart; it now keeps one part of each trimmed shape. The sign-off's routing
+check passed on copies of both revisions with the corrected joins, before the fill trim was corrected.
 
 What was not done
 -----------------
