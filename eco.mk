@@ -118,9 +118,9 @@ GDS_LAYERS_CASES = build/gds_layers_cases
 
 .PHONY: eco-masks eco-masks-cases
 eco-masks: $(ECO_A)/final.gds $(ECO_B)/final.gds
-	$(GDS_LAYERS) $(FLOW_A)/final.gds $(ECO_A)/final.gds --expect $(ECO_MASKS) | tee $(ECO_A)/masks.txt; a=$${PIPESTATUS[0]}; \
-	$(GDS_LAYERS) $(FLOW_B)/final.gds $(ECO_B)/final.gds --expect $(ECO_MASKS) | tee $(ECO_B)/masks.txt; b=$${PIPESTATUS[0]}; \
-	test $$a -eq 0 -a $$b -eq 0
+	$(GDS_LAYERS) $(FLOW_A)/final.gds $(ECO_A)/final.gds --expect $(ECO_MASKS) > $(ECO_A)/masks.txt; a=$$?; \
+	$(GDS_LAYERS) $(FLOW_B)/final.gds $(ECO_B)/final.gds --expect $(ECO_MASKS) > $(ECO_B)/masks.txt; b=$$?; \
+	cat $(ECO_A)/masks.txt $(ECO_B)/masks.txt; test $$a -eq 0 -a $$b -eq 0
 
 # The comparison must pass a Metal2 wire with its Via1 and fail the same with a stray fill shape on Metal4
 eco-masks-cases:
