@@ -208,13 +208,16 @@ Known limits of 1.3
 - The ECO's branch on the memory enable runs about 400 um on Metal2 and Metal3. Crosstalk on it, like on every
   other net, was not analysed, and the stricter antenna deck was not run on 1.3's GDS; the sign-off's
   antenna check passed.
+- In R5, ``make signoff`` did not pass as one command: its first attempt was killed for memory, and the
+  second ended with exit 2 on the mask comparison's recipe, after both sign-off runs had given SIGNOFF PASS.
+  The recipe is fixed in a later commit, with which the own checks then passed on R5's layouts.
 - The limits of 1.2 on mutants, random compare points, signal electromigration, scan capture and fault
   coverage, and the ring reset, stand unchanged.
 
 Rebuilding 1.3
 ~~~~~~~~~~~~~~
 
-From a fresh clone of commit c723977, with ``build/`` empty:
+From a fresh clone of commit c723977, with ``build/`` empty, or of a later commit that keeps its layouts:
 
 .. code-block:: sh
 
@@ -229,6 +232,9 @@ From a fresh clone of commit c723977, with ``build/`` empty:
 ``make signoff`` lays out both revisions of 1.2, holds their DEF files to R4's checksums, applies the ECO to
 both, signs off both ECO configurations side by side and then runs the project's own checks on the rebuilt
 base and on the ECO layouts. ``make signoff-1.2`` signs off 1.2's layouts from the same tree instead.
+At c723977 the mask comparison's recipe stops ``make signoff`` with exit 2 after A's comparison, once both
+sign-off runs have passed; commit 8b1fc05 fixes the recipe. Run the sign-off runs one pair at a time on a
+machine of less than about 60 GB, since two whole sign-off runs with their DRC take about 30 GB.
 
 
 Release 1.2

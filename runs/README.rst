@@ -387,3 +387,12 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - A 1, B 3 (DRC), fixed
      - A 685,629, B 683,278
      - ``e2_state_gate_eco.rst``
+   * - R5, release run of 1.3 (c723977): make signoff (1.2 rebuilt and held to R4's checksums, the ECO, both ECO sign-offs and the own checks), signoff run --release on both ECO configurations, the power windows, density, fill-timing bound and hand-off views on the ECO layouts, from one fresh clone
+     - 1.2's DEF files equal R4's; both ECO sign-off runs and both release runs SIGNOFF PASS (the first make signoff and B's first release run killed for memory and run again in the clone); every own check passed but the mask comparison's recipe, fixed in 8b1fc05 and then passed; power windows and views pass, density fails only on its pending rows, the workload goal and B's fill-timing skew bound stay open
+     - A +0.398, B +0.583
+     - 0
+     - A +0.137, B +0.135
+     - not run (the ECO holds every other net)
+     - DRC clean, routing rules clean
+     - A 685,629, B 683,278
+     - ``release_1_3.rst``

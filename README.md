@@ -7,6 +7,29 @@ The block is flat, with ten SRAM macros in an L-shaped outline, and ships in two
 
 <img src="runs/a_routed.png" alt="Revision A, routed" width="420">
 
+## Release 1.3
+
+Release 1.3 is commit c723977, for both revisions, signed off in release run R5 (runs/release_1_3.rst) from a fresh clone with an empty build folder.
+There `make signoff` rebuilt both revisions' 1.2 layouts, found their DEF files byte-identical to those of release run R4, applied the ECO to both and signed off both ECO configurations: both whole sign-off runs gave SIGNOFF PASS on illiniza_a_eco and illiniza_b_eco, with DRC including the kit's extra rules, LVS, the frozen check against 1.2, the goals of no cell added, removed, resized or moved, the fault that removes the fix, mutants and the record. Every own check passed but one: the recipe of the mask comparison used a bash-only construct, so after A's comparison passed B's did not run and `make signoff` ended with exit 2. The recipe is fixed (commit 8b1fc05) and the own checks of the ECO layouts, both mask comparisons included, then passed in the same clone. The first attempt of `make signoff` and of B's release run was stopped by the machine running out of memory, and both were run again in the same clone (runs/release_1_3.rst).
+Both `signoff run --release` runs on the ECO configurations gave SIGNOFF PASS, and the power windows, density, fill-timing bound and hand-off views of 1.2's configurations ran on the ECO layouts in the same folder.
+
+What changed from 1.2, and why: the RTL of 1.1 and 1.2 let the unit-state memory repeat the state clear's last write at every clock edge until the next unit-state load word or frame, because the state unit's clock gate closed on that write (design review, finding 27).
+No data changed, but the memory drew about 7.5 mW meanwhile, against the specification's clock gating rule.
+Release 1.3 fixes it the way a taped-out block is fixed, in metal and vias alone: the memory's own enable register is ORed into the gate's enable, so the gate passes the one edge at which the enable is cleared.
+The fix is a patch (eco/state_gate.patch) that make applies to a copy of the sources, so rtl/ keeps 1.2's RTL and make still rebuilds 1.2.
+On each revision's routed 1.2 layout, a spare MUX2 makes the OR and the spare inverter pair nearest the memory buffers its enable on the way; no cell is added, moved or removed, and only the touched nets are routed, on Metal2 and Metal3, with every other net held.
+Via1, Metal2, Via2 and Metal3 are the masks that differ from 1.2 (make eco-masks), and the sign-off's frozen check holds the base layers, ports, pins and outline and every layer from Via3 up.
+The layout's thread count is now pinned to four, the count that R4 and R5 used, because a layout repeats exactly only at its own count.
+How 1.3 was made, the figures of 1.2 and 1.3 side by side, and how to rebuild 1.3, 1.2, 1.1 and 1.0 are in doc/release.rst; the ECO's development is run E2 (runs/e2_state_gate_eco.rst).
+
+Closed: finding 27. `make enable-hold` passes on the patched copy and still fails on 1.2's RTL, the unit-state memory now makes 1,536 writes in the workload run as in 1.0, and over the testbench's resets run its accesses fall from 9,552 to 8,183. Both ECO layouts keep 1.2's base layers, ports, pins, outline and every layer from Via3 up, B's ECO netlist is proved equal to A's, every scan chain shifts on both, and setup, hold, the port budgets, the clk skew limit, the 1,057 step cycles, the outline, IR drop, supply currents, DRC and LVS, coverage, mutants, the hand-off views read back and the idle power all hold (the table below).
+Open or not checked, in plain words: the new OR sits on the gate enable's path from frame_start, which is now each revision's worst setup path: +0.398 ns on A and +0.583 ns on B, 46 and 29 ps below 1.2's worst; the slack lost from 1.1 to 1.2 was traced to 1.2's clock tree change (doc/release.rst).
+The workload power is 29.0 mW (A), over the 20.0 mW target, as in 1.2, and the fix saves only 2 uW of it, because the repeated writes came before the first frame; it stands in signoff/pending. The density rows of 1.2 stand on the ECO layouts, and B's clk skew bound under the fill is 0.315 ns against the project's 0.300 ns, as in 1.2 (pending). The stricter antenna deck was not run on 1.3's GDS, and crosstalk on the ECO's 400 um branch was not analysed.
+The density rows' fill spacing of 1 um and its 5 x 2 um shapes are the fill setting's, not the kit's limit (the kit allows fill 1.0 um wide at 0.42 um from other metal), and a denser fill, which would remake every metal mask, was not tried.
+Three mutants of 1.2 survive in the same places; 346 compare points rest on random cycles; crosstalk, signal electromigration, scan capture and fault coverage were not analysed; and the interface leaves open whether a configuration transfer cut by ring_rst_n reaches the core.
+
+Releases 1.2 (commit b09093d, run R4), 1.1 (commit 177ed5c, run R2) and 1.0 (commit 03b9c75, run R1) stay rebuildable from their commits.
+
 ## Release 1.2
 
 Release 1.2 is commit b09093d, for both revisions, signed off in release run R4 (runs/release_1_2.rst) from a fresh clone with an empty build folder.
@@ -34,19 +57,19 @@ Releases 1.1 (commit 177ed5c, run R2) and 1.0 (commit 03b9c75, run R1) stay rebu
 
 ## Targets and results
 
-Figures are the sign-off command's from run R4, at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the fast corner (1.32 V, -40 C) for hold, in both modes, unless the row says otherwise.
+Figures are the sign-off command's from release run R5 (release 1.3), at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the fast corner (1.32 V, -40 C) for hold, in both modes, unless the row says otherwise.
 Power is at the typical corner on the testbench's workload run, with every memory counted at its accesses.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
-| Core clock clk, setup slack | 8.5 ns period, 0.25 ns uncertainty | +0.444 ns | +0.612 ns |
+| Core clock clk, setup slack | 8.5 ns period, 0.25 ns uncertainty | +0.398 ns (+0.444 in 1.2) | +0.583 ns (+0.612 in 1.2) |
 | Hold slack, every mode and corner | 0 ns or more, 0.05 ns uncertainty | +0.137 ns | +0.135 ns |
 | Ring clock ring_clk | 50 ns, asynchronous, 1 ns uncertainty | met (slack check) | met |
 | Scan shift, setup and recovery slack | 25 MHz on both clocks | +10.56 ns | +10.79 ns |
 | Port budgets, at the mean clock arrival | as the limits give | met, port skew 0.088 ns | met, port skew 0.076 ns |
 | Clock insertion delay and skew (sign-off command) | no limit in the specification | 2.19 ns mean, skew 0.187 ns | 2.23 ns mean, skew 0.251 ns |
 | clk skew among registers, gates apart (project clock report, extracted with the fill) | 0.300 ns, the project's own | 0.237 ns | 0.282 ns |
-| Setup, hold and clk skew with a bound on the fill (make fill-timing) | as above | +0.315, +0.107, 0.242 ns | +0.450, +0.097 ns; skew 0.315 ns, over (pending) |
+| Setup, hold and clk skew with a bound on the fill (make eco-fill-timing) | as above | +0.290, +0.107, 0.242 ns | +0.444, +0.097 ns; skew 0.315 ns, over (pending) |
 | Power, idle window | at most 2.0 mW | 1.32 mW | 1.25 mW |
 | Power, whole workload run | at most 20.0 mW, set in 1.1 | 29.0 mW, over (pending) | 28.8 mW, over (pending) |
 | Power, four frames | reported | 68.6 mW | 68.1 mW |
@@ -54,9 +77,9 @@ Power is at the typical corner on the testbench's workload run, with every memor
 | Supply currents at the frame power | the kit's average limits | 15.8% of the limit | 17.1% of the limit |
 | Outline (die area goal of the limits) | 4,510,101 um2 (A), 4,178,701 um2 (B), within 1 um2 | met | met |
 | Step cycles, two layers | at most 1,080 | 1,057 (bench) | same netlist |
-| Cells | about 33,000 | 27,190 synthesized, 39,051 placed with scan, tree, repair and 876 spares | 38,844 placed |
+| Cells | about 33,000 | 27,150 synthesized from the patched sources (27,190 in 1.2), 39,051 placed with scan, tree, repair and 876 spares | 38,844 placed |
 | Starting utilization over the L core | 50% (A), 55% (B) | 50.13% without the spares (make check-floorplan), 50.45% with them | 55.10%, 55.45% with the spares |
-| Spare cells | a cluster within about 150 um of every row point | 73 clusters, 143 um at most | the same 73, 146 um at most |
+| Spare cells | a cluster within about 150 um of every row point | 73 clusters, 143 um at most; 3 spares used by the 1.3 ECO | the same 73, 146 um at most; 3 used |
 | Metal fill, global density over the L (bounding box) | the kit's density rules | Metal1 to Metal5 30.0 to 38.3% (24.6 to 31.4%), TopMetal1 40.6% (33.3%), Activ 33.2% (27.2%) | Metal1 to Metal5 29.1 to 37.6% (23.5 to 30.3%), TopMetal1 40.5% (32.7%), Activ 33.6% (27.1%) |
 | Density rules (make density) | the kit's rules | pass but the 13 rules listed in signoff/pending | the same |
 | TopMetal2 in the GDS | none, the chip's | none (make check-topmetal2) | none |
@@ -73,6 +96,7 @@ The timing exceptions are listed with their reasons and endpoints in doc/floorpl
 
 The RTL was frozen at commit 0b7021a for release 1.0 (doc/specification.rst, section "RTL freeze").
 Release 1.1 changes it only to add the clock gates, and release 1.2 leaves it unchanged.
+Release 1.3 changes its function only by the patch in eco/, which make applies to a copy; rtl/ keeps 1.2's RTL.
 
 ## Using it
 
@@ -88,7 +112,11 @@ Release 1.1 changes it only to add the clock gates, and release 1.2 leaves it un
 | `make scan-sim`, `make xcheck`, `make clock-report`, `make compare-pins` | the project's own checks of scan chains, reset, clock tree on extracted wires and kept pins |
 | `make read-views`, `make port-transitions` | reads the hand-off views and each corner's constraints back alone as a chip flow does, and reports the input transitions at every corner |
 | `make supply-currents` | holds the supply segment currents of the sign-off's IR-drop analysis to the kit's average limits |
-| `make enable-hold` | finds memory accesses whose enable a stopped port clock holds, in the testbench's workload and resets runs; fails on the release's RTL (design review, finding 27) |
+| `make enable-hold`, `make enable-hold-eco` | finds memory accesses whose enable a stopped port clock holds, in the testbench's workload and resets runs, on rtl/ (1.2, where it fails on the unit-state memory; `make enable-hold-release` expects that) or on the patched copy of 1.3 (where it passes) |
+| `make eco-sources`, `make eco-synth`, `make eco-front` | applies eco/state_gate.patch to a copy of rtl/ in build/eco, synthesizes it with 1.2's settings, and runs the testbench, coverage and mutants on it |
+| `make eco-layout`, `make eco-layout-b` | release 1.3's metal-only ECO on each revision's rebuilt 1.2 layout, held first to run R4's checksums |
+| `make eco-checks`, `make eco-masks` | the own checks on the ECO layouts, and the list of masks that differ from 1.2's |
+| `make eco-power-windows`, `make eco-density`, `make eco-fill-timing`, `make eco-handoff`, `make eco-read-views` | the power windows, density, fill timing and hand-off views of 1.2, on the ECO layouts |
 | `make power-windows` | the sign-off's power, IR drop and goals over the idle window, the four frames and the whole workload run of both revisions, with the memories' sum and the supply currents at the frame power |
 | `make power-breakdown` | sums the sign-off's power report by unit and by kind |
 | `make memory-power`, `make memory-accesses` | holds each run's memory power to the access table, and rebuilds that table from the testbench's workload run |
@@ -97,7 +125,8 @@ Release 1.1 changes it only to add the clock gates, and release 1.2 leaves it un
 | `make fill-timing` | setup, hold and clk skew with a bound on the fill's capacitance, which the sign-off's extraction leaves out |
 | `make spare-eco` | rehearses a metal-only fix on the spare cells on copies of A's layout, with the frozen base-layer check |
 | `make handoff`, `make handoff-b` | GDS, LEF, timing views, netlist, SPEF and constraints of each revision |
-| `make signoff` | both revisions from a clean checkout to GDS, the sign-off command on both side by side, then the own checks |
+| `make signoff` | release 1.3: both revisions' 1.2 layouts from a clean checkout, the ECO on both, the sign-off command on both ECO configurations side by side, then the own checks |
+| `make signoff-1.2` | release 1.2's sign-off of both revisions from the same tree |
 | `make ci` | what CI runs |
 
 The test command that CI calls is `bash .ci/run`.
