@@ -233,8 +233,9 @@ From a fresh clone of commit c723977, with ``build/`` empty, or of a later commi
 both, signs off both ECO configurations side by side and then runs the project's own checks on the rebuilt
 base and on the ECO layouts. ``make signoff-1.2`` signs off 1.2's layouts from the same tree instead.
 At c723977 the mask comparison's recipe stops ``make signoff`` with exit 2 after A's comparison, once both
-sign-off runs have passed; commit 8b1fc05 fixes the recipe. Run the sign-off runs one pair at a time on a
-machine of less than about 60 GB, since two whole sign-off runs with their DRC take about 30 GB.
+sign-off runs have passed; commit 8b1fc05 fixes the recipe. A whole sign-off run holds up to 7 GB, and
+its DRC up to 5 GB more: in R5 six such runs side by side ran the 47 GB machine out of memory, while R4's
+four finished.
 
 
 Release 1.2
