@@ -11,7 +11,7 @@ The block is flat, with ten SRAM macros in an L-shaped outline, and ships in two
 
 Release 1.3 is commit c723977, for both revisions, signed off in release run R5 (runs/release_1_3.rst) from a fresh clone with an empty build folder.
 There `make signoff` rebuilt both revisions' 1.2 layouts, found their DEF files byte-identical to those of release run R4, applied the ECO to both and signed off both ECO configurations: both whole sign-off runs gave SIGNOFF PASS on illiniza_a_eco and illiniza_b_eco, with DRC including the kit's extra rules, LVS, the frozen check against 1.2, the goals of no cell added, removed, resized or moved, the fault that removes the fix, mutants and the record. Every own check passed but one: the recipe of the mask comparison used a bash-only construct, so after A's comparison passed B's did not run and `make signoff` ended with exit 2. The recipe is fixed (commit 8b1fc05) and the own checks of the ECO layouts, both mask comparisons included, then passed in the same clone. The first attempt of `make signoff` and of B's release run was stopped by the machine running out of memory, and both were run again in the same clone (runs/release_1_3.rst).
-Both `signoff run --release` runs on the ECO configurations gave SIGNOFF PASS, and the power windows, density, fill-timing bound and hand-off views of 1.2's configurations ran on the ECO layouts in the same folder.
+Both `signoff run --release` runs on the ECO configurations gave SIGNOFF PASS; 1.2's power windows, density and fill-timing bound ran on the ECO layouts, and 1.3's hand-off views were built and read back, all in the same folder.
 
 What changed from 1.2, and why: the RTL of 1.1 and 1.2 let the unit-state memory repeat the state clear's last write at every clock edge until the next unit-state load word or frame, because the state unit's clock gate closed on that write (design review, finding 27).
 No data changed, but the memory drew about 7.5 mW meanwhile, against the specification's clock gating rule.
