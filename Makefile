@@ -293,3 +293,9 @@ spare-eco:
 
 # Release 1.3's ECO, after the rules above that it reuses
 include eco.mk
+
+# Release 1.4: the fill drawn again on the ECO layouts, and its own checks
+# The crosstalk bound reads the parasitics of the whole sign-off runs.
+XTALK_SIGNOFF_A = build/signoff/illiniza_a_refill
+XTALK_SIGNOFF_B = build/signoff/illiniza_b_refill
+include refill.mk

@@ -222,6 +222,8 @@ equiv-revisions-broken: equiv-revisions
 # target fails at the end if any did.
 READ_VIEWS_DIR = build/read_views
 READ_VIEWS_FROM = build/handoff
+# A 1.4 hand-off has its parasitics as a pair, _with_fill and _without_fill, read one at a time
+READ_VIEWS_SPEF ?=
 # Revision B's abstract has its origin at its own west edge, 156 um east of A's.
 READ_VIEWS_NOTCH_a = 1273.92 1168.02
 READ_VIEWS_NOTCH_b = 1117.92 1168.02
@@ -231,7 +233,7 @@ READ_VIEWS_DIE_b = 0 0 1967.04 2124.36
 # $(1) revision
 read_views_layout = TOP=$(DESIGN_TOP) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
 	SLOW_LIB=$(SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" BLOCK_LEF=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1).lef \
-	NETLIST=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1).v SPEF=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1).spef \
+	NETLIST=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1).v SPEF=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1)$(READ_VIEWS_SPEF).spef \
 	DIE_BOX="$(READ_VIEWS_DIE_$(1))" NOTCH_CORNER="$(READ_VIEWS_NOTCH_$(1))" PORTS_OUT=$(READ_VIEWS_DIR)/illiniza_$(1).ports \
 	$(CHECK_LAYOUT_RUN) scripts/read_layout_views.tcl
 
@@ -245,7 +247,7 @@ read_views_constraints = TOP=$(DESIGN_TOP) CORNER=$(2) MODE=$(3) CONSTRAINTS=$(4
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
 	CELL_LIB=$(KIT_VIEWS)/lib/sg13g2_stdcell_$(CORNER_NAME_$(2)).lib \
 	MACRO_LIBS="$(foreach memory,$(MEMORIES),$(SRAM_LIBS)/$(memory)_$(MACRO_CORNER_$(2)).lib)" \
-	NETLIST=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1).v SPEF=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1).spef \
+	NETLIST=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1).v SPEF=$(READ_VIEWS_FROM)_$(1)/illiniza_$(1)$(READ_VIEWS_SPEF).spef \
 	$(CHECK_LAYOUT_RUN) scripts/read_constraints.tcl
 
 # $(1) log name, $(2) command

@@ -228,8 +228,8 @@ eco-fill-timing:
 SIGNOFF_A_ECO = signoff/illiniza_a_eco.toml
 SIGNOFF_B_ECO = signoff/illiniza_b_eco.toml
 
-.PHONY: signoff
-signoff: $(ECO_A)/final.gds $(ECO_B)/final.gds $(ECO_NETLIST) $(ECO_FILES)
+.PHONY: signoff-1.3
+signoff-1.3: $(ECO_A)/final.gds $(ECO_B)/final.gds $(ECO_NETLIST) $(ECO_FILES)
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_A_ECO) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_a_eco > build/signoff/illiniza_a_eco.log 2>&1 & \
 	pid=$$!; signoff run $(SIGNOFF_B_ECO) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_b_eco > build/signoff/illiniza_b_eco.log 2>&1; \

@@ -14,8 +14,25 @@ set_propagated_clock [all_clocks]
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)/$::env(HANDOFF_NAME)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-if {$corner eq "slow"} {
+set fill_pair [expr {[info exists ::env(HANDOFF_FILL_PAIR)] && $::env(HANDOFF_FILL_PAIR)}]
+if {$corner eq "slow" && !$fill_pair} {
     write_spef ${out}.spef
+}
+
+# Write the parasitics as a pair, with the fill and without it
+# The layout tool's extraction counts the fill as grounded metal, which bounds the chip's setup timing,
+# and the sign-off's leaves it out, which suits hold, so the fast corner's view is timed without the fill.
+proc remove_fill {} {
+    foreach fill [[ord::get_db_block] getFills] {
+        odb::dbFill_destroy $fill
+    }
+}
+if {$fill_pair && $corner eq "slow"} {
+    write_spef ${out}_with_fill.spef
+}
+if {$fill_pair && $corner eq "fast"} {
+    remove_fill
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
 extract_for_timing $::env(RCX_RULES)
 
@@ -139,6 +156,13 @@ foreach mode $::env(HANDOFF_MODES) {
     }
     puts $file "\n# Propagated clocks\nset_propagated_clock \[all_clocks\]"
     close $file
+}
+
+# Write the parasitics without the fill last, since the constraints above take the arrivals with it
+if {$fill_pair && $corner eq "slow"} {
+    remove_fill
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef ${out}_without_fill.spef
 }
 
 puts "handoff: wrote the $corner views and constraints of $::env(HANDOFF_NAME)"

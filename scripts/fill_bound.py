@@ -23,7 +23,11 @@ parser.add_argument("--rcx-rules", required=True)
 parser.add_argument("--fill-rules", required=True)
 parser.add_argument("--run", required=True, help="command that runs a layout Tcl script")
 parser.add_argument("--out-dir", required=True)
+parser.add_argument("--config", help="configuration name of the layout, for the pending rows")
+parser.add_argument("--pending", help="pending list whose fill-bound/CONFIG/FIGURE rows may hold a miss open")
 arguments = parser.parse_args()
+if arguments.pending and not arguments.config:
+    parser.error("--pending needs --config")
 
 
 def log(message):
@@ -43,7 +47,7 @@ os.makedirs(arguments.out_dir, exist_ok=True)
 # Find the closest spacing that fill keeps to a signal wire
 fill_rules = json.load(open(arguments.fill_rules))
 spacing = min(rules["non-opc"]["space_to_non_fill"] for name, rules in fill_rules["layers"].items()
-              if re.fullmatch(r"Metal\d", name))
+              if re.fullmatch(r"Metal\d", name) and "non-opc" in rules)
 log(f"fill keeps {spacing} um from other shapes on Metal1 to Metal5 ({os.path.basename(arguments.fill_rules)})")
 
 # Read the extraction rules' tables of capacitance against the spacing to a wire on the same layer
@@ -217,11 +221,11 @@ for (corner, mode), figures in results.items():
     skew = max(clk_filled) - min(clk_plain)
     rows.append((corner, mode, plain["setup"], setup, plain["hold"], hold, shift, skew_plain, skew_filled, skew))
     if setup < 0:
-        failures.append(f"setup at {corner} in {mode} mode: {setup:.3f} ns")
+        failures.append((f"setup/{corner}/{mode}", f"setup at {corner} in {mode} mode: {setup:.3f} ns"))
     if hold < 0:
-        failures.append(f"hold at {corner} in {mode} mode: {hold:.3f} ns")
+        failures.append((f"hold/{corner}/{mode}", f"hold at {corner} in {mode} mode: {hold:.3f} ns"))
     if mode == arguments.mode[0].partition("=")[0] and skew > SKEW_LIMIT:
-        failures.append(f"clk skew at {corner}: {skew:.3f} ns over {SKEW_LIMIT:.3f} ns")
+        failures.append((f"clk_skew/{corner}", f"clk skew at {corner}: {skew:.3f} ns over {SKEW_LIMIT:.3f} ns"))
 
 lines = [
     f"Timing of {arguments.layout} on the sign-off's parasitics, without fill and with each net's fill share (ns)",
@@ -239,8 +243,33 @@ report_file = os.path.join(arguments.out_dir, f"fill_timing_{arguments.revision}
 open(report_file, "w").write(report)
 print(report, end="")
 log(f"table written to {report_file}")
-for failure in failures:
+for _, failure in failures:
     log(failure)
-if failures:
+
+# Hold a miss open only on a pending row of its own
+# A row of this layout under which nothing misses is stale and fails too.
+if arguments.pending:
+    prefix = f"fill-bound/{arguments.config}/"
+    rows = set()
+    if not os.path.isfile(arguments.pending):
+        fail(f"{arguments.pending} is missing")
+    for number, line in enumerate(open(arguments.pending), 1):
+        key = line.split(None, 1)[0] if line.strip() else ""
+        if key.startswith(prefix):
+            if len(line.split(None, 1)) < 2:
+                fail(f"{arguments.pending}:{number}: the row {key} gives no reason")
+            rows.add(key[len(prefix):])
+    missed = {key for key, _ in failures}
+    unlisted = sorted(missed - rows)
+    stale = sorted(rows - missed)
+    for key in stale:
+        log(f"pending row {prefix}{key} holds nothing open")
+    if unlisted or stale:
+        fail(f"{len(unlisted)} figures miss their limit without a pending row, {len(stale)} pending rows are stale")
+    if missed:
+        print(f"OPEN fill-timing {arguments.revision}: {len(missed)} figures miss their limit, each on its pending row: "
+              + ", ".join(prefix + key for key in sorted(missed)))
+        sys.exit(0)
+elif failures:
     fail(f"{len(failures)} figures miss their limit with the fill bound")
 print(f"PASS fill-timing {arguments.revision}: setup, hold and clk skew hold with the fill bound at every corner")
