@@ -156,6 +156,7 @@ refill-checks: $(REFILL_A)/final.gds $(REFILL_B)/final.gds
 	$(ECO_MEMORY_POWER) check signoff/illiniza_b_refill.toml build/signoff/illiniza_b_refill || status=1; \
 	$(MAKE) refill-fill-timing || status=1; \
 	$(MAKE) crosstalk-bound || status=1; \
+	$(MAKE) crosstalk-bound-cases || status=1; \
 	$(MAKE) density-l || status=1; \
 	$(MAKE) clock-report CLOCK_LAYOUT_A=$(REFILL_A)/final.odb CLOCK_LAYOUT_B=$(REFILL_B)/final.odb \
 		CLOCK_DIR=build/clock_report_refill || status=1; \
