@@ -396,3 +396,12 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - DRC clean, routing rules clean
      - A 685,629, B 683,278
      - ``release_1_3.rst``
+   * - R6, release 1.3's make signoff as one command, from a fresh clone of 246432b
+     - 1.2's and the ECO's DEF files equal R4's and R5's; both ECO sign-off runs SIGNOFF PASS and every own check passed, exit 0 in 6,231 s (a first attempt was ended by a stray stop command after 639 s and run again)
+     - A +0.398, B +0.583
+     - 0
+     - A +0.137, B +0.135
+     - not run (the ECO holds every other net)
+     - DRC clean, routing rules clean
+     - A 685,629, B 683,278
+     - ``release_1_3.rst``

@@ -248,3 +248,57 @@ What failed or was not checked
 - ``make eco-fill-timing`` (537 s) passes A and exits with B's skew bound of 0.315 ns, the pending row.
 - ``make eco-handoff`` (139 s) and ``make eco-read-views`` (34 s) passed.
 - The stricter antenna deck of the closing notes was not run on 1.3's GDS, and crosstalk was not analysed.
+
+R6: release 1.3's make signoff in one command
+=============================================
+
+R5's ``make signoff`` never passed as one command (design review, finding 36). Run R6 ran it again, as the
+README gives it, from a fresh clone of commit 246432b, which holds the mask comparison's fixed recipe
+(8b1fc05) and no change to the RTL, the layouts, the scripts of the layout or the configurations since R5.
+The build folder was empty and the locked limits lay beside the clone. Two whole sign-off runs of the 1.4
+development layouts ran beside it, and for about 15 minutes two runs of the frozen check alone.
+
+.. code-block:: text
+
+   make signoff                                                            (6,231 s, exit 0)
+   build/flow_a/final.def: OK                                              (R4's checksums)
+   build/flow_b/final.def: OK
+   SIGNOFF PASS illiniza_a_eco: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS illiniza_b_eco: 32 passed; not applicable: rebuilt, levels
+   PASS gds-layers: only masks of Metal1,Via1,Metal2,Via2,Metal3 differ   (A)
+   PASS gds-layers: only masks of Metal1,Via1,Metal2,Via2,Metal3 differ   (B)
+   PASS eco-frozen-stray: the frozen layers reject one stray fill shape on Metal4
+   PASS enable-hold-release: the check fails on release 1.2's unit-state memory
+   PASS clock-report b: every clock within its skew limit at every corner
+   PASS equiv revisions: B equal to A
+   PASS eco-checks: every own check of the ECO layouts passed
+   signoff: illiniza_a_eco exit 0, illiniza_b_eco exit 0, own checks exit 0
+
+DRC with the kit's extra rules, LVS, the frozen check against 1.2, the goals, the fault and the record
+passed on both revisions, as did the rebuilt base's own checks (floorplan at 50.13 % and 55.10 %, chains,
+no TopMetal2). The machine's memory in use peaked at 47.1 GB, with 8.2 GB more in swap, and the largest
+single process held 8.7 GB.
+
+The ECO layouts are R5's, byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF file
+     - SHA-256, R5 and R6
+   * - ``build/flow_a/final.def``
+     - 03a9aee9c33658d1...
+   * - ``build/flow_b/final.def``
+     - f1d7c9a55449dfaf...
+   * - ``build/eco_a/final.def``
+     - c8ebfe70d86c3a70...
+   * - ``build/eco_b/final.def``
+     - 96fda1be294354f2...
+
+So R5's release runs, power windows, density and hand-off views stand for the layouts that R6 signed off,
+and release 1.3 is commit 246432b, with R6 as its ``make signoff`` run.
+
+The first attempt of R6, from a fresh clone of the same commit, ended after 639 s in B's routing check of the
+1.2 rebuild, when a command that stopped stray layout processes of the working tree matched the clone's
+routing check too and ended it (exit 2). Nothing in the clone was at fault, and it was run again from a new
+fresh clone.

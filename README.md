@@ -9,8 +9,8 @@ The block is flat, with ten SRAM macros in an L-shaped outline, and ships in two
 
 ## Release 1.3
 
-Release 1.3 is commit c723977, for both revisions, signed off in release run R5 (runs/release_1_3.rst) from a fresh clone with an empty build folder.
-There `make signoff` rebuilt both revisions' 1.2 layouts, found their DEF files byte-identical to those of release run R4, applied the ECO to both and signed off both ECO configurations: both whole sign-off runs gave SIGNOFF PASS on illiniza_a_eco and illiniza_b_eco, with DRC including the kit's extra rules, LVS, the frozen check against 1.2, the goals of no cell added, removed, resized or moved, the fault that removes the fix, mutants and the record. Every own check passed but one: the recipe of the mask comparison used a bash-only construct, so after A's comparison passed B's did not run and `make signoff` ended with exit 2. The recipe is fixed (commit 8b1fc05) and the own checks of the ECO layouts, both mask comparisons included, then passed in the same clone. The first attempt of `make signoff` and of B's release run was stopped by the machine running out of memory, and both were run again in the same clone (runs/release_1_3.rst).
+Release 1.3 is commit 246432b, for both revisions. Its `make signoff` run is R6 (runs/release_1_3.rst), which passed as one command with exit 0 from a fresh clone with an empty build folder: both ECO sign-off runs gave SIGNOFF PASS, every own check passed, both mask comparisons included, and the layouts were byte-identical to those of release run R5. R5, from a fresh clone of the earlier commit c723977 with the same layouts, holds 1.3's release runs, power windows, density, fill bound and hand-off views, and its `make signoff` did not pass as one command, as the next paragraph says; R6's did.
+In R5, `make signoff` rebuilt both revisions' 1.2 layouts, found their DEF files byte-identical to those of release run R4, applied the ECO to both and signed off both ECO configurations: both whole sign-off runs gave SIGNOFF PASS on illiniza_a_eco and illiniza_b_eco, with DRC including the kit's extra rules, LVS, the frozen check against 1.2, the goals of no cell added, removed, resized or moved, the fault that removes the fix, mutants and the record. Every own check passed but one: the recipe of the mask comparison used a bash-only construct, so after A's comparison passed B's did not run and `make signoff` ended with exit 2. The recipe is fixed (commit 8b1fc05) and the own checks of the ECO layouts, both mask comparisons included, then passed in the same clone. The first attempt of `make signoff` and of B's release run was stopped by the machine running out of memory, and both were run again in the same clone (runs/release_1_3.rst).
 Both `signoff run --release` runs on the ECO configurations gave SIGNOFF PASS; 1.2's power windows, density and fill-timing bound ran on the ECO layouts, and 1.3's hand-off views were built and read back, all in the same folder.
 
 What changed from 1.2, and why: the RTL of 1.1 and 1.2 let the unit-state memory repeat the state clear's last write at every clock edge until the next unit-state load word or frame, because the state unit's clock gate closed on that write (design review, finding 27).
@@ -125,7 +125,13 @@ Release 1.3 changes its function only by the patch in eco/, which make applies t
 | `make fill-timing` | setup, hold and clk skew with a bound on the fill's capacitance, which the sign-off's extraction leaves out |
 | `make spare-eco` | rehearses a metal-only fix on the spare cells on copies of A's layout, with the frozen base-layer check |
 | `make handoff`, `make handoff-b` | GDS, LEF, timing views, netlist, SPEF and constraints of each revision |
-| `make signoff` | release 1.3: both revisions' 1.2 layouts from a clean checkout, the ECO on both, the sign-off command on both ECO configurations side by side, then the own checks |
+| `make refill-layout`, `make refill-layout-b` | release 1.4's fill of Metal1 to Metal5, drawn again on each revision's 1.3 layout, held first to run R5's checksums |
+| `make refill-checks`, `make masks-1.4` | the own checks on the 1.4 layouts, and the list of masks that differ from 1.3's |
+| `make density-l`, `make refill-density` | each metal layer and every 800 um window of the density deck's grid over its part in the L, and the kit's density rules on both 1.4 GDS files |
+| `make refill-fill-timing`, `make crosstalk-bound` | setup, hold and clk skew of the 1.4 layouts with a bound on the fill's capacitance, and with a bound on coupling |
+| `make refill-power-windows`, `make refill-handoff`, `make refill-read-views` | the power windows of the 1.4 layouts, and their hand-off views, with the parasitics as a pair, read back |
+| `make signoff` | release 1.4: both revisions' 1.2 layouts from a clean checkout, 1.3's ECO and 1.4's fill on both, the sign-off command on both 1.4 configurations side by side, then the own checks |
+| `make signoff-1.3` | release 1.3's sign-off of both ECO layouts, with its own checks, from the same tree |
 | `make signoff-1.2` | release 1.2's sign-off of both revisions from the same tree |
 | `make ci` | what CI runs |
 
