@@ -196,3 +196,53 @@ Testbench runs are named by their plusargs (``+test=NAME``) in the testbench des
      - serious
      - The ECO routes on Metal2 and Metal3 only. The [frozen] table of each ECO configuration holds Via3 to TopMetal2, and a per-layer comparison of the GDS files lists the masks that differ.
      - ``make eco-frozen-stray`` (the frozen layers reject one stray Metal4 fill shape), ``make eco-masks`` and its failing case ``make eco-masks-cases``.
+   * - 36
+     - Release 1.3's ``make signoff`` never passed as one command at its commit. In run R5 the first attempt was killed by the out-of-memory killer beside two other sign-off runs, and the second ended with exit 2 because the mask comparison's recipe used a construct of bash that make's shell lacks, so B's comparison never ran.
+     - serious
+     - The recipe was fixed (commit 8b1fc05), and ``make signoff`` was run again as one command from a fresh clone, with at most two other sign-off runs on the machine.
+     - Run R6 (runs/release_1_3.rst).
+   * - 37
+     - The density rules fail over the L itself on Metal1 to Metal3, and in the 800 um windows over the logic at the inside corner on Metal1 to Metal4, because 1.2's fill setting keeps 1.0 um from other metal with 2 x 5 um shapes, which do not fit between the rails of the rows or between the routed wires.
+     - serious
+     - Release 1.4 draws the fill of Metal1 to Metal5 again by the project's own rules (``flow/fill_rules.json``): 0.42 um from other metal and shapes from 1 x 1 to 5 x 5 um.
+     - The density configurations of 1.4 (``make refill-density``) and the window check over the L (``make density-l``), in ``make signoff``.
+   * - 38
+     - 1.2's fill is drawn as close to the clock wires as to any wire, and B's clk skew bound under it is 0.315 ns, 15 ps over the project's limit.
+     - serious
+     - The 1.4 fill keeps 2.1 um from every clock wire on its own layer and on the layers above and below, a distance derived in doc/floorplan.rst from the coupling tables and the skew margin. Metal5 is drawn again because its fill over Metal4 clock wires took 31 of the 51 ps (run F2).
+     - ``make refill-fill-timing`` and the clock report on the 1.4 layouts.
+   * - 39
+     - Crosstalk has never been bounded, though the sign-off's timing counts coupling as grounded, and the 1.3 ECO's 700 to 800 um enable branch is now each revision's worst setup path.
+     - serious
+     - An own crosstalk bound doubles each data net's coupling for setup and removes it for hold, with the fill counted as in the fill bound, and counts a clock net's aggressors only where their switching windows can meet the clock's edge.
+     - ``make crosstalk-bound`` on both 1.4 layouts, with its failing case ``make crosstalk-bound-cases``.
+   * - 40
+     - The frozen check counts each layer's fill as one net named fill, so a goal of no net rerouted would fail the correct refill.
+     - minor
+     - The 1.4 configurations allow one net rerouted, with the reason beside the goal.
+     - The goals of both 1.4 configurations, and ``make refill-goal-moved``, where one moved signal wire makes two.
+   * - 41
+     - Judging only the windows wholly inside the L skips every window over the inside corner, and a pending row for a whole window rule would then let those windows fail unseen.
+     - serious
+     - Every window of the deck's grid is judged over its part inside the L, and a pending row names each window that fails in the deck with its figure over the L, which must pass.
+     - ``make density-l`` and its cases ``make density-l-cases``.
+   * - 42
+     - A crosstalk bound that doubles coupling on one clock branch and removes it on another that parts near the root overstates skew many times over, and fails by design.
+     - minor
+     - The bound counts a clock net's aggressors only where their switching windows, from the timing run's arrival windows, can meet the clock's edge on that net.
+     - ``make crosstalk-bound``, whose report says how clock nets are treated.
+   * - 43
+     - Metal5's fill over Metal4 clock wires stays if Metal5 is kept, so a keep-away on the clock wire's own layer alone cannot bound the skew.
+     - serious
+     - The clock keep-away covers the layers above and below each clock wire, and Metal5 was chosen for refilling by measurement (run F2).
+     - The refill stage's own check of the keep-away, and ``make refill-fill-timing``.
+   * - 44
+     - The own timing checks exit 1 on a listed miss, so ``make signoff`` could not exit 0 with a miss that has its pending row.
+     - minor
+     - The fill bound and the crosstalk bound read colon-free rows of their own in signoff/pending and end with PASS, OPEN (exit 0, every miss on its row) or FAIL.
+     - ``make refill-fill-timing`` and ``make crosstalk-bound`` in ``make signoff``.
+   * - 45
+     - The workload power configurations of release 1.3 (``illiniza_a_eco_workload`` and ``_b_``) included the whole 1.2 configuration, so run R5's workload figures (29.0 and 28.8 mW) were taken on 1.2's layout, netlist and sources, not on the ECO layout that the pending rows name.
+     - minor
+     - Both 1.3 workload configurations now include the ECO design settings and repeat the memories' access power, as the 1.4 ones do. The figures of R5 stand in the records with this caveat, and the 1.4 workload runs read the 1.4 layouts.
+     - ``make refill-power-windows`` on the 1.4 layouts.

@@ -645,6 +645,166 @@ B's bounded clk skew is 15 ps over the limit, so ``make fill-timing`` fails on B
 of the fill together, B's registers spread over 0.277 ns, and the project's clock report, whose extraction
 counts the fill, gives 0.282 ns with it and 0.269 ns without it.
 
+Metal fill of release 1.4
+-------------------------
+
+Release 1.4 draws the fill of Metal1 to Metal5 again on a copy of each revision's 1.3 layout
+(``flow/refill.tcl``, run by ``make refill-layout`` and ``refill-layout-b``). Every cell, wire and via stays,
+and so does the fill of TopMetal1, which passes every density rule over the L (40.6 %) and lies beyond the
+layers next to most clock wires. The stage removes the 1.3 fill of the five layers and fills each arm of
+the L again, as above, by the project's own rules in ``flow/fill_rules.json``. Each value there stands
+beside the kit rule that it comes from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Rule deck
+     - Tables
+     - Taken
+   * - Space to other metal (MFil.c)
+     - 0.42 um
+     - 0.42 um
+     - 0.42 um
+   * - Space to other fill (MFil.b)
+     - 0.42 um
+     - 0.6 um
+     - 0.6 um, 1.8 um on Metal5
+   * - Minimum width (MFil.a1)
+     - 1.0 um
+     - 2.0 um
+     - 1.0 um on Metal1 to Metal4, 2.0 um on Metal5
+   * - Maximum width (MFil.a2)
+     - 5.0 um
+     - 5.0 um
+     - 5.0 um
+   * - Minimum area (Mn.d)
+     - 0.09 / 0.144 um2
+     - 1.0 (MFil_d)
+     - 1.0 um2, the 1 x 1 um square
+
+The sign-off runs the rule deck, so its width is taken, because 1 um shapes are what fit between the routed
+wires where the logic gathers. The tables' larger fill-to-fill space costs little. The shapes are squares
+of 5, 4, 3 and 2 um, then 1 x 2, 2 x 1 and 1 x 1 um, tried in that order, so that fill lands between the
+rails of the rows over fill cells and between routed wires. Metal5 carries the wide supply straps and needs
+no small shapes. Its fill keeps 1.8 um from other fill, so that the layer lands near 45 % over the L
+rather than at 55 to 63 %, which the first trial gave with 0.6 um, close to the kit's 60 % maximum.
+
+The stage keeps what 1.2's fill kept: no fill in the notch or in the margin along the die's edge, none on
+TopMetal2, 10 um of clearance at the 34 feature pins on the notch edges, and no Metal1 to Metal4 fill inside
+the memories' obstructions. It checks the last two and the clock distance below on its own result, and
+stops on a miss.
+
+Distance from the clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill keeps 2.1 um from every clock wire, on the wire's own layer and on the metal layers just above and
+below it, against 0.42 um from other wires. The clock nets are every net of the clk and ring_clk trees, from
+the ports through the tree's buffers and the 191 clock gates to the 5,685 clock pins of the registers,
+memories and gates (1,771 nets in B). The stage draws a box around each clock shape as temporary special
+wiring, 2.1 um less the fill's own spacing wider than the shape, and the fill keeps its spacing to it.
+
+The distance follows from the extraction's coupling tables and B's skew margin. A neighbour beside a wire
+adds this much to the wire's capacitance per unit length, against a neighbour 2.52 um away:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spacing
+     - Metal2 over Metal1
+     - Metal3 over Metal2
+     - Metal4 over Metal3
+     - Metal5 over Metal4
+   * - 0.42 um (the kit's)
+     - 49 %
+     - 77 %
+     - 84 %
+     - 85 %
+   * - 1.05 um (about 1.2's 1.0 um)
+     - 5 %
+     - 17 %
+     - 22 %
+     - 30 %
+   * - 2.1 um
+     - 0 %
+     - 3 %
+     - 2 %
+     - 4 %
+
+B's clk skew without fill is 0.264 ns at the slow corner, 36 ps under the project's 0.300 ns, and 1.2's fill
+raised the bound by 51 ps (run F1). With the Metal1 to Metal4 fill taken off, B's bound was still
+0.295 ns (run F2), so 31 of the 51 ps came from Metal5 and TopMetal1 fill over Metal4 and Metal5 clock
+wires, which is why Metal5 is drawn again and the keep-away reaches the layers above and below. At 2.1 um a
+fill shape adds at most about 4 % where 1.2's added 17 to 30 %, which scales the fill's share of the skew to
+a few picoseconds. In run F3 the fill raised B's clock arrivals by at most 45 ps, against 110 ps with 1.2's
+fill, and B's bound is 0.289 ns.
+
+Density of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run F3 gives these figures over each arm of the L and over the bounding box after the refill, from
+``scripts/fill_density.py``. Release 1.3 keeps 1.2's fill but for 15 shapes that its ECO trimmed, so run
+F1's figures over the L stand for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - A 1.3, L
+     - A 1.4, south / west arm
+     - A 1.4, box
+     - B 1.3, L
+     - B 1.4, south / west arm
+     - B 1.4, box
+   * - Metal1
+     - 30.0 %
+     - 45.5 / 45.7 %
+     - 37.3 %
+     - 31.9 %
+     - 45.2 / 44.6 %
+     - 36.2 %
+   * - Metal2
+     - 30.1 %
+     - 43.0 / 46.2 %
+     - 36.1 %
+     - 29.1 %
+     - 41.4 / 40.1 %
+     - 33.1 %
+   * - Metal3
+     - 34.2 %
+     - 44.2 / 48.1 %
+     - 37.3 %
+     - 33.1 %
+     - 42.4 / 42.4 %
+     - 34.1 %
+   * - Metal4
+     - 35.8 %
+     - 45.9 / 50.7 %
+     - 38.9 %
+     - 35.7 %
+     - 44.9 / 46.9 %
+     - 36.7 %
+   * - Metal5
+     - 38.3 %
+     - 43.5 / 49.2 %
+     - 37.2 %
+     - 37.6 %
+     - 43.8 / 47.2 %
+     - 36.2 %
+   * - TopMetal1 (kept)
+     - 40.6 %
+     - 40.7 / 40.4 %
+     - 33.3 %
+     - 40.5 %
+     - 40.6 / 40.3 %
+     - 32.7 %
+
+Every metal layer now holds 40 % or more over the L and stays under the kit's 60 % maximum. B's Metal2 and
+Metal3 stay under 35 % over the bounding box, because the notch takes 19 % of it, and Activ stays at 33 %
+over the L: it is a base layer, and Activ fill in the rows would need decap or other Activ-bearing cells in
+place of fill cells. TopMetal2 is the chip's. The window rules, each 800 um window measured over its part
+inside the L, are judged by ``make density-l``, and the deck's own figures by ``make refill-density``.
+
 Running it
 ----------
 
