@@ -142,12 +142,17 @@ refill-read-views:
 
 # The project's own checks on the 1.4 layouts
 # Every check runs even when an earlier one fails, and the target fails at the end if any did. The density
-# configurations run in the background beside the rest.
+# configurations, the window check and the crosstalk bound run in the background beside the rest, each
+# into a log of its own that is shown at the end.
+REFILL_CHECKS_LOG = build/signoff/refill_checks
+
 .PHONY: refill-checks refill-power-sources-check
 refill-checks: $(REFILL_A)/final.gds $(REFILL_B)/final.gds
-	mkdir -p build/signoff
+	mkdir -p $(REFILL_CHECKS_LOG)
 	status=0; \
-	$(MAKE) refill-density > build/signoff/refill_density.log 2>&1 & density=$$!; \
+	$(MAKE) refill-density > $(REFILL_CHECKS_LOG)/density.log 2>&1 & density=$$!; \
+	$(MAKE) density-l > $(REFILL_CHECKS_LOG)/density_l.log 2>&1 & window=$$!; \
+	$(MAKE) -k crosstalk-bound crosstalk-bound-cases > $(REFILL_CHECKS_LOG)/crosstalk.log 2>&1 & crosstalk=$$!; \
 	$(MAKE) -k masks-1.4 refill-frozen-stray refill-goal-moved enable-hold-eco enable-hold-release \
 		refill-power-sources-check || status=1; \
 	python3 scripts/check_chains.py --chains $(FLOW_A)/scan_chains.txt --netlist $(REFILL_A)/final.v || status=1; \
@@ -155,9 +160,6 @@ refill-checks: $(REFILL_A)/final.gds $(REFILL_B)/final.gds
 	$(ECO_MEMORY_POWER) check signoff/illiniza_a_refill.toml build/signoff/illiniza_a_refill || status=1; \
 	$(ECO_MEMORY_POWER) check signoff/illiniza_b_refill.toml build/signoff/illiniza_b_refill || status=1; \
 	$(MAKE) refill-fill-timing || status=1; \
-	$(MAKE) crosstalk-bound || status=1; \
-	$(MAKE) crosstalk-bound-cases || status=1; \
-	$(MAKE) density-l || status=1; \
 	$(MAKE) clock-report CLOCK_LAYOUT_A=$(REFILL_A)/final.odb CLOCK_LAYOUT_B=$(REFILL_B)/final.odb \
 		CLOCK_DIR=build/clock_report_refill || status=1; \
 	$(MAKE) compare-pins PINS_DEF_A=$(REFILL_A)/final.def PINS_DEF_B=$(REFILL_B)/final.def || status=1; \
@@ -166,7 +168,9 @@ refill-checks: $(REFILL_A)/final.gds $(REFILL_B)/final.gds
 	$(SUPPLY_CURRENTS) --net VDD --net VSS build/signoff/illiniza_a_refill/ir || status=1; \
 	$(SUPPLY_CURRENTS) --net VDD --net VSS build/signoff/illiniza_b_refill/ir || status=1; \
 	$(CHECK_TOPMETAL2) $(REFILL_A)/final.gds $(REFILL_B)/final.gds || status=1; \
-	wait $$density || status=1; cat build/signoff/refill_density.log; \
+	wait $$window || status=1; cat $(REFILL_CHECKS_LOG)/density_l.log; \
+	wait $$crosstalk || status=1; cat $(REFILL_CHECKS_LOG)/crosstalk.log; \
+	wait $$density || status=1; cat $(REFILL_CHECKS_LOG)/density.log; \
 	test $$status -eq 0 || { echo "FAIL refill-checks: an own check of the 1.4 layouts failed"; exit 1; }
 	@echo "PASS refill-checks: every own check of the 1.4 layouts passed"
 
