@@ -27,6 +27,20 @@ illiniza_a_eco,setup_slack_ns,0.397685
 illiniza_a_eco,synth_cells,27150
 illiniza_a_eco,timed_endpoints,24913
 illiniza_a_eco,wire_length_um,2.87569e+06
+illiniza_a_refill,bench_step_cycles,1057
+illiniza_a_refill,cell_area_um2,685629
+illiniza_a_refill,core_area_um2,4.47779e+06
+illiniza_a_refill,die_area_um2,4.5101e+06
+illiniza_a_refill,excepted_endpoints,1312
+illiniza_a_refill,exceptions,10
+illiniza_a_refill,hold_slack_ns,0.136907
+illiniza_a_refill,max_delays_ns,48.5
+illiniza_a_refill,period_ns,8.5
+illiniza_a_refill,power_mw,29.0307
+illiniza_a_refill,setup_slack_ns,0.397685
+illiniza_a_refill,synth_cells,27150
+illiniza_a_refill,timed_endpoints,24913
+illiniza_a_refill,wire_length_um,2.87569e+06
 illiniza_b,bench_step_cycles,1057
 illiniza_b,cell_area_um2,683278
 illiniza_b,core_area_um2,4.14757e+06
@@ -55,3 +69,17 @@ illiniza_b_eco,setup_slack_ns,0.582935
 illiniza_b_eco,synth_cells,27150
 illiniza_b_eco,timed_endpoints,24913
 illiniza_b_eco,wire_length_um,2.8995e+06
+illiniza_b_refill,bench_step_cycles,1057
+illiniza_b_refill,cell_area_um2,683278
+illiniza_b_refill,core_area_um2,4.14757e+06
+illiniza_b_refill,die_area_um2,4.1787e+06
+illiniza_b_refill,excepted_endpoints,1312
+illiniza_b_refill,exceptions,10
+illiniza_b_refill,hold_slack_ns,0.13489
+illiniza_b_refill,max_delays_ns,48.5
+illiniza_b_refill,period_ns,8.5
+illiniza_b_refill,power_mw,28.7762
+illiniza_b_refill,setup_slack_ns,0.582935
+illiniza_b_refill,synth_cells,27150
+illiniza_b_refill,timed_endpoints,24913
+illiniza_b_refill,wire_length_um,2.8995e+06
