@@ -194,12 +194,15 @@ signoff: $(REFILL_A)/final.gds $(REFILL_B)/final.gds $(ECO_NETLIST) $(ECO_FILES)
 	echo "signoff: illiniza_a_refill exit $$a, illiniza_b_refill exit $$b, own checks exit $$own"; \
 	test $$a -eq 0 -a $$b -eq 0 -a $$own -eq 0
 
-# Pictures of a part of the inside corner before and after the refill
-runs/refill_%_corner.png: build/refill_%/final.gds build/eco_%/final.gds scripts/refill_picture.py
-	python3 scripts/refill_picture.py build/eco_$*/final.gds build/refill_$*/final.gds $@ --width 900
+# Pictures of a part of the logic at the inside corner before and after the refill, on Metal1 and Metal2
+runs/refill_%_metal1.png: build/refill_%/final.gds build/eco_%/final.gds scripts/refill_picture.py
+	python3 scripts/refill_picture.py build/eco_$*/final.gds build/refill_$*/final.gds $@ --layer Metal1 --width 900
+
+runs/refill_%_metal2.png: build/refill_%/final.gds build/eco_%/final.gds scripts/refill_picture.py
+	python3 scripts/refill_picture.py build/eco_$*/final.gds build/refill_$*/final.gds $@ --layer Metal2 --width 900
 
 .PHONY: refill-pictures
-refill-pictures: runs/refill_a_corner.png runs/refill_b_corner.png
+refill-pictures: runs/refill_a_metal1.png runs/refill_a_metal2.png runs/refill_b_metal1.png runs/refill_b_metal2.png
 
 # Power windows of release 1.4's layouts, against the accesses of the patched sources' workload run
 .PHONY: refill-power-windows

@@ -33,8 +33,8 @@ def main():
     parser.add_argument("after")
     parser.add_argument("output", help="PNG file")
     parser.add_argument("--layer", default="Metal2", choices=list(LAYERS))
-    parser.add_argument("--window", type=float, nargs=4, default=[1210.0, 1100.0, 1270.0, 1160.0],
-                        metavar=("X0", "Y0", "X1", "Y1"), help="um; the default lies at the inside corner of the L")
+    parser.add_argument("--window", type=float, nargs=4, default=[1150.0, 1050.0, 1210.0, 1110.0],
+                        metavar=("X0", "Y0", "X1", "Y1"), help="um; the default lies in the logic beside the inside corner of the L")
     parser.add_argument("--width", type=int, default=900, help="pixels")
     args = parser.parse_args()
 
