@@ -47,10 +47,11 @@ refill-layout-b: $(REFILL_B)/final.gds
 
 # Masks that the refill changes (release 1.4 against 1.3)
 # Only the fill of Metal1 to Metal5 is drawn again, so every base, via and TopMetal layer must be equal.
+# make signoff builds no 1.3 GDS of its own, so the comparison names both releases' GDS as prerequisites.
 REFILL_MASKS = Metal1,Metal2,Metal3,Metal4,Metal5
 
 .PHONY: masks-1.4
-masks-1.4: $(REFILL_A)/final.gds $(REFILL_B)/final.gds
+masks-1.4: $(ECO_A)/final.gds $(ECO_B)/final.gds $(REFILL_A)/final.gds $(REFILL_B)/final.gds
 	$(GDS_LAYERS) $(ECO_A)/final.gds $(REFILL_A)/final.gds --expect $(REFILL_MASKS) > $(REFILL_A)/masks.txt; a=$$?; \
 	$(GDS_LAYERS) $(ECO_B)/final.gds $(REFILL_B)/final.gds --expect $(REFILL_MASKS) > $(REFILL_B)/masks.txt; b=$$?; \
 	cat $(REFILL_A)/masks.txt $(REFILL_B)/masks.txt; test $$a -eq 0 -a $$b -eq 0
