@@ -9,6 +9,7 @@ Findings 17 to 20 came from the review of the clock-gating plan of release 1.1, 
 Finding 21 came from reading release 1.1 as landed, and findings 22 to 26 from the review of the plan of release 1.2 (spare cells, metal fill and the memories' power), before its flow was written.
 Finding 27 came from tracing, with a simulation probe, the four unit-state writes that release 1.1 added over the workload run (run P2). It is fixed in release 1.3 by a metal-only ECO.
 Findings 28 to 35 came from the review of the plan of release 1.3 (the fix of finding 27 through the spare cells), read together with release 1.2 as landed, before the ECO was written.
+Finding 36 came from release 1.3's release run R5, findings 37 to 44 from the plan of release 1.4 read together with release 1.3 as landed, finding 45 from the 1.3 workload configurations, read beside 1.4's as those were written, and finding 46 from release run R7.
 The last column names the test or run that covers the finding in this repository.
 Testbench runs are named by their plusargs (``+test=NAME``) in the testbench description.
 
@@ -246,3 +247,8 @@ Testbench runs are named by their plusargs (``+test=NAME``) in the testbench des
      - minor
      - Both 1.3 workload configurations now include the ECO design settings and repeat the memories' access power, as the 1.4 ones do. The figures of R5 stand in the records with this caveat, and the 1.4 workload runs read the 1.4 layouts.
      - ``make refill-power-windows`` on the 1.4 layouts.
+   * - 46
+     - The mask comparison of release 1.4 (``make masks-1.4``) named only the 1.4 GDS as prerequisites. In the working tree the 1.3 GDS had been streamed before, but ``make signoff`` in a fresh clone builds none, so in run R7 the comparison could not open it and ``make signoff`` ended with exit 2, every other check passing.
+     - serious
+     - The comparison names both releases' GDS as prerequisites (commit 645190f).
+     - Run R8 (runs/release_1_4.rst), whose ``make signoff`` from a fresh clone streams the 1.3 GDS and compares.

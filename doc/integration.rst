@@ -7,6 +7,8 @@ The block is flat, has one core clock and one ring clock, and is delivered in tw
 Views
 -----
 
+For release 1.4, ``make refill-handoff`` builds the views of each revision into ``build/handoff_refill_a`` and ``build/handoff_refill_b``, from the layouts with the new fill that ``make refill-layout`` and ``make refill-layout-b`` write, and ``make refill-read-views`` reads them back once with each SPEF of the pair (release run R8).
+Release 1.4 changes the fill of Metal1 to Metal5 alone, so the arrivals, pins and grid figures below hold for it. Its parasitics come as a pair: ``illiniza_a_with_fill.spef``, the layout tool's extraction with the fill as grounded metal, for your setup timing, and ``illiniza_a_without_fill.spef``, without the fill as the sign-off extracts, for your hold timing. Its slow and typical timing views are timed with the fill and its fast view without it.
 For release 1.3, ``make eco-handoff`` builds the views of each revision into ``build/handoff_eco_a`` and ``build/handoff_eco_b``, from the ECO layouts that ``make eco-layout`` and ``make eco-layout-b`` write, and ``make eco-read-views`` reads them back (release run R5).
 ``make handoff`` and ``make handoff-b`` build release 1.2's views into ``build/handoff_a`` and ``build/handoff_b``, from the routed layouts that ``make final`` and ``make final-b`` write.
 doc/release.rst names the commit of each release to build them from.
@@ -278,6 +280,8 @@ Over the block's bounding box the notch takes 18 % (A) or 19 % (B) of the area, 
 The block also misses 35 % over the L itself on Activ (33 %), Metal1 (30 to 32 %), Metal2 (29 to 30 %) and Metal3 (33 to 34 %), and 25 % in the 800 um windows at its inside corner on Metal1 to Metal4 (17 % to 25 %), because its rows are full of cells and fill cells and the kit's fill shapes do not fit between the routed wires there.
 A window that lies wholly inside the block cannot be raised from outside it, so expect those in the chip's own density run.
 No maximum-density rule fails, and TopMetal2 is yours.
+In release 1.4 every metal layer holds 41 % or more over the L and stays under 60 %, and every 800 um window passes over its part in the L (``make density-l``, release run R8).
+What still fails in the block's own density run is what the notch decides: the windows that reach into it, and on B Metal2 and Metal3 over the bounding box (33.1 and 34.1 %), with Activ at 33 % over the L and TopMetal2 left to you.
 
 The sign-off's extraction leaves the fill out, so the sign-off's timing does not count it.
 ``make fill-timing`` adds each net's share of the fill, taken from the layout tool's extraction with the fill as grounded metal, and bounds setup, hold and clock skew with it (doc/floorplan.rst, section "Timing with fill").
@@ -350,7 +354,7 @@ The sign-off covers the timing, power, IR drop, DRC and LVS of the block alone. 
      - What you must check
    * - Crosstalk delay and noise
      - The sign-off timing is static. It counts coupling capacitance as if it went to ground and makes no analysis of aggressor alignment or glitches.
-     - Run signal-integrity timing and noise over the block with its SPEF, which keeps the coupling capacitors, together with the chip's wires over it. Crosstalk can take at most the hold figures below.
+     - Run signal-integrity timing and noise over the block with its SPEF, which keeps the coupling capacitors, together with the chip's wires over it. Crosstalk can take at most the hold figures below. Release 1.4's own bound (``make crosstalk-bound``), which doubles each data net's coupling for setup and removes it for hold, misses setup on long result-output and crossbar nets and hold by 25 ps at one memory input of B; signoff/pending lists those nets, so check them first.
    * - Electromigration of signal wires
      - No tool in the flow checks signal current density.
      - Check the clock nets and the long nets of the memories, which switch most, against the kit's AC current limits.

@@ -1,10 +1,152 @@
 Illiniza-RNN releases
 =====================
 
-Release 1.3 is commit c723977. Its release run R5 (``runs/release_1_3.rst``) rebuilt release 1.2's layouts
-from a fresh clone with an empty build folder, held them to R4's checksums, applied the ECO and signed off
-both ECO layouts, and every 1.3 figure below comes from R5 unless the row names another run. It replaces
-release 1.2 (commit b09093d, release run R4), whose section follows.
+Release 1.4 is commit 645190f. Its release run R8 (``runs/release_1_4.rst``) rebuilt release 1.2's layouts
+from a fresh clone with an empty build folder, held them to R4's checksums, applied 1.3's ECO and held the
+result to R5's, drew 1.4's fill and signed off both 1.4 layouts. Run R7, from commit dd2fded, drew
+byte-identical layouts and ended with exit 2 on the mask comparison alone, and every 1.4 figure below comes
+from R7 or R8 unless the row names another run. It replaces release 1.3 (commit 246432b, ``make signoff`` in run R6, the
+release runs in R5), whose section follows.
+
+Release 1.4
+-----------
+
+Release 1.4 draws the metal fill of Metal1 to Metal5 again on release 1.3's layouts and changes nothing else.
+Every cell, signal and supply wire and via, the fill of TopMetal1, the netlist, the interface, the testbench
+and the step of 1,057 cycles are those of 1.3, so only the masks of Metal1 to Metal5 change.
+
+- Why. 1.2's fill kept 1.0 um from other metal with 2 x 5 um shapes, which do not fit between the rails of
+  the rows or between the routed wires where the logic gathers. Metal1 to Metal3 stayed under the kit's 35 %
+  over the L itself, the 800 um windows over the logic at the inside corner under 25 % on Metal1 to Metal4,
+  and B's clk skew bound under the fill was 0.315 ns, because the fill came as close to a clock wire as to
+  any other (design review, findings 37 and 38).
+- The fill. A stage of its own (``flow/refill.tcl``) runs on a copy of each revision's 1.3 database, which
+  make first holds to R5's DEF checksums (eco/release_1_3.sha256). It removes the fill of Metal1 to Metal5
+  and draws it again by the project's rules (``flow/fill_rules.json``): 0.42 um from other metal, 0.6 um
+  between fill shapes (1.8 um on Metal5), squares of 5 to 2 um and then 1 x 2, 2 x 1 and 1 x 1 um shapes,
+  and 2.1 um from every clock wire on its own layer and on the layers above and below. It keeps 1.2's
+  limits: no fill in the notch or the edge margin, none on TopMetal2, 10 um at the feature pins, none in the
+  memories' obstructions on Metal1 to Metal4. doc/floorplan.rst, section "Metal fill of release 1.4", gives
+  each rule's source and derives the clock distance.
+- Which layers. Metal5 is drawn again because, with Metal1 to Metal4's fill removed, B's skew bound was still
+  0.295 ns (run F2): its fill over the Metal4 clock wires took 31 of the 51 ps. TopMetal1 passes every
+  density rule over the L and is kept.
+- Checks. The 1.4 configurations (``signoff/illiniza_a_refill.toml`` and ``_b_``) hold the netlist, the base
+  layers, ports, pins, pin order and outline, every via layer, TopMetal1 and TopMetal2 to 1.3's layout, with
+  goals of no cell added, removed, resized or moved and at most one net rerouted, since the frozen check
+  counts each layer's fill as one net named fill. New own checks judge the density over the L window by
+  window (``make density-l``), bound the fill's timing with the new rules (``make refill-fill-timing``) and
+  bound crosstalk (``make crosstalk-bound``). The fill bound and the crosstalk bound end with PASS, OPEN
+  (every miss on a pending row of its own) or FAIL, so that ``make signoff`` exits 0 with a listed miss.
+- Hand-off. The parasitics come as a pair, ``illiniza_a_with_fill.spef`` for the chip's setup timing and
+  ``illiniza_a_without_fill.spef`` (the sign-off's view) for its hold timing, and the fast corner's timing
+  view is written without the fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3, A
+     - 1.4, A
+     - 1.3, B
+     - 1.4, B
+   * - setup / hold slack (sign-off, func mode)
+     - +0.398 / +0.137 ns
+     - +0.398 / +0.137 ns
+     - +0.583 / +0.135 ns
+     - +0.583 / +0.135 ns
+   * - setup / hold slack under the fill bound
+     - +0.290 / +0.107 ns
+     - +0.310 / +0.123 ns
+     - +0.444 / +0.097 ns
+     - +0.494 / +0.119 ns
+   * - clk skew bound under the fill (limit 0.300 ns)
+     - 0.242 ns
+     - 0.222 ns
+     - 0.315 ns
+     - 0.289 ns
+   * - clk skew, project clock report with the fill
+     - 0.237 ns
+     - 0.239 ns
+     - 0.282 ns
+     - 0.275 ns
+   * - setup / hold slack under the crosstalk bound
+     - not run
+     - -1.733 / +0.024 ns
+     - not run
+     - -1.328 / -0.025 ns
+   * - ECO branch's setup slack under the crosstalk bound
+     - not run
+     - +5.173 ns
+     - not run
+     - +5.047 ns
+   * - Metal1 / Metal2 / Metal3 over the L
+     - 30.0 / 30.1 / 34.2 %
+     - 45.5 / 44.1 / 45.5 %
+     - 31.9 / 29.1 / 33.1 %
+     - 45.0 / 41.0 / 42.4 %
+   * - Metal4 / Metal5 over the L
+     - 35.8 / 38.3 %
+     - 47.5 / 45.4 %
+     - 35.7 / 37.6 %
+     - 45.5 / 44.9 %
+   * - lowest 800 um window over its part in the L
+     - 17.1 % (Metal2)
+     - 29.4 % (Metal3)
+     - 18.5 % (Metal2)
+     - 28.6 % (Metal5)
+
+The 1.3 figures are those of R5 and R6 (its density over the L is run F1's, on the same fill), and the 1.4
+figures those of R7, on the layouts that R8 signed off. The fill bound's setup is taken at the slow corner and its hold at the fast one. The
+crosstalk bound's hold figure is the worst over the corners.
+
+Closed in 1.4
+~~~~~~~~~~~~~
+
+- Finding 36: release 1.3's ``make signoff`` passed as one command in run R6.
+- Finding 37: every metal layer holds 41 % or more over the L on both revisions, under the kit's 60 %, and
+  every 800 um window of the deck's grid passes over its part in the L (``make density-l``).
+- Finding 38: B's skew bound under the fill is 0.289 ns, within the project's 0.300 ns, and 1.2's and 1.3's
+  skew row does not apply to 1.4.
+- Findings 40 to 44, each by the check that the design review names.
+- Finding 45: the 1.3 workload configurations read 1.2's layout; they are fixed, and 1.4's read its own.
+- Finding 46: the mask comparison names the 1.3 GDS as a prerequisite, so that ``make signoff`` streams it in
+  a fresh clone (run R8; in R7 it did not, and ``make signoff`` ended with exit 2).
+- The stricter antenna deck of the closing notes, run outside the sign-off command on R7's 1.4 GDS (DEF files
+  equal to R8's), reports no item on either revision.
+
+Known limits of 1.4
+~~~~~~~~~~~~~~~~~~~
+
+- The crosstalk bound misses setup at the slow corner on both revisions (-1.733 and -1.328 ns) and hold at
+  one memory input of B (-0.025 ns). The victims carry 40 to 170 fF of coupling to other signal wires, which a
+  fill-only release cannot move, and each miss stands in signoff/pending with its nets for a later metal
+  release. The bound doubles every data net's coupling at once, so it is far above what the chip will see,
+  but no noise analysis was run to say by how much.
+- The density deck still fails where the notch empties its windows and, on B, Metal2 and Metal3 over the
+  bounding box (33.1 and 34.1 %); Activ stays at 33 % over the L, a base layer that 1.4 keeps, and TopMetal2
+  is the chip's. Each stands in signoff/pending under the 1.4 density configurations' names.
+- The workload power, 29.0 mW (A), stays over the 20.0 mW target, with the power check's 'tool:' row.
+- The limits of 1.3 on mutants, random compare points, signal electromigration, scan capture and fault
+  coverage, and the ring reset, stand unchanged.
+
+Rebuilding 1.4
+~~~~~~~~~~~~~~
+
+From a fresh clone of commit 645190f, with ``build/`` empty:
+
+.. code-block:: sh
+
+   make signoff
+   signoff run signoff/illiniza_a_refill.toml --release -j 4 --out build/release/illiniza_a_refill
+   signoff run signoff/illiniza_b_refill.toml --release -j 4 --out build/release/illiniza_b_refill
+   make refill-handoff refill-read-views
+   make refill-power-windows
+
+``make signoff`` lays out both revisions of 1.2 and holds them to R4's checksums, applies 1.3's ECO and holds
+it to R5's, draws the fill, signs off both 1.4 configurations side by side and then runs the own checks on the
+rebuilt base and on the 1.4 layouts. ``make signoff-1.3`` and ``make signoff-1.2`` sign off the earlier
+layouts from the same tree. The strict antenna deck of the closing notes runs outside make.
 
 Release 1.3
 -----------
@@ -210,14 +352,18 @@ Known limits of 1.3
   antenna check passed.
 - In R5, ``make signoff`` did not pass as one command: its first attempt was killed for memory, and the
   second ended with exit 2 on the mask comparison's recipe, after both sign-off runs had given SIGNOFF PASS.
-  The recipe is fixed in a later commit, with which the own checks then passed on R5's layouts.
+  The recipe is fixed in commit 8b1fc05, and at commit 246432b ``make signoff`` passed as one command on
+  the same layouts (run R6), so release 1.3 is commit 246432b.
+- R5's workload runs read 1.2's layout and sources, since their configurations included 1.2's whole
+  configuration (design review, finding 45); the 1.3 workload figure above is therefore 1.2's.
 - The limits of 1.2 on mutants, random compare points, signal electromigration, scan capture and fault
   coverage, and the ring reset, stand unchanged.
 
 Rebuilding 1.3
 ~~~~~~~~~~~~~~
 
-From a fresh clone of commit c723977, with ``build/`` empty, or of a later commit that keeps its layouts:
+From a fresh clone of commit 246432b (run R6), with ``build/`` empty, or of a later commit with ``make signoff-1.3``
+in place of ``make signoff``:
 
 .. code-block:: sh
 

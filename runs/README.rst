@@ -405,3 +405,39 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - DRC clean, routing rules clean
      - A 685,629, B 683,278
      - ``release_1_3.rst``
+   * - F2, the fill bound on a copy of B's 1.3 database with the Metal1 to Metal4 fill removed
+     - fill bound only: B's clk skew bound 0.295 ns with Metal5 and TopMetal1 fill alone, against 0.315 with all of 1.2's fill, so Metal5 is drawn again
+     - B +0.579 (bound +0.494)
+     - 0
+     - B +0.386 slow (bound +0.316)
+     - not run (fill only)
+     - not run
+     - B 683,278
+     - ``f3_refill.rst``
+   * - F3, release 1.4's refill on copies of both 1.3 databases, three trials of the fill rules; density, the fill and crosstalk bounds and both whole sign-off runs on the third
+     - fill stage, GDS and whole sign-off runs: every metal layer 41 % or more over the L, density-l passes, the deck fails only on the notch, Activ, TopMetal2 and B's Metal2 and Metal3 over the box; fill bound within limits (B's skew 0.289 ns); crosstalk bound misses setup on both and hold on B; both sign-off runs passed but the record, since fixed
+     - A +0.398, B +0.583 (fill bound +0.310, +0.494)
+     - 0
+     - A +0.137, B +0.135
+     - not run (fill only)
+     - DRC clean with the extra rules
+     - A 685,629, B 683,278
+     - ``f3_refill.rst``
+   * - R7, release run of 1.4 (dd2fded), not complete: make signoff (1.2 rebuilt, 1.3's ECO, the refill, both 1.4 sign-offs and the own checks), signoff run --release on both 1.4 configurations, the power windows, the hand-off views and the pictures, from one fresh clone
+     - DEF files of 1.2 and 1.3 equal R4's and R5's; both sign-off runs and both release runs SIGNOFF PASS; every own check passed but the mask comparison, which found no 1.3 GDS, so make signoff ended with exit 2 after 7,885 s (fixed in 645190f); power windows and views pass; the strict antenna deck finds nothing on its GDS
+     - A +0.398, B +0.583 (crosstalk bound -1.733, -1.328, listed)
+     - 0
+     - A +0.137, B +0.135
+     - not run (fill only)
+     - DRC clean with the extra rules
+     - A 685,629, B 683,278
+     - ``release_1_4.rst``
+   * - R8, release run of 1.4 (645190f): make signoff, signoff run --release on both 1.4 configurations, the power windows, the hand-off views with their reading and the pictures, from one fresh clone
+     - every DEF file equal to R7's; make signoff passed as one command with exit 0 in 10,589 s (both sign-off runs SIGNOFF PASS, every own check passed or stood open only on its rows, both mask comparisons pass); both release runs SIGNOFF PASS; power windows and views pass, the density deck fails only on its pending rows, the workload goal stays open
+     - A +0.398, B +0.583 (fill bound +0.310, +0.494; crosstalk bound listed)
+     - 0
+     - A +0.137, B +0.135
+     - not run (fill only)
+     - DRC clean with the extra rules
+     - A 685,629, B 683,278
+     - ``release_1_4.rst``

@@ -7,6 +7,26 @@ The block is flat, with ten SRAM macros in an L-shaped outline, and ships in two
 
 <img src="runs/a_routed.png" alt="Revision A, routed" width="420">
 
+## Release 1.4
+
+Release 1.4 is commit 645190f, for both revisions, signed off in release run R8 (runs/release_1_4.rst) from a fresh clone with an empty build folder.
+There `make signoff` passed as one command with exit 0: it rebuilt both revisions' 1.2 layouts and held them to release run R4's checksums, applied 1.3's ECO and held the ECO layouts to R5's, drew the new fill on both, and both whole sign-off runs gave SIGNOFF PASS on illiniza_a_refill and illiniza_b_refill, with DRC including the kit's extra rules (which check the fill's width and spacing), LVS, the frozen check against 1.3, the goals and the faults; every own check passed or stood open only on its rows.
+Both `signoff run --release` runs gave SIGNOFF PASS, and the hand-off views, built and read back, and the power windows ran in the same folder.
+The run before it, R7 from commit dd2fded, drew byte-identical layouts and passed everything but the mask comparison, which lacked the 1.3 GDS as a prerequisite, so its `make signoff` ended with exit 2; 645190f adds the prerequisite and changes nothing else.
+
+What changed from 1.3, and why: the fill of 1.2 and 1.3 kept 1.0 um from other metal with 2 x 5 um shapes, so it did not fit between the rails of the rows or between the routed wires where the logic gathers. Metal1 to Metal3 stayed under the kit's 35 % over the L itself, the 800 um windows over the logic at the inside corner stayed under 25 % on Metal1 to Metal4, and, since the fill came as close to a clock wire as to any other, B's clk skew under the fill was bounded at 0.315 ns, over the project's 0.300 ns.
+Release 1.4 draws the fill of Metal1 to Metal5 again and changes nothing else: every cell, signal and supply wire and via, and the fill of TopMetal1, stay those of 1.3, so only the masks of Metal1 to Metal5 change (make masks-1.4).
+The new fill follows the project's own rules (flow/fill_rules.json, each value beside the kit rule it comes from): 0.42 um from other metal, shapes from 1 x 1 to 5 x 5 um, and 2.1 um from every clock wire on its own layer and on the layers above and below it, a distance derived in doc/floorplan.rst from the extraction's coupling tables and the skew margin.
+Metal5 was drawn again because a measurement showed that its fill over the Metal4 clock wires took 31 of the 51 ps that the old fill added to B's skew bound (run F2).
+How 1.4 was made, the figures of 1.3 and 1.4 side by side, and how to rebuild 1.4, 1.3, 1.2, 1.1 and 1.0 are in doc/release.rst; the fill's development is runs F2 and F3 (runs/f3_refill.rst).
+
+Closed: findings 36 (release 1.3's make signoff, run R6), 37 (density over the L), 38 (the clock keep-away), 40 to 44, and 46 (the mask comparison's prerequisite, run R8). Every metal layer now holds 41 % or more over the L of both revisions, under the kit's 60 % maximum, and every 800 um window of the deck's grid passes over its part inside the L (make density-l). B's clk skew bound under the fill is 0.289 ns and A's 0.222 ns, and the project's clock report on the filled databases is within 0.300 ns. Setup and hold keep their margins under the fill bound. The stricter antenna deck of the sign-off command's closing notes finds nothing on 1.4's GDS.
+Open, in plain words: the new crosstalk bound (finding 39), which doubles each data net's coupling to other signal wires for setup and removes it for hold, misses setup by 1.73 ns (A) and 1.33 ns (B) on long result-output and crossbar nets, and hold by 25 ps at one memory input of B; that coupling is between signal wires, which a fill-only release cannot move, so each miss stands in signoff/pending with its victim and aggressor nets for a later metal release. The ECO's branch and the clk skew hold under that bound.
+The density deck still fails over the bounding box where the notch empties it: its windows that reach into the notch, and on B Metal2 and Metal3 over the box (33.1 % and 34.1 %, 41.0 % and 42.4 % over the L); Activ stays at 33 % over the L because it is a base layer, and TopMetal2 is the chip's. The workload power is 29.0 mW (A), over the 20.0 mW target, as in 1.3.
+Three mutants survive; 346 compare points rest on random cycles; signal electromigration, scan capture and fault coverage were not analysed; and the interface leaves open whether a configuration transfer cut by ring_rst_n reaches the core.
+
+Releases 1.3 (commit 246432b, make signoff in run R6, release runs in R5), 1.2 (commit b09093d, run R4), 1.1 (commit 177ed5c, run R2) and 1.0 (commit 03b9c75, run R1) stay rebuildable from their commits, and `make signoff-1.3` and `make signoff-1.2` sign off the earlier layouts from this tree.
+
 ## Release 1.3
 
 Release 1.3 is commit 246432b, for both revisions. Its `make signoff` run is R6 (runs/release_1_3.rst), which passed as one command with exit 0 from a fresh clone with an empty build folder: both ECO sign-off runs gave SIGNOFF PASS, every own check passed, both mask comparisons included, and the layouts were byte-identical to those of release run R5. R5, from a fresh clone of the earlier commit c723977 with the same layouts, holds 1.3's release runs, power windows, density, fill bound and hand-off views, and its `make signoff` did not pass as one command, as the next paragraph says; R6's did.
@@ -27,8 +47,6 @@ Open or not checked, in plain words: the new OR sits on the gate enable's path f
 The workload power is 29.0 mW (A), over the 20.0 mW target, as in 1.2, and the fix saves only 2 uW of it, because the repeated writes came before the first frame; it stands in signoff/pending. The density rows of 1.2 stand on the ECO layouts, and B's clk skew bound under the fill is 0.315 ns against the project's 0.300 ns, as in 1.2 (pending). The stricter antenna deck was not run on 1.3's GDS, and crosstalk on the ECO's 400 um branch was not analysed.
 The density rows' fill spacing of 1 um and its 5 x 2 um shapes are the fill setting's, not the kit's limit (the kit allows fill 1.0 um wide at 0.42 um from other metal), and a denser fill, which would remake every metal mask, was not tried.
 Three mutants of 1.2 survive in the same places; 346 compare points rest on random cycles; crosstalk, signal electromigration, scan capture and fault coverage were not analysed; and the interface leaves open whether a configuration transfer cut by ring_rst_n reaches the core.
-
-Releases 1.2 (commit b09093d, run R4), 1.1 (commit 177ed5c, run R2) and 1.0 (commit 03b9c75, run R1) stay rebuildable from their commits.
 
 ## Release 1.2
 
@@ -57,7 +75,7 @@ Releases 1.1 (commit 177ed5c, run R2) and 1.0 (commit 03b9c75, run R1) stay rebu
 
 ## Targets and results
 
-Figures are the sign-off command's from release run R5 (release 1.3), at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the fast corner (1.32 V, -40 C) for hold, in both modes, unless the row says otherwise.
+Figures are the sign-off command's and the own checks' from release runs R8 and R7 (release 1.4, byte-identical layouts), at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the fast corner (1.32 V, -40 C) for hold, in both modes, unless the row says otherwise.
 Power is at the typical corner on the testbench's workload run, with every memory counted at its accesses.
 
 | Target | Limit | Revision A | Revision B |
@@ -68,8 +86,9 @@ Power is at the typical corner on the testbench's workload run, with every memor
 | Scan shift, setup and recovery slack | 25 MHz on both clocks | +10.56 ns | +10.79 ns |
 | Port budgets, at the mean clock arrival | as the limits give | met, port skew 0.088 ns | met, port skew 0.076 ns |
 | Clock insertion delay and skew (sign-off command) | no limit in the specification | 2.19 ns mean, skew 0.187 ns | 2.23 ns mean, skew 0.251 ns |
-| clk skew among registers, gates apart (project clock report, extracted with the fill) | 0.300 ns, the project's own | 0.237 ns | 0.282 ns |
-| Setup, hold and clk skew with a bound on the fill (make eco-fill-timing) | as above | +0.290, +0.107, 0.242 ns | +0.444, +0.097 ns; skew 0.315 ns, over (pending) |
+| clk skew among registers, gates apart (project clock report, extracted with the fill) | 0.300 ns, the project's own | 0.239 ns (0.237 in 1.3) | 0.275 ns (0.282 in 1.3) |
+| Setup, hold and clk skew with a bound on the fill (make refill-fill-timing) | as above | +0.310, +0.123, 0.222 ns | +0.494, +0.119, 0.289 ns (0.315 in 1.3) |
+| Setup, hold and clk skew with a bound on crosstalk (make crosstalk-bound) | as above, the project's own | -1.733 ns, over (pending); +0.024, 0.233 ns | -1.328 ns and hold -0.025 ns, over (pending); skew 0.282 ns |
 | Power, idle window | at most 2.0 mW | 1.32 mW | 1.25 mW |
 | Power, whole workload run | at most 20.0 mW, set in 1.1 | 29.0 mW, over (pending) | 28.8 mW, over (pending) |
 | Power, four frames | reported | 68.6 mW | 68.1 mW |
@@ -79,9 +98,10 @@ Power is at the typical corner on the testbench's workload run, with every memor
 | Step cycles, two layers | at most 1,080 | 1,057 (bench) | same netlist |
 | Cells | about 33,000 | 27,150 synthesized from the patched sources (27,190 in 1.2), 39,051 placed with scan, tree, repair and 876 spares | 38,844 placed |
 | Starting utilization over the L core | 50% (A), 55% (B) | 50.13% without the spares (make check-floorplan), 50.45% with them | 55.10%, 55.45% with the spares |
-| Spare cells | a cluster within about 150 um of every row point | 73 clusters, 143 um at most; 3 spares used by the 1.3 ECO | the same 73, 146 um at most; 3 used |
-| Metal fill, global density over the L (bounding box) | the kit's density rules | Metal1 to Metal5 30.0 to 38.3% (24.6 to 31.4%), TopMetal1 40.6% (33.3%), Activ 33.2% (27.2%) | Metal1 to Metal5 29.1 to 37.6% (23.5 to 30.3%), TopMetal1 40.5% (32.7%), Activ 33.6% (27.1%) |
-| Density rules (make density) | the kit's rules | pass but the 13 rules listed in signoff/pending | the same |
+| Spare cells | a cluster within about 150 um of every row point | 73 clusters, 143 um at most; 3 spares used by the 1.3 ECO, none by 1.4 | the same 73, 146 um at most; 3 used |
+| Metal fill, global density over the L (bounding box) | the kit's density rules | Metal1 to Metal5 44.1 to 47.5% (36.1 to 38.9%), TopMetal1 40.6% (33.3%), Activ 33.2% (27.2%) | Metal1 to Metal5 41.0 to 45.5% (33.1 to 36.7%), TopMetal1 40.5% (32.7%), Activ 33.6% (27.1%) |
+| Density over the L, window by window (make density-l) | 35 to 60 % per layer, 25 to 75 % per 800 um window | pass, lowest window 29.4 % | pass, lowest window 28.6 % |
+| Density rules (make refill-density) | the kit's rules | pass but the 8 rules listed in signoff/pending, which the notch, Activ and TopMetal2 decide | pass but 10 such rules |
 | TopMetal2 in the GDS | none, the chip's | none (make check-topmetal2) | none |
 | Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | met (routing check) | met |
 | DRC (with the kit's extra rules) and LVS | clean | clean | clean |
@@ -96,7 +116,7 @@ The timing exceptions are listed with their reasons and endpoints in doc/floorpl
 
 The RTL was frozen at commit 0b7021a for release 1.0 (doc/specification.rst, section "RTL freeze").
 Release 1.1 changes it only to add the clock gates, and release 1.2 leaves it unchanged.
-Release 1.3 changes its function only by the patch in eco/, which make applies to a copy; rtl/ keeps 1.2's RTL.
+Release 1.3 changes its function only by the patch in eco/, which make applies to a copy; rtl/ keeps 1.2's RTL. Release 1.4 changes only the metal fill.
 
 ## Using it
 
