@@ -327,6 +327,7 @@ A slower clock edge moves the block's registers later against the chip's, which 
 rst_n can be asserted at any time, but clk must run while it is low, also at power-on, and it must be low for at least two clk edges.
 The block synchronizes both of its edges and resets every clk register synchronously, so it takes effect two clk edges after it falls and ends two edges after it rises.
 The block then clears its cell and hidden state for 256 cycles, and weight_ready and frame_done rise only after that, so allow about 2.2 us after the release before the boot load starts.
+ring_clk can stop while the ring is idle, but it must run from the fall of rst_n until frame_done rises unless ring_rst_n is asserted after it stops ("Illiniza-RNN interface", section "Resets").
 
 The boot DMA must drive weight_first high with each record's header beat and low with its data beats.
 The block takes a header only on a beat marked so, and drops unmarked beats where a header is due, so a DMA that carries on after rst_n in mid-record loses the rest of that record and writes nothing else.

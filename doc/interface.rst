@@ -96,7 +96,7 @@ frame_done is high while the engine is idle: out of reset with its state cleared
 frame_start is taken in a cycle in which frame_start and frame_done are both high, and frame_done is low from the next cycle on.
 In any other cycle frame_start is ignored.
 
-After frame_start is taken, feature_ready rises and the engine accepts exactly VLEN/4 feature words.
+feature_ready rises at the edge that takes frame_start, and the engine then accepts exactly VLEN/4 feature words.
 Word n holds input entries 4n to 4n + 3, entry 4n + i in bits 8i + 7 : 8i, each an INT8.
 While the features arrive, layer 0's old hidden vector is reloaded from the hidden memory.
 After the last feature word, feature_ready is low until the next frame.
@@ -104,9 +104,9 @@ After the last feature word, feature_ready is low until the next frame.
 The engine then runs layer 0 and, with two layers configured, layer 1.
 The last layer's new hidden values leave on the result stream as they are produced: VLEN/4 words in order, word n holding h entries 4n to 4n + 3 in the same byte order as the features.
 result_data holds steady while result_valid is high and result_ready is low.
-frame_done rises after the frame's last result word has been accepted.
+frame_done rises at the edge that accepts the frame's last result word, unless a weight-load record is open then (see "Where requests meet").
 
-With result_ready held high the step, from the edge that accepts the last feature word to the first edge at which frame_done is high, takes at most 1,080 cycles with two layers.
+With result_ready held high the step, from the edge that accepts the last feature word to the first edge at which frame_done is high, takes at most 1,080 cycles with two layers, at VLEN 96 as at VLEN 128.
 
 Weight load
 -----------
@@ -148,10 +148,10 @@ weight_first is high with the header beat and low with every data beat, and is s
      - none: the record's data beats are taken and discarded
      - 
 
-The address increments by one for each word and wraps within the target's size.
+The first word address is taken modulo the target's size, and the address then increments by one for each word and wraps within that size.
 weight_ready is high whenever the core is out of reset and no frame is running, so a record can be sent at any time between frames, and it must be complete before the next frame can start.
-A frame runs from the cycle after its frame_start is taken until frame_done rises, so weight_ready stays low while results are held back by result_ready.
-The last word of a record has been written before frame_done rises.
+A frame runs from the cycle after its frame_start is taken until its last result word is accepted, so weight_ready stays low while results are held back by result_ready.
+With no frame running, frame_done rises at the third edge after the edge that takes a record's last beat, and the record's last word has been written by then.
 
 .. list-table:: How a beat is taken
    :header-rows: 1
@@ -220,7 +220,7 @@ To write a configuration you shift in 32 bits, bit 0 first, and pulse ring_updat
    * - 23 : 16
      - frames
      - 0
-     - frames completed since rst_n, modulo 256 (status)
+     - frames completed since rst_n, counted as each frame's last result word is accepted, modulo 256 (status)
    * - 31 : 24
      - dropped
      - 0
@@ -230,6 +230,7 @@ The held configuration crosses to the core by a four-phase handshake that comple
 The core applies a received configuration in the first cycle in which no frame is running.
 A frame runs with the configuration that was applied in the cycle its frame_start was taken.
 The status is sampled from the core continuously, and the value loaded by ring_update is at most 16 ring_clk cycles old, except while rst_n is low and in the 64 ring_clk cycles after it rises, when it can be older (see "Resets").
+After ring_rst_n, ring_update loads zero until the ring has first copied the status, which it does within 16 ring_clk cycles of the release or of the end of the core's clear, whichever is later.
 
 Where requests meet
 -------------------
@@ -244,7 +245,7 @@ Where requests meet
    * - frame_start while a weight record is open
      - ignored, since frame_done is low
    * - frame_start and a header beat in the same idle cycle
-     - both are taken; the record's data beats wait (weight_ready low) until the frame has finished, and frame_done rises only after the record is complete
+     - both are taken, and the record's data beats wait (weight_ready low) until the frame's last result word is accepted. frame_done rises after the record is complete.
    * - weight beat while a frame runs
      - waits, since weight_ready is low
    * - feature word before frame_start is taken
@@ -266,10 +267,12 @@ Resets
 rst_n passes through a two-stage synchronizer on both edges, and every clk register takes its reset synchronously from the synchronizer's output.
 The clk domain therefore enters and leaves reset only at clk edges, and no port, memory input or register changes between edges.
 Hold rst_n low for at least two rising edges of clk, with clk running, also at power-on.
+ring_clk can stop while the ring is idle, and the ring works again when it restarts.
+From the fall of rst_n until frame_done rises, however, ring_clk must run unless ring_rst_n has been asserted since it stopped, because the core fetches its configuration through the ring after every rst_n, and a ring stopped across the reset would copy a status word that changed since its previous edge.
 
 Let edge a be the first rising edge of clk at which rst_n is low, and edge b the first at which it is high again.
 The clk registers take their reset values at edge a + 2 and keep them through edge b + 1.
-A transfer taken at edge a or a + 1 is taken by logic that then resets, so it is lost like the rest of an interrupted record or frame.
+A transfer taken at edge a or a + 1 is lost with the rest of an interrupted record or frame, except that a weight word whose last beat is taken at edge a is still written.
 
 .. list-table:: Port levels around rst_n
    :header-rows: 1
@@ -305,6 +308,7 @@ An open weight record is abandoned, and the loader drops beats until one with we
 The weights and biases keep their values, and the cell fields and hidden words are cleared as above.
 The status counters return to zero.
 The core's configuration returns to the reset values of the ring register and the core then asks the ring for its held configuration, and frame_done rises only once that has arrived.
+With ring_clk running the configuration arrives during the clear, so frame_done rises at edge b + 257.
 The core answers no status request from edge a + 2 until the clear is done, so until then the ring's status copy keeps the counts that the core last sent before rst_n. Where the counts did not change in the 16 ring_clk cycles before rst_n fell, a ring_update in that time loads exactly them, and the cleared counts arrive within 64 ring_clk cycles after rst_n rises.
 The ring domain carries on and keeps its held configuration, whatever number of updates it has seen.
 
