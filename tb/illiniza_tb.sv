@@ -389,6 +389,10 @@ module illiniza_tb;
       fail($sformatf("not idle after edge %s: feature_ready %b weight_ready %b result_valid %b frame_done %b",
                      in_reset ? $sformatf("a + %0d", edge_count - reset_edge) : $sformatf("b + %0d", edge_count - release_edge),
                      feature_open, weight_open, result_offered, done));
+    // no stream or frame_start taken while the logic behind it is in reset
+    if (reset_edge >= 0 && edge_count == reset_edge + 1 && {feature_open, weight_open, done} !== 3'b000)
+      fail($sformatf("after edge a + 1, with the logic in reset: feature_ready %b weight_ready %b frame_done %b, expected all low",
+                     feature_open, weight_open, done));
     if (edge_count == quiet_to + 1 && {feature_open, weight_open, result_offered} !== 3'b010)
       fail($sformatf("after edge b + %0d: feature_ready %b weight_ready %b result_valid %b, expected weight_ready alone high",
                      RESET_QUIET_EDGES + 1, feature_open, weight_open, result_offered));
