@@ -299,5 +299,6 @@ include eco.mk
 XTALK_SIGNOFF_A = build/signoff/illiniza_a_refill
 XTALK_SIGNOFF_B = build/signoff/illiniza_b_refill
 include refill.mk
+include entry.mk
 include density_l.mk
 include crosstalk.mk

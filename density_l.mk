@@ -4,6 +4,8 @@ DENSITY_L_DIR = build/density_l
 DENSITY_L_CASES = build/density_l_cases
 DENSITY_L_GDS_A ?= build/refill_a/final.gds
 DENSITY_L_GDS_B ?= build/refill_b/final.gds
+DENSITY_L_CONFIG_A ?= illiniza_a_refill
+DENSITY_L_CONFIG_B ?= illiniza_b_refill
 DENSITY_L_OUTLINE ?= build/flow_a/outline.tcl
 DENSITY_L = python3 scripts/fill_density.py --check --threads 4
 
@@ -20,10 +22,10 @@ endef
 # Each miss over the L or in a window must have its density-l row in signoff/pending
 density-l:
 	mkdir -p $(DENSITY_L_DIR)
-	$(call density_l_run,$(DENSITY_L_GDS_A),a,illiniza_a_refill)
-	$(call density_l_run,$(DENSITY_L_GDS_B),b,illiniza_b_refill)
-	@test "$$(cat $(DENSITY_L_DIR)/illiniza_a_refill.status)" = 0 && test "$$(cat $(DENSITY_L_DIR)/illiniza_b_refill.status)" = 0 || \
-		{ echo "FAIL density-l: see $(DENSITY_L_DIR)/illiniza_a_refill.log and illiniza_b_refill.log"; exit 1; }
+	$(call density_l_run,$(DENSITY_L_GDS_A),a,$(DENSITY_L_CONFIG_A))
+	$(call density_l_run,$(DENSITY_L_GDS_B),b,$(DENSITY_L_CONFIG_B))
+	@test "$$(cat $(DENSITY_L_DIR)/$(DENSITY_L_CONFIG_A).status)" = 0 && test "$$(cat $(DENSITY_L_DIR)/$(DENSITY_L_CONFIG_B).status)" = 0 || \
+		{ echo "FAIL density-l: see $(DENSITY_L_DIR)/$(DENSITY_L_CONFIG_A).log and $(DENSITY_L_CONFIG_B).log"; exit 1; }
 	@echo "density-l: both revisions end in PASS or OPEN"
 
 # The good case must pass, and the bad one fail on Metal3 in its south-west window alone

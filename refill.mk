@@ -185,8 +185,8 @@ refill-power-sources-check: $(REFILL_A)/final.def $(REFILL_B)/final.def
 SIGNOFF_A_REFILL = signoff/illiniza_a_refill.toml
 SIGNOFF_B_REFILL = signoff/illiniza_b_refill.toml
 
-.PHONY: signoff
-signoff: $(REFILL_A)/final.gds $(REFILL_B)/final.gds $(ECO_NETLIST) $(ECO_FILES)
+.PHONY: signoff-1.4
+signoff-1.4: $(REFILL_A)/final.gds $(REFILL_B)/final.gds $(ECO_NETLIST) $(ECO_FILES)
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_A_REFILL) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_a_refill > build/signoff/illiniza_a_refill.log 2>&1 & \
 	pid=$$!; signoff run $(SIGNOFF_B_REFILL) -j $(SIGNOFF_JOBS) --out build/signoff/illiniza_b_refill > build/signoff/illiniza_b_refill.log 2>&1; \

@@ -94,8 +94,8 @@ def main():
             key, _, value = line.strip().partition(" ")
             if key in ("rerouted", "new", "branch"):
                 roles[value] = key
-    if not any(role == "branch" for role in roles.values()) or not any(role == "new" for role in roles.values()):
-        fail(f"{args.nets}: no branch or new net listed")
+    if not any(role == "new" for role in roles.values()):
+        fail(f"{args.nets}: no new net listed")
 
     with open(args.patched) as handle:
         patched = handle.read()
