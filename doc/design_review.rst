@@ -10,6 +10,7 @@ Finding 21 came from reading release 1.1 as landed, and findings 22 to 26 from t
 Finding 27 came from tracing, with a simulation probe, the four unit-state writes that release 1.1 added over the workload run (run P2). It is fixed in release 1.3 by a metal-only ECO.
 Findings 28 to 35 came from the review of the plan of release 1.3 (the fix of finding 27 through the spare cells), read together with release 1.2 as landed, before the ECO was written.
 Finding 36 came from release 1.3's release run R5, findings 37 to 44 from the plan of release 1.4 read together with release 1.3 as landed, finding 45 from the 1.3 workload configurations, read beside 1.4's as those were written, and finding 46 from release run R7.
+Finding 47 came from a reset-entry case worked through release 1.4 as landed, and finding 48 from the testbench's runs against release 1.5's faults.
 The last column names the test or run that covers the finding in this repository.
 Testbench runs are named by their plusargs (``+test=NAME``) in the testbench description.
 
@@ -252,3 +253,13 @@ Testbench runs are named by their plusargs (``+test=NAME``) in the testbench des
      - serious
      - The comparison names both releases' GDS as prerequisites (commit 645190f).
      - Run R8 (runs/release_1_4.rst), whose ``make signoff`` from a fresh clone streams the 1.3 GDS and compares.
+   * - 47
+     - weight_ready, feature_ready and frame_done came from registers with a synchronous reset, whose value in the cycle before edge a + 2 was computed at edge a + 1 with the synchronized reset still high. A weight beat, feature word or frame_start offered then was taken at edge a + 2 by logic that reset at the same edge, so the source saw a completed handshake for a transfer that was thrown away.
+     - serious
+     - Release 1.5 ANDs each register with the reset synchronizer's output inside its module, so the three ports are low from the value after edge a + 1 and the internal accepts agree with them (eco/reset_entry.patch, made in metal through three spare multiplexers).
+     - The testbench's check after edge a + 1 in every run, on the 1.5 configurations; ``make entry-reset-bench``; ``make entry-reset-bench-release``, which fails on 1.3's sources; the three faults of the 1.5 configurations.
+   * - 48
+     - No run of the testbench lets rst_n fall while feature words arrive, so the testbench catches a missing feature_ready fix only through the unknown value that the register still holds after the first reset in a four-state simulation.
+     - minor
+     - An own testbench lets rst_n fall while idle with frame_start and a header offered, during the feature words at full rate and during a weight record, and checks every port level from edge a + 1 and every transfer from edge a + 2.
+     - ``make entry-reset-bench`` (scripts/reset_entry_tb.sv), and the feature_ready fault of the 1.5 configurations, which it catches with a 1.

@@ -7,6 +7,9 @@ The block is flat, has one core clock and one ring clock, and is delivered in tw
 Views
 -----
 
+For release 1.5, ``make entry-handoff`` builds the views of each revision into ``build/handoff_entry_a`` and ``build/handoff_entry_b``, from the layouts that ``make entry-layout`` and ``make entry-layout-b`` write, and ``make entry-read-views`` reads them back once with each SPEF of the pair (release run R9).
+Release 1.5 puts a gate in front of weight_ready, feature_ready and frame_done and leaves the clock tree, the ports, the pins and the power grid as they were, so the arrivals, pins and grid figures below hold for it, and its parasitics come as a pair as 1.4's do.
+Its timing views give those three outputs later than 1.4's, by 1.0 to 2.5 ns at the slow corner in the layout tool's extraction (run E3), and in the shift mode an arc from rst_n to each of them, because test_mode bypasses the reset synchronizer there; use 1.5's views with 1.5's GDS.
 For release 1.4, ``make refill-handoff`` builds the views of each revision into ``build/handoff_refill_a`` and ``build/handoff_refill_b``, from the layouts with the new fill that ``make refill-layout`` and ``make refill-layout-b`` write, and ``make refill-read-views`` reads them back once with each SPEF of the pair (release run R8).
 Release 1.4 changes the fill of Metal1 to Metal5 alone, so the arrivals, pins and grid figures below hold for it. Its parasitics come as a pair: ``illiniza_a_with_fill.spef``, the layout tool's extraction with the fill as grounded metal, for your setup timing, and ``illiniza_a_without_fill.spef``, without the fill as the sign-off extracts, for your hold timing. Its slow and typical timing views are timed with the fill and its fast view without it.
 For release 1.3, ``make eco-handoff`` builds the views of each revision into ``build/handoff_eco_a`` and ``build/handoff_eco_b``, from the ECO layouts that ``make eco-layout`` and ``make eco-layout-b`` write, and ``make eco-read-views`` reads them back (release run R5).
@@ -325,6 +328,7 @@ The block's internal paths were signed off with these clock edges, so keep the t
 A slower clock edge moves the block's registers later against the chip's, which takes setup margin from the outputs and hold margin from the inputs, and a faster one does the reverse. The views count that shift when they are read with your drivers.
 
 rst_n can be asserted at any time, but clk must run while it is low, also at power-on, and it must be low for at least two clk edges.
+feature_ready, weight_ready and frame_done are low from the second clk edge at which rst_n is low, so nothing offered after that edge is taken ("Illiniza-RNN interface", section "Resets").
 The block synchronizes both of its edges and resets every clk register synchronously, so it takes effect two clk edges after it falls and ends two edges after it rises.
 The block then clears its cell and hidden state for 256 cycles, and weight_ready and frame_done rise only after that, so allow about 2.2 us after the release before the boot load starts.
 ring_clk can stop while the ring is idle, but it must run from the fall of rst_n until frame_done rises unless ring_rst_n is asserted after it stops ("Illiniza-RNN interface", section "Resets").

@@ -273,22 +273,33 @@ From the fall of rst_n until frame_done rises, however, ring_clk must run unless
 Let edge a be the first rising edge of clk at which rst_n is low, and edge b the first at which it is high again.
 The clk registers take their reset values at edge a + 2 and keep them through edge b + 1.
 A transfer taken at edge a or a + 1 is lost with the rest of an interrupted record or frame, except that a weight word whose last beat is taken at edge a is still written.
+feature_ready, weight_ready and frame_done are low from the value after edge a + 1, the first in which the synchronizer's output is low, so no feature word, weight beat or frame_start is taken at edge a + 2.
+A result word taken at edge a + 2 is a whole word of the frame and is delivered.
 
 .. list-table:: Port levels around rst_n
    :header-rows: 1
 
    * - From the value after edge
      - Up to the value after edge
-     - feature_ready, result_valid
+     - feature_ready
+     - result_valid
      - weight_ready
      - frame_done
+   * - a + 1
+     - a + 1
+     - low
+     - unchanged by the reset
+     - low
+     - low
    * - a + 2
      - b + 256
      - low
      - low
      - low
+     - low
    * - b + 257
      - the next frame
+     - low
      - low
      - high
      - high once a configuration has arrived

@@ -508,6 +508,10 @@ Resets
 rst_n resets the clk domain.
 It passes through a two-stage synchronizer on both edges, which test_mode bypasses, and every clk register takes its reset synchronously from the result.
 The clk domain therefore enters and leaves reset at clk edges, and no macro input, port or register changes between them.
+weight_ready, feature_ready and frame_done are each a register ANDed with the synchronizer's output, and the logic behind each port accepts through the ANDed value.
+They fall in the cycle before the registers reset, so no transfer is taken at the edge at which that logic resets.
+In shift mode, where test_mode bypasses the synchronizer, the three ports follow rst_n directly.
+Release 1.5 adds the three gates by a metal-only change through spare cells, and its function is that of the patched sources (eco/reset_entry.patch).
 rst_n must be low for at least two clk edges with clk running.
 ring_rst_n resets the ring domain.
 It is driven by the ring host on ring_clk and timed like the ring's data, so the ring takes a shift in the first cycle after its release.
@@ -597,4 +601,5 @@ The RTL is frozen at commit 0b7021a.
 It was first frozen at commit 85285ac, after the first full pass of both revisions to GDS and sign-off.
 Findings 13 to 16 of "Illiniza-RNN design review" then changed the weight port (weight_first), the reset scheme, the state clear after reset and the status handshake, and the outline stayed as it was.
 Release 1.1 changed it once, to add the units' clock gates (section "Clock gating"), for the idle power that release 1.0's power report showed, and the outline stayed as it was.
+Releases 1.3 and 1.5 change the function only by the patches in eco/, which make applies to a copy, so rtl/ keeps the RTL of 1.1 and 1.2.
 A later change to rtl/ needs a reason from a sign-off report, a review finding or a failing test, named in its commit.

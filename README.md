@@ -150,7 +150,13 @@ Release 1.3 changes its function only by the patch in eco/, which make applies t
 | `make density-l`, `make refill-density` | each metal layer and every 800 um window of the density deck's grid over its part in the L, and the kit's density rules on both 1.4 GDS files |
 | `make refill-fill-timing`, `make crosstalk-bound` | setup, hold and clk skew of the 1.4 layouts with a bound on the fill's capacitance, and with a bound on coupling |
 | `make refill-power-windows`, `make refill-handoff`, `make refill-read-views` | the power windows of the 1.4 layouts, and their hand-off views, with the parasitics as a pair, read back |
-| `make signoff` | release 1.4: both revisions' 1.2 layouts from a clean checkout, 1.3's ECO and 1.4's fill on both, the sign-off command on both 1.4 configurations side by side, then the own checks |
+| `make entry-sources`, `make entry-synth`, `make entry-front` | applies release 1.3's patch and eco/reset_entry.patch to a copy of rtl/ in build/entry, synthesizes it with 1.2's settings, and runs the testbench, coverage and mutants on it |
+| `make entry-resets`, `make entry-reset-bench`, `make entry-reset-bench-release` | the testbench's runs that meet rst_n on the patched copy, the own reset-entry testbench on it, and the same testbench on 1.3's sources, where it must fail |
+| `make entry-layout`, `make entry-layout-b` | release 1.5's metal-only fix on each revision's rebuilt 1.4 layout, held first to run R8's checksums |
+| `make entry-checks`, `make masks-1.5` | the own checks on the 1.5 layouts, and the list of masks that differ from 1.4's |
+| `make entry-power-windows`, `make entry-handoff`, `make entry-read-views` | the power windows of the 1.5 layouts, and their hand-off views, with the parasitics as a pair, read back |
+| `make signoff` | release 1.5: both revisions' 1.2 layouts from a clean checkout, 1.3's ECO, 1.4's fill and 1.5's fix on both, the sign-off command on both 1.5 configurations side by side with the release bars, then the own checks |
+| `make signoff-1.4` | release 1.4's sign-off of both refilled layouts, with its own checks, from the same tree |
 | `make signoff-1.3` | release 1.3's sign-off of both ECO layouts, with its own checks, from the same tree |
 | `make signoff-1.2` | release 1.2's sign-off of both revisions from the same tree |
 | `make ci` | what CI runs |
