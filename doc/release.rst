@@ -1,12 +1,149 @@
 Illiniza-RNN releases
 =====================
 
-Release 1.4 is commit 645190f. Its release run R8 (``runs/release_1_4.rst``) rebuilt release 1.2's layouts
+Release 1.5 is commit 2eff6c5. Its release run R9 (``runs/release_1_5.rst``) rebuilt release 1.2's layouts
 from a fresh clone with an empty build folder, held them to R4's checksums, applied 1.3's ECO and held the
-result to R5's, drew 1.4's fill and signed off both 1.4 layouts. Run R7, from commit dd2fded, drew
-byte-identical layouts and ended with exit 2 on the mask comparison alone, and every 1.4 figure below comes
-from R7 or R8 unless the row names another run. It replaces release 1.3 (commit 246432b, ``make signoff`` in run R6, the
-release runs in R5), whose section follows.
+result to R5's, drew 1.4's fill and held it to R8's, applied 1.5's fix and signed off both 1.5 layouts with
+the release bars. Every 1.5 figure below comes from R9 unless the row names another run. It replaces release
+1.4 (commit 645190f, run R8), whose section follows.
+
+Release 1.5
+-----------
+
+Release 1.5 fixes the reset entry of release 1.4 in metal alone. weight_ready, feature_ready and frame_done
+came from registers with a synchronous reset, whose value in the cycle before edge a + 2 was computed at edge
+a + 1 with the synchronized reset still high, so a weight beat, feature word or frame_start offered then was
+taken at edge a + 2 by logic that reset at that edge, and the source saw a completed handshake for a transfer
+that was thrown away (design review, finding 47). The base layers, the clock tree, the ports, the pins, the
+power grid, TopMetal1 and its fill, and the step of 1,057 cycles are those of 1.4.
+
+- The fix. Each of the three registers is ANDed with the reset synchronizer's output inside its module, so
+  the port and the internal accept agree and the port still changes only at clk edges. It is a patch
+  (eco/reset_entry.patch) that make applies after 1.3's patch to a copy of rtl/ (build/entry/src), and rtl/
+  keeps 1.2's RTL. Synthesized with 1.2's settings, the copy has 27,190 cells (25,312 without buffers and
+  ties); that netlist is what the sign-off proves the 1.5 layouts equal to.
+- The ECO. On each revision's 1.4 database, held first to R8's checksums (eco/release_1_4.sha256), a spare
+  MUX2 makes each AND: S and A0 take a copy of rst_sync_n and A1 the register. The register's logic loads move
+  to the multiplexer's output and its scan-data loads stay, so the scan chains keep their order. The nets that
+  lose loads, the tapped reset nets and the spares' tie nets are routed again whole on Metal2 and Metal3 in a
+  scratch layout in which every other net is held, and the fill of Metal1 to Metal3 is trimmed by 1.4's fill
+  rules where a new wire needs room (run E3, ``runs/e3_reset_entry_eco.rst``).
+- The masks. Metal1 to Metal5 and Via1 to Via4 differ from 1.4 (``make masks-1.5``): the new wires are on
+  Metal2 and Metal3, and the rerouted nets' old wires on Metal4 and Metal5 and their vias are gone. The 1.5
+  configurations (``signoff/illiniza_a_entry.toml`` and ``_b_``) hold the base layers, ports, pins, pin order
+  and outline and TopVia1 to TopMetal2 to 1.4's layout, with goals of no cell added, removed, resized or moved.
+- Tests. The testbench checks in every run that the three ports are low after edge a + 1 of every rst_n. An
+  own testbench (``make entry-reset-bench``) lets rst_n fall while idle with frame_start and a header offered,
+  during the feature words at full rate and during a weight record (finding 48); it fails on 1.3's sources
+  (``make entry-reset-bench-release``). Each 1.5 configuration plants three faults, each dropping one AND, and
+  the testbenches must catch each.
+- Sign-off. ``make signoff`` now signs off both 1.5 configurations with the release bars (``--release``) and
+  then runs the own checks, so one command gives both verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4, A
+     - 1.5, A
+     - 1.4, B
+     - 1.5, B
+   * - setup / hold slack (sign-off, every mode and corner)
+     - +0.398 / +0.137 ns
+     - +0.408 / +0.136 ns
+     - +0.583 / +0.135 ns
+     - +0.514 / +0.135 ns
+   * - frame_done / weight_ready / feature_ready output setup (layout's extraction)
+     - +1.889 / +2.509 / +3.662 ns
+     - +0.356 / +1.194 / +1.231 ns
+     - +1.694 / +2.160 / +3.570 ns
+     - +0.361 / +1.199 / +1.118 ns
+   * - setup / hold slack under the fill bound
+     - +0.310 / +0.123 ns
+     - +0.150 / +0.123 ns
+     - +0.494 / +0.119 ns
+     - +0.143 / +0.119 ns
+   * - clk skew bound under the fill (limit 0.300 ns)
+     - 0.222 ns
+     - 0.221 ns
+     - 0.289 ns
+     - 0.289 ns
+   * - clk skew, project clock report with the fill
+     - 0.239 ns
+     - 0.237 ns
+     - 0.275 ns
+     - 0.275 ns
+   * - setup / hold slack under the crosstalk bound
+     - -1.733 / +0.024 ns
+     - -1.741 / +0.024 ns
+     - -1.328 / -0.025 ns
+     - -1.327 / -0.025 ns
+   * - power: idle / four frames / whole workload run
+     - 1.324 / 68.63 / 29.03 mW
+     - the same
+     - 1.245 / 68.09 / 28.78 mW
+     - the same
+   * - synthesized cells, without buffers and ties
+     - 27,150 / 25,216
+     - 27,190 / 25,312
+     - the same netlist as A
+     - the same netlist as A
+   * - cells placed / spares used
+     - 39,051 / 3
+     - 39,051 / 6
+     - 38,844 / 3
+     - 38,844 / 6
+   * - wire length / vias (sign-off)
+     - 2,875,686 um / 304,686
+     - 2,876,561 um / 304,729
+     - 2,899,495 um / 308,806
+     - 2,899,932 um / 308,839
+   * - reset-entry testbench, and the testbench's resets, ring_resets, status and crossings runs
+     - fail
+     - pass
+     - fail
+     - pass
+
+The 1.4 figures are those of R7 and R8 (wire length and vias R5's, the same wires), and the 1.5 figures those
+of R9, with the output slacks of run E3. The fill bound's setup is taken at the slow corner and its hold at the
+fast one.
+
+Known limits of 1.5
+~~~~~~~~~~~~~~~~~~~
+
+- frame_done's output path is now B's worst setup path in the sign-off's timing, +0.514 ns, 69 ps below 1.4's
+  worst, and B's setup under the fill bound falls from +0.494 to +0.143 ns. A's worst path is 1.4's.
+- In shift mode, where test_mode bypasses the synchronizer, the three ports follow rst_n through the new gates.
+  No scan capture was analysed, as before.
+- The testbench's runs and the own testbench do not check that the transfers taken at edges a and a + 1 are
+  lost, and no case has results in flight when rst_n falls.
+- The sources of releases 1.2 to 1.4 fail the testbench's new check, so their configurations carry rows in
+  signoff/pending for their bench, coverage, mutants and gate-level simulation and end OPEN. ``make
+  signoff-1.4``, ``make signoff-1.3`` and ``make signoff-1.2`` no longer pass as one command from this tree,
+  because the own checks that run their sources in the four-state simulator (the enable-hold check and the
+  idle window) stop at the power-on reset, where the ready and done registers are still unknown after edge
+  a + 1. Each release passes from its own commit, with the testbench it was signed off with.
+- The crosstalk bound misses as in 1.4, on the same nets; the density deck fails on the same rules and windows
+  as 1.4's; the workload power stays over its target; and the limits of 1.3 on mutants (two control mutants
+  survive on 1.5's sources, 97 and 110), random compare points, signal electromigration, scan capture, fault
+  coverage and the ring reset stand.
+
+Rebuilding 1.5
+~~~~~~~~~~~~~~
+
+From a fresh clone of commit 2eff6c5, with ``build/`` empty:
+
+.. code-block:: sh
+
+   make signoff
+   make entry-power-windows
+   make entry-handoff entry-read-views
+
+``make signoff`` lays out both revisions of 1.2 and holds them to R4's checksums, applies 1.3's ECO and 1.4's
+fill and holds them to R5's and R8's, applies 1.5's fix, signs off both 1.5 configurations side by side with
+the release bars and then runs the own checks on the rebuilt base and on the 1.5 layouts. ``make
+signoff-1.4`` signs off 1.4's layouts from the same tree. The strict antenna deck of the closing notes runs
+outside make.
 
 Release 1.4
 -----------

@@ -322,7 +322,7 @@ Step cycles
 ~~~~~~~~~~~
 
 The step is counted from the clock edge that accepts the last feature word of a frame to the first edge at which frame_done is high again, with result_ready held high.
-The budget is at most 1,080 cycles at VLEN 128 with two layers.
+The budget is at most 1,080 cycles with two layers, at VLEN 96 as at VLEN 128.
 The plan gives about 2 + 512 + 17 + 512 + 16 = 1,059.
 The old hidden vector of layer 0 is reloaded while features arrive, so it adds nothing.
 

@@ -441,3 +441,21 @@ Overflow is the global router's, DRC the detailed router's violation count, and 
      - DRC clean with the extra rules
      - A 685,629, B 683,278
      - ``release_1_4.rst``
+   * - E3, release 1.5's reset-entry ECO on both revisions' rebuilt 1.4 layouts, five failed layouts and two sign-off runs of 22 checks each, the density deck, the fill and crosstalk bounds and the record (--record, --only)
+     - three spare multiplexers connected and 13 nets routed whole on Metal2 and Metal3 with every other net held; Metal1 to Metal5 and Via1 to Via4 differ from 1.4; frozen, equiv, rtl, bench, routing and slack pass on both; the crosstalk bound and the density deck miss as 1.4's, on the same nets and windows
+     - A +0.408, B +0.514 (fill bound +0.150, +0.143)
+     - 0
+     - A +0.136, B +0.135
+     - not run (held nets, scratch routing)
+     - 0 (sign-off routing check); DRC in R9
+     - A 685,629, B 683,278
+     - ``e3_reset_entry_eco.rst``
+   * - R9, release run of 1.5 (2eff6c5): make signoff with the release bars on both 1.5 configurations, the power windows and the hand-off views with their reading, from one fresh clone
+     - every base DEF file held to R4's, R5's and R8's checksums, and the 1.5 DEF files equal to E3's; make signoff passed as one command with exit 0 in 2,476 s (both sign-off runs SIGNOFF PASS with the release bars, every own check passed or stood open only on its rows); power windows and views pass, the workload goal stays open
+     - A +0.408, B +0.514 (fill bound +0.150, +0.143; crosstalk bound listed)
+     - 0
+     - A +0.136, B +0.135
+     - not run (held nets, scratch routing)
+     - DRC clean with the extra rules
+     - A 685,629, B 683,278
+     - ``release_1_5.rst``

@@ -120,7 +120,7 @@ frame_done is now each layout's worst setup path in the layout's own timing: it 
 second stage through the reset tree to the multiplexer (0.61 ns in it on B) and on through the old port
 buffers to the port's output budget. In the sign-off's timing A's worst path stays 1.4's, from frame_start to
 the state unit's clock gate (+0.408 ns), and B's is now frame_done (+0.514 ns). The fill bound's setup on B
-falls from +0.494 to +0.143 ns on the same path.
+falls from +0.494 to +0.143 ns; the bound reports no path, and its paths were not traced.
 
 Sign-off of E3
 --------------

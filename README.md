@@ -7,6 +7,22 @@ The block is flat, with ten SRAM macros in an L-shaped outline, and ships in two
 
 <img src="runs/a_routed.png" alt="Revision A, routed" width="420">
 
+## Release 1.5
+
+Release 1.5 is commit 2eff6c5, for both revisions, signed off in release run R9 (runs/release_1_5.rst) from a fresh clone with an empty build folder.
+There `make signoff` passed as one command with exit 0 in 2,476 s: it rebuilt both revisions' 1.2 layouts and held them to release run R4's checksums, applied 1.3's ECO and 1.4's fill and held them to R5's and R8's, applied 1.5's fix, and both whole sign-off runs gave SIGNOFF PASS with the release bars on illiniza_a_entry and illiniza_b_entry, with DRC including the kit's extra rules, LVS, the frozen check against 1.4, the goals and the faults; every own check passed or stood open only on its rows.
+The power windows and the hand-off views, built and read back, ran in the same clone.
+
+What changed from 1.4, and why: weight_ready, feature_ready and frame_done came from registers with a synchronous reset, computed at edge a + 1 while the synchronized reset was still high, so a weight beat, feature word or frame_start offered then was taken at edge a + 2 by logic that reset at that edge, and the source saw a completed handshake for a transfer that was thrown away (design review, finding 47).
+Release 1.5 ANDs each register with the reset synchronizer's output inside its module, so the three ports are low from the value after edge a + 1 and the logic behind them accepts through the same value.
+The fix is a patch (eco/reset_entry.patch) that make applies after 1.3's to a copy of the sources, so rtl/ keeps 1.2's RTL, and it is made in metal on 1.4's layouts: three spare multiplexers make the ANDs, the touched nets are routed again on Metal2 and Metal3 with every other net held, and 1.4's fill is trimmed round the new wires.
+Metal1 to Metal5 and Via1 to Via4 differ from 1.4 (make masks-1.5), because the nets that lost loads lost their old routes on Metal4 and Metal5 too; the base layers, TopMetal1 and TopMetal2 stay those of 1.4.
+How 1.5 was made, the figures of 1.4 and 1.5 side by side, and how to rebuild each release are in doc/release.rst; the ECO's development is run E3 (runs/e3_reset_entry_eco.rst).
+
+Closed: finding 47, by the testbench's check after edge a + 1 of every rst_n, which every run now passes, and an own reset-entry testbench (make entry-reset-bench) that lets rst_n fall while idle, during the feature words and during a weight record, and fails on 1.3's sources; finding 48, the feature phase that the testbench's runs leave out, by the same testbench. Each 1.5 configuration plants three faults, each dropping one AND, and the sign-off's faults check found each caught. The interface now also states when ring_clk may stop, the edges at which feature_ready and frame_done rise, that a frame ends at its last result word, the first address of a record, the status after ring_rst_n and that the step holds at either VLEN.
+Open, in plain words: frame_done's output is now B's worst setup path, +0.514 ns (+0.583 ns in 1.4), and B's setup under the fill bound falls to +0.143 ns. The crosstalk bound misses as in 1.4, on the same nets (A setup -1.741 ns, B setup -1.327 ns and hold -0.025 ns), the density deck fails on the same rules and windows, and the workload power, 29.0 mW (A), stays over the 20.0 mW target. Two control mutants survive on 1.5's sources (97 and 110), 346 compare points rest on random cycles, signal electromigration, scan capture and fault coverage were not analysed, and whether a configuration transfer cut by ring_rst_n reaches the core is open.
+The sources of 1.2 to 1.4 fail the testbench's new check, so their configurations carry rows in signoff/pending and `make signoff-1.4`, `make signoff-1.3` and `make signoff-1.2` no longer pass as one command from this tree; each release passes from its own commit.
+
 ## Release 1.4
 
 Release 1.4 is commit 645190f, for both revisions, signed off in release run R8 (runs/release_1_4.rst) from a fresh clone with an empty build folder.
@@ -25,7 +41,7 @@ Open, in plain words: the new crosstalk bound (finding 39), which doubles each d
 The density deck still fails over the bounding box where the notch empties it: its windows that reach into the notch, and on B Metal2 and Metal3 over the box (33.1 % and 34.1 %, 41.0 % and 42.4 % over the L); Activ stays at 33 % over the L because it is a base layer, and TopMetal2 is the chip's. The workload power is 29.0 mW (A), over the 20.0 mW target, as in 1.3.
 Three mutants survive; 346 compare points rest on random cycles; signal electromigration, scan capture and fault coverage were not analysed; and the interface leaves open whether a configuration transfer cut by ring_rst_n reaches the core.
 
-Releases 1.3 (commit 246432b, make signoff in run R6, release runs in R5), 1.2 (commit b09093d, run R4), 1.1 (commit 177ed5c, run R2) and 1.0 (commit 03b9c75, run R1) stay rebuildable from their commits, and `make signoff-1.3` and `make signoff-1.2` sign off the earlier layouts from this tree.
+Releases 1.3 (commit 246432b, make signoff in run R6, release runs in R5), 1.2 (commit b09093d, run R4), 1.1 (commit 177ed5c, run R2) and 1.0 (commit 03b9c75, run R1) stay rebuildable from their commits.
 
 ## Release 1.3
 
@@ -75,20 +91,20 @@ Releases 1.1 (commit 177ed5c, run R2) and 1.0 (commit 03b9c75, run R1) stay rebu
 
 ## Targets and results
 
-Figures are the sign-off command's and the own checks' from release runs R8 and R7 (release 1.4, byte-identical layouts), at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the fast corner (1.32 V, -40 C) for hold, in both modes, unless the row says otherwise.
+Figures are the sign-off command's and the own checks' from release run R9 (release 1.5), at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the fast corner (1.32 V, -40 C) for hold, in both modes, unless the row says otherwise.
 Power is at the typical corner on the testbench's workload run, with every memory counted at its accesses.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
-| Core clock clk, setup slack | 8.5 ns period, 0.25 ns uncertainty | +0.398 ns (+0.444 in 1.2) | +0.583 ns (+0.612 in 1.2) |
-| Hold slack, every mode and corner | 0 ns or more, 0.05 ns uncertainty | +0.137 ns | +0.135 ns |
+| Core clock clk, setup slack | 8.5 ns period, 0.25 ns uncertainty | +0.408 ns (+0.398 in 1.4) | +0.514 ns (+0.583 in 1.4) |
+| Hold slack, every mode and corner | 0 ns or more, 0.05 ns uncertainty | +0.136 ns | +0.135 ns |
 | Ring clock ring_clk | 50 ns, asynchronous, 1 ns uncertainty | met (slack check) | met |
 | Scan shift, setup and recovery slack | 25 MHz on both clocks | +10.56 ns | +10.79 ns |
 | Port budgets, at the mean clock arrival | as the limits give | met, port skew 0.088 ns | met, port skew 0.076 ns |
-| Clock insertion delay and skew (sign-off command) | no limit in the specification | 2.19 ns mean, skew 0.187 ns | 2.23 ns mean, skew 0.251 ns |
-| clk skew among registers, gates apart (project clock report, extracted with the fill) | 0.300 ns, the project's own | 0.239 ns (0.237 in 1.3) | 0.275 ns (0.282 in 1.3) |
-| Setup, hold and clk skew with a bound on the fill (make refill-fill-timing) | as above | +0.310, +0.123, 0.222 ns | +0.494, +0.119, 0.289 ns (0.315 in 1.3) |
-| Setup, hold and clk skew with a bound on crosstalk (make crosstalk-bound) | as above, the project's own | -1.733 ns, over (pending); +0.024, 0.233 ns | -1.328 ns and hold -0.025 ns, over (pending); skew 0.282 ns |
+| Clock insertion delay and skew (sign-off command) | no limit in the specification | 2.19 ns mean, skew 0.185 ns | 2.23 ns mean, skew 0.251 ns |
+| clk skew among registers, gates apart (project clock report, extracted with the fill) | 0.300 ns, the project's own | 0.237 ns (0.239 in 1.4) | 0.275 ns |
+| Setup, hold and clk skew with a bound on the fill (make entry-fill-timing) | as above | +0.150, +0.123, 0.221 ns (+0.310 setup in 1.4) | +0.143, +0.119, 0.289 ns (+0.494 setup in 1.4) |
+| Setup, hold and clk skew with a bound on crosstalk (make entry-crosstalk-bound) | as above, the project's own | -1.741 ns, over (pending); +0.024, 0.234 ns | -1.327 ns and hold -0.025 ns, over (pending); skew 0.282 ns |
 | Power, idle window | at most 2.0 mW | 1.32 mW | 1.25 mW |
 | Power, whole workload run | at most 20.0 mW, set in 1.1 | 29.0 mW, over (pending) | 28.8 mW, over (pending) |
 | Power, four frames | reported | 68.6 mW | 68.1 mW |
@@ -96,12 +112,12 @@ Power is at the typical corner on the testbench's workload run, with every memor
 | Supply currents at the frame power | the kit's average limits | 15.8% of the limit | 17.1% of the limit |
 | Outline (die area goal of the limits) | 4,510,101 um2 (A), 4,178,701 um2 (B), within 1 um2 | met | met |
 | Step cycles, two layers | at most 1,080 | 1,057 (bench) | same netlist |
-| Cells | about 33,000 | 27,150 synthesized from the patched sources (27,190 in 1.2), 39,051 placed with scan, tree, repair and 876 spares | 38,844 placed |
+| Cells | about 33,000 | 27,190 synthesized from the patched sources of 1.5 (27,150 in 1.3 and 1.4), 39,051 placed with scan, tree, repair and 876 spares | 38,844 placed |
 | Starting utilization over the L core | 50% (A), 55% (B) | 50.13% without the spares (make check-floorplan), 50.45% with them | 55.10%, 55.45% with the spares |
-| Spare cells | a cluster within about 150 um of every row point | 73 clusters, 143 um at most; 3 spares used by the 1.3 ECO, none by 1.4 | the same 73, 146 um at most; 3 used |
-| Metal fill, global density over the L (bounding box) | the kit's density rules | Metal1 to Metal5 44.1 to 47.5% (36.1 to 38.9%), TopMetal1 40.6% (33.3%), Activ 33.2% (27.2%) | Metal1 to Metal5 41.0 to 45.5% (33.1 to 36.7%), TopMetal1 40.5% (32.7%), Activ 33.6% (27.1%) |
-| Density over the L, window by window (make density-l) | 35 to 60 % per layer, 25 to 75 % per 800 um window | pass, lowest window 29.4 % | pass, lowest window 28.6 % |
-| Density rules (make refill-density) | the kit's rules | pass but the 8 rules listed in signoff/pending, which the notch, Activ and TopMetal2 decide | pass but 10 such rules |
+| Spare cells | a cluster within about 150 um of every row point | 73 clusters, 143 um at most; 3 spares used by the 1.3 ECO, none by 1.4, 3 by 1.5 | the same 73, 146 um at most; 6 used |
+| Metal fill, global density over the L (bounding box) | the kit's density rules | Metal1 to Metal5 44.1 to 47.5% (36.1 to 38.9%), TopMetal1 40.6% (33.3%), Activ 33.2% (27.2%) | Metal1 to Metal5 41.0 to 45.5% (33.0 to 36.7%), TopMetal1 40.5% (32.7%), Activ 33.6% (27.1%) |
+| Density over the L, window by window (make entry-density-l) | 35 to 60 % per layer, 25 to 75 % per 800 um window | pass, lowest window 29.3 % | pass, lowest window 28.6 % |
+| Density rules (make entry-density) | the kit's rules | pass but the 8 rules listed in signoff/pending, which the notch, Activ and TopMetal2 decide | pass but 10 such rules |
 | TopMetal2 in the GDS | none, the chip's | none (make check-topmetal2) | none |
 | Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | met (routing check) | met |
 | DRC (with the kit's extra rules) and LVS | clean | clean | clean |
@@ -116,7 +132,7 @@ The timing exceptions are listed with their reasons and endpoints in doc/floorpl
 
 The RTL was frozen at commit 0b7021a for release 1.0 (doc/specification.rst, section "RTL freeze").
 Release 1.1 changes it only to add the clock gates, and release 1.2 leaves it unchanged.
-Release 1.3 changes its function only by the patch in eco/, which make applies to a copy; rtl/ keeps 1.2's RTL. Release 1.4 changes only the metal fill.
+Releases 1.3 and 1.5 change its function only by the patches in eco/, which make applies to a copy; rtl/ keeps 1.2's RTL. Release 1.4 changes only the metal fill.
 
 ## Using it
 
